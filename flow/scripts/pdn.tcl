@@ -21,9 +21,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # its own M5 straps, joined to every pin below and to the M6 pins above. The
 # core's 5.4 um pitch left the release SRAM (6 um wide, about 4 mW) on one
 # strap a net, which dropped 11 mV. The straps keep 0.6 um or more clear of
-# the west edge, where the signal pins are.
+# the west edge, where the signal pins are. The straps are 0.12 um wide on both
+# SRAMs: a wider strap takes a generated M4-M5 via whose M4 fills the 96 nm pin,
+# an even multiple of the minimum width, which rule M4.W.3 forbids.
 define_pdn_grid -name release_sram -voltage_domains CORE -macro -cells {fakeram_32x46} -halo 2.0
-add_pdn_stripe -grid release_sram -layer M5 -width 0.216 -spacing 0.072 -pitch 0.864 -offset 0.6
+add_pdn_stripe -grid release_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 0.864 -offset 0.6
 add_pdn_connect -grid release_sram -layers {M4 M5}
 add_pdn_connect -grid release_sram -layers {M5 M6}
 
