@@ -26,9 +26,13 @@ SLICE_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 .PHONY: check-supply-bad floorplan-slice place-slice cts-slice grt-slice route-slice final-slice views-slice \
 	check-floorplan-slice check-floorplan-bad
 
-# The flow takes the copies as old, so a new netlist or constraints file
-# clears every stage and the run starts afresh.
-$(SLICE_PNR)/results/1_2_yosys.v: $(SLICE_NETLIST) $(SLICE_CONSTRAINTS)
+# The flow takes the copies as old, so a new netlist, constraints file or
+# floorplan and placement hook clears every stage and the run starts afresh.
+SLICE_PLACE_HOOKS := flow/snoop_slice/config.mk tools/pdn_rail_ends.tcl \
+	$(addprefix flow/scripts/,floorplan.tcl pin_placement.tcl scan_swap.tcl scan_cells.tcl \
+	macro_placement.tcl pdn.tcl scan_stitch.tcl place_report.tcl)
+
+$(SLICE_PNR)/results/1_2_yosys.v: $(SLICE_NETLIST) $(SLICE_CONSTRAINTS) $(SLICE_PLACE_HOOKS)
 	rm -rf $(SLICE_PNR)/results $(SLICE_PNR)/logs $(SLICE_PNR)/reports $(SLICE_PNR)/objects
 	mkdir -p $(SLICE_PNR)/results
 	cp $(SLICE_NETLIST) $(SLICE_PNR)/results/1_2_yosys.v
