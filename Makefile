@@ -9,6 +9,7 @@ SIGNOFF ?= signoff
 include tools/synth.mk
 include tools/pnr.mk
 include tools/pnr_top.mk
+include tools/flat_timing.mk
 include tools/sim.mk
 include scripts/checks.mk
 -include model/model.mk

@@ -215,6 +215,88 @@ the top. These are estimates until the sign-off drop check runs.
 Idle slices stop their own clocks, so the block's current can change by the slices' share within
 a few cycles when traffic starts or stops.
 
+Flat timing
+-----------
+
+Sign-off times the top on the slices' Liberty views, so it never sees a path through the top and a
+slice as one. ``make flat-timing`` times the block flat. The top's and the slice's final netlists
+are linked as one design, the top reads its own extracted parasitics, and each of the eight slice
+copies reads the slice's under its instance name. Each mode (``func``, ``shift``, ``mbist``) is
+timed for setup at the slow corner and for hold at the fast corner, six runs of the router's timer,
+three at a time, each in under a minute. The constraints are the top's file for the mode, read with
+the clock tree built and clocks propagated. The slices' SRAMs keep the 10% derates of the slice's
+own constraints.
+
+The parasitics are those that the flow's final report extracts with the platform's rules. Where a
+level's SPEF is missing, the make step extracts it from that level's final database in the same
+way, and the report says which it read.
+
+Each run leaves ``MODE_CORNER.rpt``, ``.paths`` and ``.log`` in ``build/flat_timing/``. The
+``.paths`` file holds the 50 worst ends, the 10 worst paths in full, the output of the constraint
+check and the enable path of every slice copy. The ``.rpt`` file is the summary:
+
+============= ==============================================================================
+section       lines
+============= ==============================================================================
+run           mode, corner, check, start time, libraries, netlists, number of slice copies
+parasitics    the SPEF of the top and of each copy, with its source, and drivers without
+              parasitics (only those whose net has a load count)
+constraints   the constraints file, SRAM derates, clocks, and the mean register clock arrival
+              over all registers and over the top's own
+slack         worst slack and total negative slack of the corner's check, in ps
+endpoints     unconstrained endpoints and warnings of the constraint check
+clk_en        for each copy, its root clock gate, the slack of the gate's enable check and the
+              time that the top side of ``clk_en`` takes
+finish        end time
+============= ==============================================================================
+
+Each copy's ``clk_en`` must reach exactly one integrated clock gate, and that gate's clock pin
+must sit on the slice's clock pin, or the run stops. The ``used`` figure is the arrival of
+``clk_en`` at the slice pin, counted from the mean clock arrival at that copy's registers (late at
+the slow corner, early at the fast one). That is the reference that the slice's own input delays
+assume, so ``used`` may be at most 250 ps at the slow corner and must not be negative at the fast
+one. In ``shift``, ``test_mode`` holds every root gate open and the budget is not judged.
+
+``scripts/check_flat_timing.py`` reads the six runs and prints one line for each, with its worst
+and total negative slack, and the ``clk_en`` slack and ``used`` of each copy. It fails on a
+negative slack, a path marked violated, a missing report or section, a line that it cannot parse,
+an unconstrained endpoint or any warning of the constraint check, a loaded driver without
+parasitics, a missing ``clk_en`` check of any copy, a budget exceeded, and a log line that tells of
+an error or of a name not found. Every unconstrained endpoint counts, because sign-off wants the
+constraint check clean in every mode at both levels, so each endpoint of the flat design is timed
+there. ``make check-flat-timing-bad`` runs the checker on two hand-written reports, one with a
+negative slack and one without the ``clk_en`` section, and passes only if it rejects both.
+
+Port paths read differently flat. The constraints count port delays from the mean register clock
+arrival, and flat that mean takes in the slices' registers, which sit earlier on the tree than the
+top's own. Every input path therefore gains and every output path loses about that difference
+against the top's timing on the views (13.2 ps at the slow corner in the run below). The
+``constraints`` section gives both means.
+
+Where a net crosses a slice pin, the router's timer joins the parasitics of both levels. OpenSTA,
+given the same files in runs from 12:11, loaded the egress buffer of ``data_data[73]`` with the
+slice's part of its net alone (0.58 fF in place of 7.17 fF) and read that path 43 ps better, so
+its flat figures are no check on nets across the slice pins.
+
+The run of 2026-12-20 between 12:30:50 and 12:31:07 UTC, on the slice routed at 12:01 and the top
+routed at 12:05, gave:
+
+===== ====== ========== ======== ============================== ================== ==============
+mode  corner worst (ps) TNS (ps) worst end                      clk_en slack (ps)  ``used`` (ps)
+===== ====== ========== ======== ============================== ================== ==============
+func  SS     -47.44     -428.41  data merge register            +433.6 to +491.6   132.1 to 206.6
+func  FF     +11.23     0        a scan input in the data merge +170.7 to +200.7   48.2 to 82.3
+shift SS     +8627.29   0        an AXI register                +9433.6 to +9491.6 not judged
+shift FF     +11.23     0        a scan input in the data merge +170.7 to +200.7   not judged
+mbist SS     -47.44     -433.35  data merge register            +433.6 to +491.6   132.1 to 206.6
+mbist FF     +11.23     0        a scan input in the data merge +170.7 to +200.7   48.2 to 82.3
+===== ====== ========== ======== ============================== ================== ==============
+
+Both slow-corner misses are in the top's own logic and spine: the data merge's output register,
+worst from the ``data_data[73]`` egress register of ``g_column[3].g_slice[0].u_slice`` (-47.4 ps),
+the output ``d2h_rsp_uqid[11]``, the response merge's output register and the data merge's pending
+counts behind ``d2h_data_ready``. Every ``clk_en`` check and budget was met.
+
 Status
 ------
 
