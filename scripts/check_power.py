@@ -1,68 +1,79 @@
 #!/usr/bin/env python3
 # Idle and quarter-load power as shares of full load, standard cells alone
 import argparse
+import json
 import re
 import sys
 
 # The specification's limits
 IDLE_MAX_PCT = 15.0
 QUARTER_MAX_PCT = 40.0
-GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad")
-NUMBER = r"([-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?)"
+WORKLOADS = {"full": "test=workload", "quarter": "test=quarter", "idle": "test=idle"}
 
 
 class ReportError(Exception):
     pass
 
 
-# Total of the one report_power table in a file, less macros and pads
-def standard_cell_watts(path):
+def figure(figures, name, path):
+    value = figures.get(name, {}).get("value")
+    if not isinstance(value, (int, float)) or value < 0:
+        raise ReportError(f"{path}: no usable figure {name}")
+    return float(value)
+
+
+# Standard-cell power of one sign-off power report, in mW. The report must come from the run
+# that the workload names, so that a mixed-up folder cannot pass.
+def standard_cell_mw(path, workload):
     try:
         with open(path) as handle:
-            text = handle.read()
-    except OSError as error:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
         raise ReportError(f"cannot read {path}: {error}")
-    tables = list(re.finditer(r"^Group\s+Internal\s+Switching\s+Leakage\s+Total\s*$", text, re.M))
-    if len(tables) != 1:
-        raise ReportError(f"{path} holds {len(tables)} power tables, not one")
 
-    rows = {}
-    lines = text[tables[0].end():].splitlines()[1:]
-    if not lines or "(Watts)" not in lines[0]:
-        raise ReportError(f"{path}: the table is not in watts")
-    for line in lines[1:]:
-        if re.fullmatch(r"-+", line.strip()):
-            continue
-        match = re.fullmatch(rf"(\w+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}%", line.strip())
-        if match is None:
-            raise ReportError(f"{path}: cannot read the line '{line.strip()}'")
-        rows[match.group(1)] = [float(match.group(index)) for index in range(2, 6)]
-        if match.group(1) == "Total":
-            break
+    check = report.get("checks", {}).get("power")
+    if not isinstance(check, dict) or check.get("status") != "pass":
+        raise ReportError(f"{path}: the power check did not pass")
+    totals = [item.get("text", "") for item in check.get("items", []) if item.get("name") == "total"]
+    if len(totals) != 1:
+        raise ReportError(f"{path}: no single 'total' item")
+    match = re.search(r"on the run (\S+),", totals[0])
+    if match is None:
+        raise ReportError(f"{path}: cannot read the run from '{totals[0]}'")
+    if match.group(1) != WORKLOADS[workload]:
+        raise ReportError(f"{path}: the run is {match.group(1)}, not {WORKLOADS[workload]}")
 
-    missing = [name for name in GROUPS + ("Total",) if name not in rows]
-    if missing:
-        raise ReportError(f"{path}: no row for {', '.join(missing)}")
-    groups = sum(rows[name][3] for name in GROUPS)
-    total = rows["Total"][3]
-    if abs(groups - total) > 0.01 * abs(total) + 1e-12:
-        raise ReportError(f"{path}: the groups add up to {groups:.4g} W, the total is {total:.4g} W")
-    return total - rows["Macro"][3] - rows["Pad"][3]
+    figures = check.get("figures", {})
+    total = figure(figures, "power_mw", path)
+    macros = figure(figures, "macro_power_mw", path)
+    pads = figure(figures, "pad_power_mw", path)
+    cells = total - macros - pads
+    groups = sum(figure(figures, f"{name}_power_mw", path) for name in ("clock", "sequential", "combinational"))
+    if abs(groups - cells) > 0.01 * max(cells, 1e-6) + 1e-6:
+        raise ReportError(f"{path}: clock, sequential and combinational add up to {groups:.4f} mW, "
+                          f"total less macros and pads is {cells:.4f} mW")
+    return cells
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--full", action="append", required=True, help="report_power output, once a level")
-    parser.add_argument("--quarter", action="append", required=True)
-    parser.add_argument("--idle", action="append", required=True)
+    parser.add_argument("--level", nargs=5, action="append", required=True,
+                        metavar=("NAME", "COPIES", "FULL", "QUARTER", "IDLE"),
+                        help="a level, its number of copies and its three power reports (report.json)")
     arguments = parser.parse_args()
 
-    watts = {}
+    power = {workload: 0.0 for workload in WORKLOADS}
     try:
-        for workload in ("full", "quarter", "idle"):
-            watts[workload] = sum(standard_cell_watts(path) for path in getattr(arguments, workload))
-            print(f"{workload}: {watts[workload] * 1e3:.4f} mW in standard cells")
-        if watts["full"] <= 0:
+        for name, copies, *paths in arguments.level:
+            if not copies.isdigit() or int(copies) < 1:
+                raise ReportError(f"{name}: copies must be a positive count, not '{copies}'")
+            for workload, path in zip(WORKLOADS, paths):
+                cells = standard_cell_mw(path, workload)
+                power[workload] += int(copies) * cells
+                print(f"{name} x{copies} {workload}: {cells:.4f} mW in standard cells each")
+        for workload in WORKLOADS:
+            print(f"{workload}: {power[workload]:.4f} mW in standard cells")
+        if power["full"] <= 0:
             raise ReportError("full-load power is not positive")
     except ReportError as error:
         print(f"FAIL cannot run: {error}")
@@ -71,7 +82,7 @@ def main():
 
     results = []
     for workload, limit in (("idle", IDLE_MAX_PCT), ("quarter", QUARTER_MAX_PCT)):
-        share = 100.0 * watts[workload] / watts["full"]
+        share = 100.0 * power[workload] / power["full"]
         passed = share <= limit
         results.append(passed)
         verdict = "PASS" if passed else "FAIL"

@@ -16,10 +16,12 @@ CHECK_SLICE_DEF ?= build/snoop_slice/pnr/final.def
 CHECK_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
 CHECK_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/snoop_slice.lef
 
-# report_power of each workload, one file a level
-CHECK_POWER_FULL ?= $(CHECK_OUT)/power/full.rpt
-CHECK_POWER_QUARTER ?= $(CHECK_OUT)/power/quarter.rpt
-CHECK_POWER_IDLE ?= $(CHECK_OUT)/power/idle.rpt
+# Sign-off's power check on each workload, one folder a level and workload
+CHECK_POWER_OUT := build/signoff/power
+POWER_WINDOW_full = -D power_run=test=workload -D power_from=workload_start_ns -D power_to=workload_end_ns
+POWER_WINDOW_quarter = -D power_run=test=quarter -D power_from=quarter_start_ns -D power_to=quarter_end_ns
+POWER_WINDOW_idle = -D power_run=test=idle -D power_from=idle_start_ns -D power_to=idle_end_ns
+power_report = $(CHECK_POWER_OUT)/$(1)_$(2)/report.json
 
 # A bad case must fail by its expected line and count, never by a crash. Its summary is
 # reworded, since a plain 'N passed, N failed' with failures would read as a failing run.
@@ -34,8 +36,8 @@ SLICE_RESET_HARNESS = --harness tests/cases/reset_x/slice_reset_tb.sv --top slic
 	check-reset-netlist check-reset-slice-rtl check-reset-slice-netlist check-reset-bad \
 	check-scan check-scan-slice check-scan-top check-scan-bad check-power check-power-bad
 
-checks: check-gating check-reset check-scan check-power
-checks-bad: check-gating-bad check-reset-bad check-scan-bad check-power-bad
+checks: check-gating check-reset check-scan check-power flat-timing
+checks-bad: check-gating-bad check-reset-bad check-scan-bad check-power-bad check-flat-timing-bad
 
 # Clock-gated flops over the whole block and SLVT cells at each level
 check-gating: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
@@ -105,17 +107,25 @@ check-scan-bad:
 		--out $(CHECK_OUT)/scan_bad > $(CHECK_OUT)/scan_bad.log 2>&1
 	$(call bad_case,$(CHECK_OUT)/scan_bad.log,^FAIL scan_bad chain 1: 2 flops,1,1)
 
-# Idle and quarter-load power against full load
-check-power:
+# Idle and quarter-load power against full load. The slice's figures come from one copy in
+# the top's bench, which spreads traffic evenly over the slices, and count eight times.
+$(CHECK_POWER_OUT)/slice_%/report.json: build/snoop_slice/pnr/final.def
+	$(SIGNOFF) run signoff/snoop_slice.toml --only power $(POWER_WINDOW_$*) --out $(CHECK_POWER_OUT)/slice_$*
+
+$(CHECK_POWER_OUT)/top_%/report.json: $(CHECK_TOP_DEF)
+	$(SIGNOFF) run signoff/snoop_responder.toml --only power $(POWER_WINDOW_$*) --out $(CHECK_POWER_OUT)/top_$*
+
+check-power: $(foreach level,slice top,$(foreach load,full quarter idle,$(call power_report,$(level),$(load))))
 	mkdir -p $(CHECK_OUT)
-	set -o pipefail; $(CHECK_PYTHON) scripts/check_power.py $(addprefix --full ,$(CHECK_POWER_FULL)) \
-		$(addprefix --quarter ,$(CHECK_POWER_QUARTER)) $(addprefix --idle ,$(CHECK_POWER_IDLE)) \
+	set -o pipefail; $(CHECK_PYTHON) scripts/check_power.py \
+		--level slice 8 $(foreach load,full quarter idle,$(call power_report,slice,$(load))) \
+		--level top 1 $(foreach load,full quarter idle,$(call power_report,top,$(load))) \
 		| tee $(CHECK_OUT)/power.log
 
-# Idle at 20% of full load, which would pass at 15% with the SRAMs counted
+# Idle standard cells at 20% of full load
 check-power-bad:
 	mkdir -p $(CHECK_OUT)
-	! $(CHECK_PYTHON) scripts/check_power.py --full tests/cases/power_bad/full.rpt \
-		--quarter tests/cases/power_bad/quarter.rpt --idle tests/cases/power_bad/idle.rpt \
+	! $(CHECK_PYTHON) scripts/check_power.py --level top 1 tests/cases/power_bad/full.json \
+		tests/cases/power_bad/quarter.json tests/cases/power_bad/idle.json \
 		> $(CHECK_OUT)/power_bad.log 2>&1
 	$(call bad_case,$(CHECK_OUT)/power_bad.log,^FAIL idle load: 20.0% of full load,1,1)

@@ -6,6 +6,17 @@ design = "designs/snoop_responder.json"
 [vars]
 slice_views = "build/snoop_slice/pnr/views"
 
+# Power workload: full load by default; -D power_run=test=quarter (or idle) with its window
+# gives the other two workloads
+power_run = "test=workload"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
+
+[power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
+
 [files]
 synth = "build/snoop_responder/synth/snoop_responder.v"
 def = "build/snoop_responder/pnr/results/asap7/snoop_responder/base/6_final.def"

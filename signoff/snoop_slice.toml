@@ -2,6 +2,18 @@
 include = "signoff/snoop_slice.limits.toml"
 design = "designs/snoop_slice.json"
 
+# Power workload: full load by default; -D power_run=test=quarter (or idle) with its window
+# gives the other two workloads
+[vars]
+power_run = "test=workload"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
+
+[power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
+
 [files]
 synth = "build/snoop_slice/synth/snoop_slice.v"
 def = "build/snoop_slice/pnr/final.def"
