@@ -6,3 +6,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # limit of the project asks for: 13,600 buffers at the top's global route, and a spine past its
 # tracks. Those cures are left off.
 set_signoff_parts -noise_cures 0
+
+# The top's cells fill a few percent of its die, so area is cheap there: setup repair on the
+# default price of area stopped short of the data merge's paths (RSZ-9933). scan_en's paths to
+# the scan flops cannot meet the flow's 1 GHz and are timed in the shift mode at sign-off, so
+# repair closes the ends within reach instead of stopping at them.
+set_opt_config -area_per_period 20 -close_reachable 1
