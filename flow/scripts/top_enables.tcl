@@ -72,6 +72,17 @@ foreach slice [$block getInsts] {
     }
   }
 
+  # The flop's output also feeds the register read-back. At x1 it took 169 ps to reach the pin's
+  # buffer and the top's side came to 255 ps of the 250 that the slice's enable budget leaves it
+  # (flat timing). The strongest scan flop of its kind holds it near 150 ps, kept from resizing.
+  set strong_name [regsub {x[0-9]+_} [[$register getMaster] getName] {x4_}]
+  set strong [[ord::get_db] findMaster $strong_name]
+  if {$strong == "NULL"} {
+    error "no master $strong_name for [$register getName]"
+  }
+  $register swapMaster $strong
+  set_dont_touch [get_cells [$register getName]]
+
   set origin [$register getLocation]
   foreach inst $chain {
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
