@@ -269,33 +269,29 @@ negative slack and one without the ``clk_en`` section, and passes only if it rej
 
 Port paths read differently flat. The constraints count port delays from the mean register clock
 arrival, and flat that mean takes in the slices' registers, which sit earlier on the tree than the
-top's own. Every input path therefore gains and every output path loses about that difference
-against the top's timing on the views (13.2 ps at the slow corner in the run below). The
-``constraints`` section gives both means.
+top's own (400.1 ps against 410.0 ps at the slow corner in the run below). Every input path
+therefore gains and every output path loses about that difference against the top's timing on the
+views. The ``constraints`` section gives both means.
 
 Where a net crosses a slice pin, the router's timer joins the parasitics of both levels. OpenSTA,
-given the same files in runs from 12:11, loaded the egress buffer of ``data_data[73]`` with the
-slice's part of its net alone (0.58 fF in place of 7.17 fF) and read that path 43 ps better, so
-its flat figures are no check on nets across the slice pins.
+given the same files in runs of an earlier layout, loaded the egress buffer of ``data_data[73]``
+with the slice's part of its net alone (0.58 fF in place of 7.17 fF) and read that path 43 ps
+better, so its flat figures are no check on nets across the slice pins.
 
-The run of 2026-12-20 between 12:30:50 and 12:31:07 UTC, on the slice routed at 12:01 and the top
-routed at 12:05, gave:
+The run of 2026-12-20 at 13:12 UTC, on the slice routed at 12:01 and the top routed at 12:44, gave:
 
-===== ====== ========== ======== ============================== ================== ==============
-mode  corner worst (ps) TNS (ps) worst end                      clk_en slack (ps)  ``used`` (ps)
-===== ====== ========== ======== ============================== ================== ==============
-func  SS     -47.44     -428.41  data merge register            +433.6 to +491.6   132.1 to 206.6
-func  FF     +11.23     0        a scan input in the data merge +170.7 to +200.7   48.2 to 82.3
-shift SS     +8627.29   0        an AXI register                +9433.6 to +9491.6 not judged
-shift FF     +11.23     0        a scan input in the data merge +170.7 to +200.7   not judged
-mbist SS     -47.44     -433.35  data merge register            +433.6 to +491.6   132.1 to 206.6
-mbist FF     +11.23     0        a scan input in the data merge +170.7 to +200.7   48.2 to 82.3
-===== ====== ========== ======== ============================== ================== ==============
+===== ====== ========== ======== ======================================== ================== ==============
+mode  corner worst (ps) TNS (ps) worst end                                clk_en slack (ps)  ``used`` (ps)
+===== ====== ========== ======== ======================================== ================== ==============
+func  SS     +25.14     0        response merge output register           +410.4 to +506.0   129.1 to 198.6
+func  FF     +7.17      0        a scan input in the data merge's queue   +169.5 to +195.9   50.1 to 67.6
+shift SS     +8515.60   0        an AXI register                          +9410.4 to +9506.0 not judged
+shift FF     +7.17      0        a scan input in the data merge's queue   +169.5 to +195.9   not judged
+mbist SS     +25.14     0        response merge output register           +410.4 to +506.0   129.1 to 198.6
+mbist FF     +7.17      0        a scan input in the data merge's queue   +169.5 to +195.9   50.1 to 67.6
+===== ====== ========== ======== ======================================== ================== ==============
 
-Both slow-corner misses are in the top's own logic and spine: the data merge's output register,
-worst from the ``data_data[73]`` egress register of ``g_column[3].g_slice[0].u_slice`` (-47.4 ps),
-the output ``d2h_rsp_uqid[11]``, the response merge's output register and the data merge's pending
-counts behind ``d2h_data_ready``. Every ``clk_en`` check and budget was met.
+Every ``clk_en`` check and budget was met.
 
 Status
 ------
