@@ -22,7 +22,11 @@ drops a DirtyEvict only after a forward. The controller reuses an entry or slot 
 release, sends both beats of every DirtyEvict, and keeps the completion rule.
 
 A decision beyond the interface's text is checked: once a GO_WritePull or GO_WritePull_Drop is
-accepted, the slot answers no snoop, and a cached request for the line holds the snoop.
+accepted, the slot answers no snoop, and a cached request for the line holds the snoop. Two
+bounds of the bench's own are checked too. A held snoop must be answered within 40 cycles of the
+message that frees it, with every output ready. A pull that becomes ready while ten forwards of
+its slice wait behind a stopped D2H Data may leave after at most six of them, since the slice and
+the top together buffer about four lines and the pull then takes its turn after one.
 
 Runs
 ----
@@ -36,15 +40,17 @@ run                             checks and figures
                                 stopped clock; ``rsp_latency_cycles``, ``data_latency_cycles``
                                 (6 and 9 at most)
 ``+test=quarter``               every channel at a quarter; ``quarter_*_rate_pct``
-``+test=idle``                  a burst, then 1500 idle cycles; slice clocks off, no output
+``+test=idle``                  a burst, then 1500 idle cycles; slice clocks off, no output;
+                                each slice's clock on for ``HYSTERESIS`` (48) idle cycles
 ``+test=resets``                core reset in traffic with accesses at R+4; register reset in
                                 traffic; both together; core reset with slices gated
 ``+test=registers``             every register, strobes, SLVERR, DECERR, COMMAND once
 ``+test=errors``                every malformed class counted exactly, in consecutive cycles
-                                and from several slices in one cycle
+                                and from several slices in one cycle; ``ERR_CQID`` saturated
+                                at ``0xFFFF`` by 65,540 errors, then cleared
 ``+test=backpressure``          random traffic with random readies on the three outputs
 ``+test=mbist``                 memory test in traffic, traffic again, results kept
-``+test=directed``              the directed cases below
+``+test=directed``              the directed cases below, then the queue cases in every slice
 ``+test=random +seed=N``        random mixed traffic, every output checked
 =============================== ===========================================================
 
@@ -76,4 +82,38 @@ rdownnodata_snoop                RdOwnNoData holds snoops until completion      
 read_after_evict_before_go       new read after a dropped DirtyEvict                  directed
 go_then_snoop                    as R4                                                directed
 RdCurr                           completion without GO frees the entry                directed
+queue_fill                       16 held snoops of five kinds, freed a place at a     directed
+                                 time; completions whose unused fields name a held
+                                 line and slot; a write-back dropped under a held
+                                 snoop
+queue_fill_slots                 16 snoops held for missing chunks, freed out of      directed
+                                 order
+forward_rsp_stopped              dirty hits at queue places 0 to 14 while D2H Resp    directed
+                                 is stopped, D2H Data flowing or stopped
+pull_turns                       a pull behind ten waiting forwards of its slice      directed
+all_queues                       14 held snoops in every slice at once, then the      directed
+                                 ingress stopped for all slices
+hysteresis                       slice clock on for ``HYSTERESIS`` idle cycles        idle
+saturation                       ``ERR_CQID`` stops at ``0xFFFF``                     errors
 ================================ ==================================================== ==============
+
+Queue cases
+-----------
+
+A slice puts each held snoop in the lowest free place of its 16-place queue, so a case that holds
+snoops in an empty slice knows the place of each, and can put a given kind of held snoop at a
+given place. The queue cases run in every slice, since a fault can sit in any one copy. They
+hold 16 snoops in one slice, which the snoop ingress allows only when they arrive in consecutive
+cycles. Snoops that come further apart stop at 15, because ``h2d_req_ready`` then keeps a credit
+spare.
+
+``h2d_req_ready`` falls for every slice when one slice is nearly full, so the queues of all
+slices can't be filled to 16 at the same time. A bench that waits for all of its snoops to be
+accepted before it frees any would wait forever. ``all_queues`` therefore sends fourteen held
+snoops to each slice in turn, then two more to slices 0 and 5, which stops the ingress, and
+checks that everything drains once the missing beats arrive.
+
+A hit on a written DirtyEvict while D2H Resp is stopped is answered RspIFwdM (RspVFwdV for
+SnpCur) when the responses resume, as the Snoops table gives. Only a later SnpData or SnpInv to
+the same, now forwarded, slot gets RspIHitI. ``forward_rsp_stopped`` checks both, at queue places
+0 to 14, with D2H Data flowing and stopped.
