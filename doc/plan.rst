@@ -515,7 +515,7 @@ clock on for at least four cycles and the default hysteresis adds four more, so 
 stop a slice only briefly, and there the 40% rests on the fine-grained gates and lower data
 activity. The final layouts do not bear this out: quarter load draws 47.4% of full load, because
 the root gates stay open in 54% of its cycles and the clock trees below them do not scale with
-the load (the power record in ``runs/``).
+the load (run record "Power of the three workloads").
 
 Test
 ----
