@@ -123,9 +123,9 @@ Findings on the plan
        as a clock-gating check.
      - slice and top constraints (``clk_en`` at 250 ps, checked at the root gate), sign-off's
        slack check of the slice, flat timing run
-     - the slice's slack check passes (+55.0 ps, whole run of 13:27); flat timing (13:12)
-       meets every copy's gating check by 410 ps or more, and the top's side of ``clk_en``
-       takes at most 198.6 ps of its 250
+     - the slice's slack check passes (+55.0 ps, whole run of 13:27); flat timing (14:09)
+       meets every copy's gating check by 416 ps or more, and the top's side of ``clk_en``
+       takes at most 195.6 ps of its 250
    * - R11
      - medium
      - Four 88 um slices and three 12 um channels make 388 um, wider than the 370 um top that

@@ -269,29 +269,31 @@ negative slack and one without the ``clk_en`` section, and passes only if it rej
 
 Port paths read differently flat. The constraints count port delays from the mean register clock
 arrival, and flat that mean takes in the slices' registers, which sit earlier on the tree than the
-top's own (400.1 ps against 410.0 ps at the slow corner in the run below). Every input path
+top's own (425.2 ps against 443.3 ps at the slow corner in the run below). Every input path
 therefore gains and every output path loses about that difference against the top's timing on the
-views. The ``constraints`` section gives both means.
+views, and the reverse for hold. The ``constraints`` section gives both means.
 
 Where a net crosses a slice pin, the router's timer joins the parasitics of both levels. OpenSTA,
 given the same files in runs of an earlier layout, loaded the egress buffer of ``data_data[73]``
 with the slice's part of its net alone (0.58 fF in place of 7.17 fF) and read that path 43 ps
 better, so its flat figures are no check on nets across the slice pins.
 
-The run of 2026-12-20 at 13:12 UTC, on the slice routed at 12:01 and the top routed at 12:44, gave:
+The run of 2026-12-20 at 14:09 UTC, on the slice routed at 12:01 and the top routed at 14:07, gave:
 
-===== ====== ========== ======== ======================================== ================== ==============
-mode  corner worst (ps) TNS (ps) worst end                                clk_en slack (ps)  ``used`` (ps)
-===== ====== ========== ======== ======================================== ================== ==============
-func  SS     +25.14     0        response merge output register           +410.4 to +506.0   129.1 to 198.6
-func  FF     +7.17      0        a scan input in the data merge's queue   +169.5 to +195.9   50.1 to 67.6
-shift SS     +8515.60   0        an AXI register                          +9410.4 to +9506.0 not judged
-shift FF     +7.17      0        a scan input in the data merge's queue   +169.5 to +195.9   not judged
-mbist SS     +25.14     0        response merge output register           +410.4 to +506.0   129.1 to 198.6
-mbist FF     +7.17      0        a scan input in the data merge's queue   +169.5 to +195.9   50.1 to 67.6
-===== ====== ========== ======== ======================================== ================== ==============
+===== ====== ========== ======== ========================================== ================== ==============
+mode  corner worst (ps) TNS (ps) worst end                                  clk_en slack (ps)  ``used`` (ps)
+===== ====== ========== ======== ========================================== ================== ==============
+func  SS     +40.31     0        a slice's snoop-queue credit count         +416.9 to +500.4   132.1 to 195.6
+func  FF     +5.09      0        input ``cc_req_cqid[7]`` to the ingress    +173.6 to +203.0   51.8 to 75.8
+shift SS     +8547.32   0        an AXI register                            +9416.9 to +9500.4 not judged
+shift FF     +5.60      0        input ``cc_req_cqid[7]`` to the ingress    +173.6 to +203.0   not judged
+mbist SS     +40.31     0        a slice's snoop-queue credit count         +416.9 to +500.4   132.1 to 195.6
+mbist FF     +9.05      0        the data merge's pending counts            +173.6 to +203.0   51.8 to 75.8
+===== ====== ========== ======== ========================================== ================== ==============
 
-Every ``clk_en`` check and budget was met.
+The worst setup path lies inside a slice, 14.7 ps short of the slice's own sign-off figure
+(+55.0 ps), and the worst hold paths are inputs of the top, which the flat mean arrival makes
+18 ps tighter than on the views. Every ``clk_en`` check and budget was met.
 
 Status
 ------
