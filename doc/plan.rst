@@ -513,7 +513,7 @@ tree stops. Quarter load cannot count on them. It brings a slice a message about
 (a quarter of three messages per cycle, spread over eight slices). Each message keeps the slice's
 clock on for at least four cycles and the default hysteresis adds four more, so the root gates
 stop a slice only briefly, and there the 40% rests on the fine-grained gates and lower data
-activity. The final layouts do not bear this out: quarter load draws 47.4% of full load, because
+activity. The final layouts do not bear this out: quarter load draws 47.9% of full load, because
 the root gates stay open in 54% of its cycles and the clock trees below them do not scale with
 the load (run record "Power of the three workloads").
 

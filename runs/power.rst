@@ -2,8 +2,8 @@ Power of the three workloads
 ============================
 
 Each workload ran as sign-off's power check (``--only power``) on the final layouts: the slice
-routed at 12:01 (runs 12:02 to 12:14) and the top routed at 12:44 (runs 12:44 to 12:50), each
-over its bench run's measurement window and at the typical corner. ``make check-power`` runs
+routed at 12:01 (runs 13:51 to 13:59) and the top routed at 14:07 (runs 14:10 to 14:13), each
+over its bench run's measurement window and at the typical corner, with the final bench. ``make check-power`` runs
 them and judges the ratios. The slice's figures come from the copy that the slice's configuration
 replaces in the top's bench (``g_column[0].g_slice[0]``); the bench spreads lines evenly over the
 slices, so they count eight times. Standard-cell power is each level's total less its SRAMs.
@@ -12,23 +12,23 @@ slices, so they count eight times. Standard-cell power is each level's total les
 workload  slice cells   slice      top cells      whole block   share of full  limit
           (each, mW)    SRAMs (mW) (mW)           cells (mW)
 ========= ============= ========== ============== ============= ============== ============
-full      6.573         10.90      18.233         70.81         --             --
-quarter   3.154         8.37       8.367          33.60         47.4%          40%
-idle      0.062         5.46       4.871          5.36          7.6%           15%
+full      6.573         10.90      18.447         71.03         --             --
+quarter   3.154         8.37       8.802          34.03         47.9%          40%
+idle      0.062         5.46       5.397          5.89          8.3%           15%
 ========= ============= ========== ============== ============= ============== ============
 
 Idle passes. The root gates stop every slice, and what is left is the top's own clock tree
-(3.17 mW in clock cells) and the one entry of each top queue that takes its input every cycle
+(3.69 mW in clock cells) and the one entry of each top queue that takes its input every cycle
 (1.62 mW in flops), which that design chose for timing.
 
-Quarter load misses by 7.4 points. By group (mW, standard cells only):
+Quarter load misses by 7.9 points. By group (mW, standard cells only):
 
 ========= ===================== ===================== =====================
 level     clock                 sequential            combinational
           full / quarter        full / quarter        full / quarter
 ========= ===================== ===================== =====================
 slice     3.73 / 1.98 (53%)     2.01 / 0.93 (46%)     0.84 / 0.24 (29%)
-top       3.98 / 3.39 (85%)     4.60 / 2.39 (52%)     9.65 / 2.59 (27%)
+top       4.52 / 3.92 (87%)     4.57 / 2.38 (52%)     9.36 / 2.50 (27%)
 ========= ===================== ===================== =====================
 
 The slice's root gate was open in 53.7% of the quarter-load window (the activity of its

@@ -22,6 +22,7 @@ top-route-3 (10:01)       top          GDS            +19.9 (4)  0          +11.
 slice-route-3 (12:01)     slice        GDS            +21.4 (5)  0          +11.2 (5) --         0         5,384
 top-route-4 (12:05)       top          GDS            -31.7 (4)  -219.2     +11.2 (4) --         0         3,778
 top-route-5 (12:44)       top          GDS            +21.3 (4)  0          +7.5 (4)  --         0         4,012
+top-route-6 (14:07)       top          GDS            +51.0 (4)  0          +7.5 (4)  --         0         4,025
 ========================= ============ ============== ========== ========== ========= ========== ========= ==========
 
 Notes on the table:

@@ -51,10 +51,16 @@ before the grid change (rebuilt)         +15.4        --           --           
 after the grid change                    -49.2        -31.7        +11.2        -47.4 / +11.2
 repair priced, reachable ends closed     +15.7        --           --           --
 and the pending counts picked late       +40.1        --           --           +40.3 / +10.7
-and x4 enable flops (kept)               +14.5        +21.3        +7.5         +25.1 / +7.2
+and x4 enable flops                      +14.5        +21.3        +7.5         +25.1 / +7.2
+and every port buffer kept (final)       +41.8        +51.0        +7.5         +40.3 / +5.1
 ======================================= ============ =========== ============ =============
 
-The last two rows show how far a small change moves the top: with the x4 flops the flow's report
+The whole sign-off of the x4 layout failed its electrical check at once: three input ports
+(``mbist_start``, ``s_axi_awaddr[2]`` and ``[3]``) met logic with no buffer, because the
+repairs at the new price of area had taken their buffers out. The repairs now keep every port's
+buffer, and that layout is the final one.
+
+The last rows show how far a small change moves the top: with the x4 flops the flow's report
 lost 25 ps of setup on paths that do not pass through them, through a new placement. SLVT cells rose from 6.9% to 12.6%
 of the top's cells and cell area by 6%. The sign-off figures are ``--only slack`` runs on each
 layout, the flat figures ``make flat-timing``.
