@@ -11,70 +11,74 @@ and MBIST.
 
 ![The top, routed: eight slices in two mirrored rows about the spine](runs/snoop_responder.png)
 
-**Status: not signed off.** Both levels are routed to GDS; the open items are listed below and in
-`signoff/pending`.
+**Status: not signed off.** Both levels are routed to GDS and pass their whole sign-off runs
+(SIGNOFF PASS at both levels), but one target that the project's own checks measure is missed:
+quarter-load power is 47.9% of full load against 40% (see below and `signoff/pending`).
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of the slice (09:05, layout of commit 17fd44f) and of
-the top (10:12, commit bec834e), and from the project's own checks on those layouts (10:13).
-Estimates that rest on the SRAMs' typical-only timing views are marked so by sign-off.
+Figures come from the whole sign-off runs of the slice (13:27 to 13:49, layout of commit 04d6cc1)
+and of the top (14:08 to 14:41, commit a05727f, the same RTL and slice), recorded in
+`runs/signoff.csv`, and from the project's own checks on those layouts (14:09 to 14:20). Paths
+through the SRAMs rest on their typical-only timing views and are estimates, as sign-off notes.
 
 | target | limit | slice | top | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +63.7 ps | +19.9 ps | sign-off `slack`, every mode |
-| hold at FF (8 ps uncertainty) | >= 0 | +11.0 ps | +11.2 ps | sign-off `slack` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +55.0 ps | +51.0 ps | sign-off `slack`, every mode |
+| hold at FF (8 ps uncertainty) | >= 0 | +10.6 ps | +7.5 ps | sign-off `slack` |
+| setup and hold flat across the hierarchy | >= 0 | -- | +40.3 ps / +5.1 ps | `make flat-timing`, every mode |
+| `clk_en` at each slice's root gate | top side <= 250 ps | -- | 195.6 ps at most, gate check +416.9 ps | `make flat-timing` |
 | snoop to response | <= 8 cycles | -- | 6 | bench `+test=latency` |
 | snoop to first data beat | <= 10 cycles | -- | 9 | bench `+test=latency` |
 | snoop rate, full load | >= 97% | -- | 100% | bench `+test=workload` |
 | data rate, full load | >= 97% | -- | 100% | bench `+test=workload` |
-| cells (synthesized; limit is twice the estimate) | 46,000 / 26,000 | 24,806 (23,000 planned) | 14,184 own (13,000 planned) | sign-off `size` |
-| placed cells, with tree and repair | -- | 30,219 | 26,252 own | sign-off `placement` |
+| cells (synthesized; limit is twice the estimate) | 46,000 / 26,000 | 24,806 (23,000 planned) | 14,242 own (13,000 planned) | sign-off `size` |
+| placed cells, with tree and repair | -- | 30,475 | 27,059 own | flow's final report |
 | outline | top about 1.4:1 | 98.874 x 126.360 um | 451.44 x 322.38 um, 1.400 | floorplan scripts |
-| starting utilization after the scan swap | 54% | 53.9% | -- | slice floorplan record |
+| starting utilization after the scan swap | 54% | 54.0% | -- | `make check-floorplan` |
 | channels between slices | <= 12 um | -- | 11.718 um (spine 49.14 um) | top outline script |
-| static IR drop at full load | 0.6% / 1.8% | 0.28% | 0.24% | sign-off `ir` |
-| full-load power | -- | 17.4 mW (10.8 in SRAMs) | 17.6 mW, the top's own cells | sign-off `power` |
-| SLVT share | <= 35% | 7.9% | 7.0% | `make check-gating` |
+| static IR drop at full load | 0.6% / 1.8% | 0.33% | 0.63% | sign-off `ir` |
+| full-load power | -- | 17.5 mW (10.9 in SRAMs) | 18.4 mW in the top's own cells, 158.2 mW with the slices | sign-off `power` |
+| idle power, standard cells | <= 15% of full | -- | 8.3% of 71.0 mW | `make check-power` |
+| quarter-load power, standard cells | <= 40% of full | -- | **47.9%** (open) | `make check-power` |
+| SLVT share | <= 35% | 8.2% | 14.3% | `make check-gating` |
 | flops behind clock gates, whole block | >= 92% | 100% (root gate) | 99.2% of the block's 68,360 flops | `make check-gating` |
-| scan chains | <= 600 flops | 18 of 437-438 | 12 of 446-448, 156 in all | `make check-scan` (flush through every chain) |
+| scan chains | <= 600 flops | 18 of 437-438 | 12 of 448, 156 in all | `make check-scan` (flush through every chain) |
 | no unknown control output after reset | every output | pass | pass | `make check-reset` (RTL and final netlists) |
-| DRC, LVS, routing, antennas | clean | pass | LVS and routing pass; DRC fails M4.W.3 (342 markers in the windows checked) | sign-off `drc`, `lvs`, `routing` |
+| DRC, LVS, routing | clean | pass | pass (the slices' GDS merged) | sign-off `drc`, `lvs`, `routing` |
 | line and branch coverage | >= 90% | 99.2% / 98.7% | 99.6% / 99.1% | sign-off `coverage` |
-| mutants, control logic | >= 70% | 60% (open) | 60% (open) | sign-off `mutants` |
-| idle and quarter-load power | <= 15% / <= 40% of full | not measured | not measured | open |
-| flat timing across the hierarchy | >= 0 | not run | not run | open |
+| mutants, all / control logic | >= 85% / >= 70% | 100% / 90% | 100% / 95% | sign-off `mutants` |
 
 ## Closed and open
 
-The RTL is frozen as of commit bec834e, with the outlines above (slice 98.874 x 126.360 um,
-top 451.44 x 322.38 um). A later RTL change needs a reason from a report, a review or a failing
-test.
+The RTL was frozen at commit bec834e with the outlines above (slice 98.874 x 126.360 um, top
+451.44 x 322.38 um). One change followed, with its report line: the data merge's pending counts
+are picked by the grant at the end (commit 46446a5), because sign-off's slack check had
+`d2h_data_ready` to `pending_count` at -31.7 ps. It changes no behavior and the equivalence
+check proves the netlists against it. A later RTL change needs a reason from a report, a review
+or a failing test.
 
 Closed:
 - Specification (`doc/interface.rst`), plan, review table, integration notes, and the two
   protocol models, which pass (`make model`, about 4 minutes).
-- RTL of both levels, the testbench with its reference model (15 of 15 items pass at both levels,
-  also on the synthesized and final netlists from random starts), coverage.
-- Both levels routed to GDS; at the slice every sign-off check passes but mutants and the record;
-  at the top, see below.
+- RTL of both levels, the testbench with its reference model (15 of 15 items at both levels, also
+  on the synthesized and final netlists from random starts), coverage and mutants.
+- Both levels routed to GDS with their views, and both pass their whole sign-off runs (excerpts
+  in `runs/signoff/`). The top's DRC markers of rule M4.W.3 came from the slice's power grid over
+  its request SRAM and are gone (run record "Rule M4.W.3 and the top's timing after the grid
+  change").
+- Flat timing across the hierarchy in every mode at SS and FF, with each slice copy's parasitics
+  and each copy's `clk_en` gating check.
 - The project's own checks: scan flush through all 156 chains, four-state reset run, clock-gating
-  and SLVT shares, floorplan and scan targets, the placement's supply check.
+  and SLVT shares, floorplan and scan targets, the placement's supply check, the power ratios;
+  each was seen to fail on its bad case (`make checks-bad`).
 
 Open (also in `signoff/pending`):
-- Control mutants at both levels: 12 of 20 caught against 14. The survivors sit in the slices'
-  snoop queues; the testbench needs directed cases that fill every slice's queue.
-- Idle and quarter-load power: the ratio script exists (`make check-power`) but the activity of
-  the quarter and idle runs has not been turned into power reports yet.
-- Flat timing across the hierarchy, including the clock-gating check of each slice's `clk_en`
-  at its root gate, has not been run; the top is timed against the slice's Liberty views.
-- The record of the main figures (`runs/signoff.csv`) for the slice.
-- DRC at the top: 342 markers of rule M4.W.3 (an M4 wire whose width is an even multiple of the
-  minimum) in the 304 windows checked, none in the slice. The top's M4 wires of twice the
-  minimum width have not been traced to their source yet.
-- The top's levels check: it found no whole run of the slice on the slice's GDS, because a later
-  run of the slice's lock check emptied that run's folder. The slice's GDS is the one its whole
-  run at 09:05 judged.
+- Quarter-load power: 47.9% of full load against 40%. Each slice's root gate stays open in 54%
+  of quarter-load cycles, and the clock trees below the root gates and the top's own tree do not
+  scale with the load. The cures (gating a slice's tree in parts, fewer and closer fine-grained
+  gates) change the plan and need its review; the run record "Power of the three workloads" has
+  the figures.
 
 The design is not signed off.
 
@@ -88,7 +92,7 @@ The design is not signed off.
 | `constraints/` | SDC by level and mode (func, shift, mbist) |
 | `flow/` | the layout flow's settings and hook scripts for both levels |
 | `tools/` | everything that names the team's tools, with their versions (`tools/README.rst`) |
-| `scripts/` | the project's own checks (scan flush, four-state reset, gating and SLVT shares, power ratios, floorplan) |
+| `scripts/` | the project's own checks (scan flush, four-state reset, gating and SLVT shares, power ratios, flat timing, floorplan) |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | the plan, the interface specification, the review table, the models, integration notes |
 | `runs/` | the run table, run records, sign-off excerpts and layout pictures |
@@ -104,10 +108,9 @@ the project's sign-off. `make model` also needs the `rumur` package, which it in
 |---|---|
 | `make ci` | the test command: CI runs it through `.ci/run` |
 | `make synth-slice`, `make synth-top` | synthesis of each level |
-| `make final-slice` | the slice from netlist to GDS and views |
-| `make top-finish` | the top from netlist to GDS, with the slice's views |
+| `make slice`, `make top` | each level from netlist to GDS; the slice also writes the views the top reads |
 | `make model` | both protocol models (outside CI, about 4 minutes) |
-| `make checks` | the project's own checks on the current netlists and layouts |
+| `make checks` | the project's own checks on the final layouts, power runs and flat timing included |
 | `make signoff` | whole sign-off of the slice, then the top |
 
 `build/` holds every result; nothing in it is committed.
