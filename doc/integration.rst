@@ -298,10 +298,6 @@ The worst setup path lies inside a slice, 14.7 ps short of the slice's own sign-
 Status
 ------
 
-The design is not signed off. Both levels have been synthesized, placed and routed with no router
-violations. The slice meets setup at the slow corner (+24.4 ps in the layout flow, +53.5 ps in the
-sign-off slack check) and hold at the fast corner (+8.5 ps). The top was laid out before its
-snoop and write-back readies were moved onto registered credits, and its functional setup was
-64.4 ps short at the slow corner on the ``cc_wb_ready`` path and up to 8.6 ps short on three
-paths from the slices' responses into the response merge, with hold at +10.2 ps. The top is to be
-laid out again.
+Both levels pass their whole sign-off runs on the final layouts, and flat timing across the
+hierarchy passes in every mode. The design is not signed off, because quarter-load power is 47.9%
+of full load against the specification's 40%. The README lists the figures.

@@ -475,16 +475,16 @@ so we sign off at full-load power against 2.4%, shared out between the levels be
 add.
 
 ========== ================== ====================== =========================
-level      at full load       at 1.25 x full load    layout run (estimate)
+level      at full load       at 1.25 x full load    sign-off, final layout
 ========== ================== ====================== =========================
-slice      0.6%               0.75%                  0.70%
-top        1.8%               2.25%                  0.52%
-total      2.4%               3.0%                   1.22%
+slice      0.6%               0.75%                  0.33%
+top        1.8%               2.25%                  0.63%
+total      2.4%               3.0%                   0.96%
 ========== ================== ====================== =========================
 
-The last column is the layout flow's own drop analysis, on assumed activity. These figures are
-estimates until sign-off's drop check runs. The slice reads over its share and the top well under
-its own, and the sum is about half the total.
+The last column is sign-off's static drop at full-load power, from the whole runs of both levels
+(the top's with each slice at its own run's power, fed at the bumps). Both levels sit under their
+shares, and the sum is well under the total.
 
 For IR each ``fakeram7_64x256`` counts 4.0 mW and each ``fakeram_32x46`` 1.2 mW, their figures at
 one access per cycle, 41.6 mW for all sixteen. At full load a write-back SRAM averages about a
@@ -551,47 +551,40 @@ Layers and cells
 ----------------
 
 Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. SLVT cells are at
-most 35% of the cells at each level. The layout runs use 7.7% in the slice and 7.0% in the top.
+most 35% of the cells at each level. The final layouts use 8.2% in the slice and 14.3% in the top.
 
 Layout runs
 -----------
 
-Both levels have been placed and routed, the top on the routed slice's views.
+Both levels have been placed and routed, the top on the routed slice's views, and both pass their
+whole sign-off runs. The final layouts give:
 
 ========================= =================================== ===================================
                           slice                               top (own cells)
 ========================= =================================== ===================================
-die                       97.200 x 129.060 um                 451.44 x 322.38 um
-utilization               54% at the start, 58.7% after       --
-                          repair
-cells                     31,161                              26,248
-SLVT                      7.7%                                7.0%
-setup, SS                 +24.4 ps in the flow, +53.5 ps in   +15.4 ps in the flow
-                          sign-off's slack check
-hold, FF                  +8.5 ps                             +11.8 ps
+die                       98.874 x 126.360 um                 451.44 x 322.38 um
+utilization               54.0% at the start                  --
+cells, placed             30,475                              27,059
+SLVT                      8.2%                                14.3%
+setup, SS (sign-off)      +55.0 ps                            +51.0 ps
+hold, FF (sign-off)       +10.6 ps                            +7.5 ps
+static drop at full load  0.33%                               0.63%
 router violations         0                                   0
-static drop (estimate)    0.70%                               0.44%
 ========================= =================================== ===================================
 
-The first routed top on the routed slice ended 98 ps short, over 154 functional ends. Most of
-it had two causes. The placer drew the port registers towards their loads in the middle of the
-die, so that ``cc_req_addr`` reached the ``req_valid`` flops 305 um from the east edge and the
-release merge's output register sat 230 um from ``cc_rel``. And logic that the slices' late
-outputs passed through was shared or deep: the data merge's committed count ran through the
-arbiter and an adder, the clock enables shared the merge's request OR, and the write-back
-ready ran through the credit adder behind the far-reaching one-hot valids. The port registers
-of each interface are now moved to their end of the spine after global placement and held
-there while the rest is placed, the counters read their own copies of the valids, and the
-late signals pick between values worked out from flops. The upper row's scan chains come in
-from the north edge (see `Floorplan`_). The same top then met functional setup at the slow
-corner in the flow with 15.4 ps to spare.
+The first routed top on the routed slice ended 98 ps short, over 154 functional ends. The port
+registers had been drawn towards their loads in the middle of the die, and logic behind the
+slices' late outputs was shared or deep. The port registers of each interface are now moved to
+their end of the spine after global placement, the counters read their own copies of the valids,
+and the late signals pick between values worked out from flops. A later change of the slice's
+power grid moved its timing views by up to 30 ps a pin and the top by 65 ps, which the repairs'
+price of area, a late pick of the data merge's pending counts and stronger enable flops made up.
+The run records give each step.
 
 Setup is given for functional paths, leaving out those from ``test_mode``, ``scan_en`` and
-``mbist_mode``, which every sign-off mode holds constant. Two ends from ``mbist_mode`` still
-fail the flow's own check by up to 21.5 ps. Sign-off's slack check on this layout passes in
-every mode, with its worst setup at +19.9 ps (functional and memory test modes at the slow
-corner, from ``d2h_data_ready`` into the data merge's pending counts) and its worst hold at
-+11.2 ps (fast corner). Its other checks were not run, and the design is not signed off.
+``mbist_mode``, which every sign-off mode holds constant. Flat timing across the hierarchy meets
+setup by 40.3 ps and hold by 5.1 ps in every mode. Quarter-load power misses its limit (47.9% of
+full load against 40%), so the design is not signed off.
 
 Known risks
 -----------
