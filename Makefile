@@ -72,4 +72,9 @@ signoff-slice:
 signoff-top:
 	$(SIGNOFF) run signoff/snoop_responder.toml
 
-signoff: signoff-slice signoff-top
+# Both levels from a clean checkout to GDS, the whole sign-off of each, then the project's own checks
+signoff:
+	$(MAKE) all
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) checks

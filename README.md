@@ -111,6 +111,6 @@ the project's sign-off. `make model` also needs the `rumur` package, which it in
 | `make slice`, `make top` | each level from netlist to GDS; the slice also writes the views the top reads |
 | `make model` | both protocol models (outside CI, about 4 minutes) |
 | `make checks` | the project's own checks on the final layouts, power runs and flat timing included |
-| `make signoff` | whole sign-off of the slice, then the top |
+| `make signoff` | both levels to GDS, the whole sign-off of the slice and then the top, then `make checks` |
 
 `build/` holds every result; nothing in it is committed.
