@@ -13,3 +13,8 @@ set_signoff_parts -noise_cures 0
 # repair closes the ends within reach instead of stopping at them. With those prices the repairs
 # took out the buffers of three input ports, which sign-off's electrical check wants kept.
 set_opt_config -area_per_period 20 -close_reachable 1 -keep_port_buffers 1
+
+# The stage reports' table of failing ends, one line an end with slack and start, as TSV
+proc top_failing_paths {scene file} {
+  report_failing_paths -scene $scene -format tsv -bits -slack_max 100 -file $file
+}
