@@ -9,11 +9,12 @@ proc top_stage_report {stage} {
   set block [ord::get_db_block]
   set report [open $::env(REPORTS_DIR)/top_$stage.rpt w]
 
-  # Setup at the slow corner, summed over the failing ends. Ends reached from test_mode, scan_en
-  # and mbist_mode are kept apart: the flow times them at the functional clock, and every mode
-  # holds them constant.
+  # Setup at the slow corner, summed over the failing ends. The table of ends comes from the
+  # layout tool's own report, which its load script defines as top_failing_paths. Ends reached
+  # from test_mode, scan_en and mbist_mode are kept apart: the flow times them at the functional
+  # clock, and every mode holds them constant.
   set failing $::env(REPORTS_DIR)/top_${stage}_failing_slow.tsv
-  report_failing_paths -scene slow -format tsv -bits -slack_max 100 -file $failing
+  top_failing_paths slow $failing
   set in [open $failing]
   set columns [split [gets $in] "\t"]
   set slack_column [lsearch -exact $columns slack]
