@@ -16,7 +16,9 @@ M4 fills the pin's 96 nm height. The write-back SRAM's 0.12 um straps take the k
 whose M4 is 24 nm high. The slice's own sign-off had passed DRC. It checks sampled windows, and we
 did not look up whether one of them covered the request SRAM. A generated via of one row (``-max_rows 1``) kept the 96 nm M4 with a
 wider enclosure, so the request SRAM's straps are now 0.12 um wide as well. The rule then found
-nothing in the slice or the top.
+nothing in the slice or the top. Sign-off's DRC, which checks sampled windows, passed on the new
+layouts in the whole runs and on other draws of windows (the slice with ``--seed 2`` and ``3``,
+the top with ``--seed 2``).
 
 Top timing
 ----------

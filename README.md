@@ -66,12 +66,14 @@ Closed:
 - Both levels routed to GDS with their views, and both pass their whole sign-off runs (excerpts
   in `runs/signoff/`). The top's DRC markers of rule M4.W.3 came from the slice's power grid over
   its request SRAM and are gone (run record "Rule M4.W.3 and the top's timing after the grid
-  change").
+  change"). Sign-off's DRC checks sampled windows (36 of 130 at the slice, 304 of 1,518 at the
+  top); the slice also passed two other draws (`--seed 2` and `3`, 13:14) and the top one
+  (`--seed 2`, 15:03 to 15:28).
 - Flat timing across the hierarchy in every mode at SS and FF, with each slice copy's parasitics
   and each copy's `clk_en` gating check.
 - The project's own checks: scan flush through all 156 chains, four-state reset run, clock-gating
-  and SLVT shares, floorplan and scan targets, the placement's supply check, the power ratios;
-  each was seen to fail on its bad case (`make checks-bad`).
+  and SLVT shares, floorplan and scan targets, the placement's supply check and the idle power
+  ratio; each check was seen to fail on its bad case (`make checks-bad`).
 
 Open (also in `signoff/pending`):
 - Quarter-load power: 47.9% of full load against 40%. Each slice's root gate stays open in 54%
