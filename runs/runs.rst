@@ -19,7 +19,7 @@ slice-route-1 (07:28)     slice        GDS            +24.4      0          +8.5
 slice-route-2 (08:16)     slice        GDS            +63.7 (4)  0          +11.0 (4) 0          0         5,358
 top-route-2 (09:00)       top          GDS            -98.0 (3)  -2,213.6   +7.6      --         0         3,879
 top-route-3 (10:01)       top          GDS            +19.9 (4)  0          +11.2 (4) --         0         3,927
-slice-route-3 (12:01)     slice        GDS            +21.4 (5)  0          +11.2 (5) --         0         5,384
+slice-route-3 (12:01)     slice        GDS            +55.0 (4)  0          +10.6 (4) --         0         5,384
 top-route-4 (12:05)       top          GDS            -31.7 (4)  -219.2     +11.2 (4) --         0         3,778
 top-route-5 (12:44)       top          GDS            +21.3 (4)  0          +7.5 (4)  --         0         4,012
 top-route-6 (14:07)       top          GDS            +51.0 (4)  0          +7.5 (4)  --         0         4,025
@@ -32,7 +32,6 @@ Notes on the table:
 * (3) Functional paths only. Paths from ``test_mode`` and ``scan_en``, which every sign-off mode
   holds constant, are left out.
 * (4) Sign-off's slack check, on extracted parasitics at every corner.
-* (5) The flow's final report, on extracted parasitics, functional paths only.
 
 Records:
 
