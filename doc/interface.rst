@@ -188,7 +188,7 @@ Registers
 offset   name          access reset          fields
 ======== ============= ====== ============== ==============================================================
 ``0x00`` ``ID``        RO     constant       ``0x534E0100``
-``0x04`` ``CTRL``      RW     ``0x104``      [7:0] ``HYSTERESIS``: cycles a slice clock stays on after the
+``0x04`` ``CTRL``      RW     ``0x100``      [7:0] ``HYSTERESIS``: cycles a slice clock stays on after the
                                              slice goes idle; [8] ``GATE_EN``: 1 lets idle slices stop
 ``0x08`` ``COMMAND``   WO     --             [0] ``CLEAR_ERRORS``: writing 1 clears the error counters once
 ``0x0C`` ``STATUS``    RO     --             [0] ``MBIST_DONE``, [1] ``MBIST_FAIL``, [2] ``CORE_RESET``
@@ -374,6 +374,9 @@ Clock gating of slices
 With ``GATE_EN`` set, a slice's clock stops when the slice has been idle for ``HYSTERESIS``
 cycles and no message is on its way to it. A message to a stopped slice starts its clock with no
 loss of latency. Gating is invisible at the ports, except in power.
+
+``HYSTERESIS`` resets to 0. Waking a slice costs no latency, so a clock kept on after the slice's
+work ends only draws power, and the power targets hold with every register at its reset value.
 
 Memory test
 ~~~~~~~~~~~

@@ -285,8 +285,8 @@ Register reset alone
    ``s_axi_aresetn`` must stay low across at least two ``axi_clk`` edges. It returns the
    registers to their defaults and, registered on ``clk``, clears the error counters, while
    traffic goes on. No register may have a default that would disturb traffic, and none does
-   (``CTRL`` resets to ``0x104``, gating on with a hysteresis of 4 cycles, which is invisible at
-   the ports).
+   (``CTRL`` resets to ``0x100``, gating on with no hysteresis, which is invisible at the
+   ports).
 
 Both together
    The two are independent. Released together, traffic starts at R+4 and AXI at the first
@@ -315,7 +315,7 @@ register, so the enable is set at e1 and the slice's first clock edge is e2.
 A message must keep the enable on until the slice's own ``busy`` can take over. The slice
 registers ``busy`` at e3, the top samples it at e4, and it holds the enable from e5 on. Every
 message steered to a slice therefore holds that slice's enable for at least four cycles. After
-``busy`` falls, the enable stays on for ``HYSTERESIS`` more cycles (4 after reset), and with
+``busy`` falls, the enable stays on for ``HYSTERESIS`` more cycles (none after reset), and with
 ``GATE_EN`` clear a slice never stops. The enable flop resets to 1, and ``mbist_mode`` holds every
 enable on.
 
