@@ -2,111 +2,84 @@ Snoop responder integration notes
 =================================
 
 The snoop responder is delivered as one hardened block, ``snoop_responder``, which contains eight
-copies of the hardened slice ``snoop_slice`` and 16 SRAMs. The chip places it once for each x16
-CXL port, between that port's link layer on its west side and the accelerator's cache controller
-on its east side. Its outline is about 445 um by 327 um.
-Ports, messages and registers are specified in the Snoop responder interface, which these notes
-do not repeat.
+copies of the hardened slice ``snoop_slice`` and, inside the slices, 16 SRAMs. The top has no
+memory of its own. The chip places the block once for each x16 CXL port, between that port's link
+layer on its west side and the accelerator's cache controller on its east side. Ports, messages
+and registers are specified in the Snoop responder interface, which these notes do not repeat.
 
-Hand-off views
---------------
+The figures below that describe the delivered layout come from ``make views`` of 2026-12-20 at
+17:00 UTC (commit 3149c7c), run on the slice's final database of 12:01 and the top's of 14:03.
+Those are the layouts of the whole sign-off runs, built from commits 04d6cc1 (slice) and a05727f
+(top), and later RTL changes are not in them. Every rebuilt layout needs a new ``make views``,
+and its ``MANIFEST.txt`` names the database and the time.
 
-``make handoff`` builds the views of both levels and puts them in
-``build/handoff/snoop_responder/`` and ``build/handoff/snoop_slice/``. The chip needs only the
-top's views. The slice's are delivered for reference and for a flat timing run.
+Outline and pins
+----------------
 
-========== ================================================ ===========================================
-view       files, for the top                               notes
-========== ================================================ ===========================================
-GDS        ``snoop_responder.gds``                          slices and SRAMs merged in
-LEF        ``snoop_responder.lef``                          pins, obstructions on M1 to M9
-Liberty    ``snoop_responder_slow.lib``,                    one file a corner
-           ``snoop_responder_fast.lib``
-netlist    ``snoop_responder.v``                            scan stitched, slices as instances of
-                                                            ``snoop_slice``
-SPEF       ``snoop_responder_slow.spef``,                   top level, and each slice has its own
-           ``snoop_responder_fast.spef``
-SDC        ``snoop_responder_func.sdc``,                    one file a mode
-           ``snoop_responder_shift.sdc``,
-           ``snoop_responder_mbist.sdc``
-========== ================================================ ===========================================
+The block is 451.44 um wide and 322.38 um high. The slices stand in two rows of four, and the
+spine between the rows runs east to west at mid-height (y = 136.62 to 185.76 um, 49.14 um). The
+link and cache controller pins sit in that band, so their wires reach the spine without crossing
+a slice. The table is read from the block's LEF abstract. Positions are along the edge, from the
+west end of the north and south edges and from the bottom of the west and east edges.
 
-The slice's views have the same names with ``snoop_slice``. The power report for the three
-workloads and the MBIST simulation on the final netlist come with the top's views.
+==================================================== ====== ========== ===========================
+ports                                                edge   layers     position (um)
+==================================================== ====== ========== ===========================
+``h2d_req_*``, ``h2d_rsp_*``, ``d2h_rsp_*``,         west   M4, M6     136.7 to 185.7
+``d2h_data_*``
+``clk``, ``rst_n``, ``axi_phase``                    west   M4         162.2, 167.1, 145.8
+``cc_req_*``, ``cc_wb_*``, ``cc_rel_*``              east   M4, M6     150.2 to 185.7
+``s_axi_*``, with ``s_axi_aresetn``                  north  M5, M7     229.0 to 278.2
+``s_axi_wdata[31:9]``, ``s_axi_wstrb[3:2]``          north  M5, M7     0.8 to 1.5 and 448.4 to
+                                                                       450.6
+``scan_in``, ``scan_out`` of slices 1, 3, 5 and 7    north  M5, M7     55.8 to 393.7
+``scan_in``, ``scan_out`` of slices 0, 2, 4 and 6    south  M5, M7     55.8 to 444.3
+and bits 144 to 155
+``test_mode``, ``scan_en``                           south  M5, M7     225.6, 229.8
+``mbist_mode``, ``mbist_start``, ``mbist_done``,     south  M5, M7     271.2 to 272.8
+``mbist_fail``
+``VDD``, ``VSS``                                     whole  M7, M8, M9 straps over the whole block
+==================================================== ====== ========== ===========================
 
-======== ================================= ========
-corner   conditions                        RC
-======== ================================= ========
-slow     SS, 0.63 V, 100 C                 maximum
-fast     FF, 0.77 V, 0 C                   minimum
-======== ================================= ========
+``s_axi_wdata[31:9]``, ``s_axi_wstrb[3:2]`` and ``h2d_rsp_cqid[11:8]`` are read by nothing,
+because no register has a writable bit above bit 8 and CQID bits 11 to 8 are ignored on a GO. The
+layout put the unread AXI bits at the corners of the north edge, and they have no arcs in the
+timing views. The upper row's scan ports are on the north edge because from the south a chain's
+input would pass the lower row and the spine before it reached its slice. Exact pin shapes are in
+the LEF, and ``pins.txt`` beside it lists every port with its edge, layers and span.
 
-Each Liberty view is written with only its own corner loaded, from constraints that set no
-driving cell on the clock port. The clock-to-output in the view therefore holds no port driver,
-and the chip adds its own.
+The LEF blocks M1 to M9 over the whole block, so the chip routes nothing across it. Signals reach
+the pins from outside the outline, and power comes from the bumps above.
 
-Ports
------
+Placement
+---------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 30 20
-
-   * - ports
-     - edge
-     - layers
-   * - ``h2d_req_*``, ``h2d_rsp_*``, ``d2h_rsp_*``, ``d2h_data_*``
-     - west, within the spine's height
-     - M4, M6
-   * - ``clk``, ``rst_n``, ``axi_phase``
-     - west, at the spine
-     - M4, M6
-   * - ``cc_req_*``, ``cc_wb_*``, ``cc_rel_*``
-     - east, within the spine's height
-     - M4, M6
-   * - ``s_axi_*`` (with ``s_axi_aresetn``)
-     - north
-     - M5, M7
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_*``
-     - south
-     - M5, M7
-   * - ``VDD``, ``VSS``
-     - whole area
-     - M9
-
-The spine runs east to west across the middle of the block, between the two rows of slices, so
-the link and cache controller pins sit in a band about 48 um tall at mid-height. The exact
-positions are in the LEF. The block uses every metal layer, M8 and M9 for its power mesh, so the
-chip routes nothing over it.
-
-The budgets below are the specification's limits. The chip's own path to or from a pin must fit
-in the delay given, with the block's driver and load as assumed.
-
-======================== =========== ============ ============ ===================
-ports                    clock       input delay  output delay driver, load
-======================== =========== ============ ============ ===================
-``h2d_*``, ``d2h_*``     ``clk``     0.40 ns      0.40 ns      BUFx4, 5 fF
-``cc_*``                 ``clk``     0.55 ns      0.55 ns      BUFx4, 10 fF
-``s_axi_*``              ``axi_clk`` 0.90 ns      0.90 ns      BUFx4, 5 fF
-======================== =========== ============ ============ ===================
-
-The minimum delay is 0 on every port, and hold is met at the pin with that. Every ready and valid
-driven by the block comes from a flop. The clock, reset and test ports have the budgets in the
-delivered SDC.
-
-``h2d_req_ready`` and ``cc_wb_ready`` are high only while every slice has room for two more
-snoops or beats. A run of write-back beats to one slice, or a slice full of held snoops, can
-therefore stall the whole channel, and both readies rise again without any action from outside.
+The chip holds two instances, one for each x16 port. They are the same block with the same
+views, and each is wired to its own port's link layer. The pin map assumes the block is
+placed unrotated, with its link layer to the west and its cache controller to the east. A
+mirrored or rotated placement moves these edges. Each instance must also sit under the chip's
+bump grid as described in `Power grid and bumps`_.
 
 Clocks
 ------
 
-``clk`` is the 1.0 GHz core clock. Its tree starts at the port, and the insertion delay is in
-the Liberty views. In scan shift the same port carries the 100 MHz scan clock.
+``clk`` is the 1.0 GHz core clock. Its tree starts at the port, and the Liberty views carry the
+block's insertion delay, so the chip balances its own launching and capturing flops to it:
 
-The block makes ``axi_clk`` itself, with a clock gate on ``clk`` that passes every other pulse.
-``axi_phase`` selects which. It must come from a flop on ``clk`` in the clock source, toggling
-every cycle and high in each cycle that ends on an ``axi_clk`` rising edge:
+====== ===================== =====================
+corner insertion, min (ps)   insertion, max (ps)
+====== ===================== =====================
+SS     389.5                 460.7
+TT     299.5                 351.5
+FF     247.2                 289.0
+====== ===================== =====================
+
+These are the views' clock tree arcs at the smallest clock slew. In scan shift the same port
+carries the 100 MHz scan clock.
+
+The block makes ``axi_clk`` itself, with a clock gate on ``clk`` (``u_axi_gate``) that passes
+every other pulse. ``axi_phase`` selects which. It must come from a flop on ``clk`` in the chip's
+clock source, toggling every cycle and high in each cycle that ends on an ``axi_clk`` rising edge:
 
 ================================= ===== ===== ===== =====
 ``clk`` cycle                     n     n+1   n+2   n+3
@@ -116,14 +89,21 @@ every cycle and high in each cycle that ends on an ``axi_clk`` rising edge:
 ================================= ===== ===== ===== =====
 
 ``axi_phase`` drives a clock gate enable, so it is timed against the gate's clock, which runs
-ahead of the block's registers. It must never be reset, stopped or held, in either reset or in
-MBIST, because ``axi_clk`` must keep running for the AXI reset to reach its flops. The AXI master
-must be clocked by the same rising edges, from the same ``clk`` and phase, with its tree balanced
-to the block's insertion delay. No path between the two domains is asynchronous, and the block
-has no synchronizer on its ports.
+ahead of the block's registers, and it gets 250 ps outside the block. It must never be reset,
+stopped or held, in either reset or in MBIST, because ``axi_clk`` must keep running for the AXI
+reset to reach its flops. The AXI master must be clocked by the same rising edges, from the same
+``clk`` and phase, with its tree balanced to the block's insertion delay. No path between the two
+domains is asynchronous, and the block has no synchronizer on its ports.
+
+The Liberty views hold no generated clock. Every arc, the AXI ports' included, is related to
+``clk``, so the AXI ports are checked against a 1 ns cycle at the chip unless the chip's
+constraints give them the two-cycle relation of ``axi_clk``.
 
 Resets
 ------
+
+Every flop of the block has a synchronous reset or none. ``clk`` must therefore run while
+``rst_n`` is low, and ``axi_phase`` must toggle as well while ``s_axi_aresetn`` is low.
 
 ``rst_n`` is the core reset, low active and synchronous to ``clk``. It clears every table, queue
 and pipeline, and the MBIST results, and leaves the registers and error counters alone. Let R be
@@ -135,7 +115,46 @@ the reset is never answered, so the link layer must not wait for its response.
 low across at least two ``axi_clk`` edges. It returns the registers to their defaults and clears
 the error counters, while traffic goes on.
 
-The two resets are independent and may be asserted together or alone, in any order.
+The two resets are independent and may be asserted together or alone, in any order. Released
+together, traffic starts at R+4 and AXI at the first ``axi_clk`` edge after the release. Leaving
+MBIST runs the core reset inside the block, with R the first edge at which ``mbist_mode`` is
+sampled low.
+
+Port budgets
+------------
+
+Each budget is the time that the chip's own path to or from a pin may take, counted from the mean
+clock arrival at the block's registers. The minimum delay is 0 on every port, and hold is met at
+the pin with that. Every ready and valid driven by the block comes from a flop.
+
+===================================== ================ =========================== ================
+ports                                 func and mbist   shift (``scan_clk``, 10 ns)  driver, load
+===================================== ================ =========================== ================
+``h2d_*``, ``d2h_*``                  400 ps, ``clk``  400 ps                      BUFx4, 5 fF
+``cc_*``                              550 ps, ``clk``  550 ps                      BUFx4, 10 fF
+``s_axi_*``                           900 ps,          900 ps                      BUFx4, 5 fF
+                                      ``axi_clk``
+``rst_n``                             400 ps, ``clk``  400 ps                      BUFx4
+``axi_phase``                         250 ps, ``clk``  250 ps                      BUFx4
+``test_mode``, ``scan_en``,           500 ps, ``clk``  500 ps                      BUFx4, 5 fF
+``scan_in``, ``scan_out``,
+``mbist_*``
+===================================== ================ =========================== ================
+
+The driver is BUFx4_ASAP7_75t_R on every input. Uncertainty is 30 ps for setup and 8 ps for hold
+on every clock, with 5% on-chip variation. The modes hold the test inputs by case analysis:
+
+====== ============= =========== ==============
+mode   ``test_mode`` ``scan_en`` ``mbist_mode``
+====== ============= =========== ==============
+func   0             0           0
+shift  1             1           0
+mbist  0             0           1
+====== ============= =========== ==============
+
+``h2d_req_ready`` and ``cc_wb_ready`` are high only while every slice has room for two more
+snoops or beats. A run of write-back beats to one slice, or a slice full of held snoops, can
+therefore stall the whole channel, and both readies rise again without any action from outside.
 
 Rules the block relies on
 -------------------------
@@ -183,37 +202,161 @@ whose line a snoop has already forwarded with GO_WritePull_Drop. A host that pul
 instead still gets one beat per cycle in total, because the block throttles the snoop ingress
 when snoop and pull data together ask for more.
 
+Power grid and bumps
+--------------------
+
+The block has one supply, ``VDD``, and ground, ``VSS``, with no power domains. Its mesh is on M8
+and M9, with M7 vias down to the slices' M6 straps. In the LEF both nets are pins on M7, M8 and
+M9, and on M9 they are full-height straps 1.6 um wide, VDD and VSS alternating every 3.2 um.
+
+Supply comes through bumps on M9 at a 50 um pitch over the whole block. The layout flow sets out
+63 bump sites, 9 columns by 7 rows, the first at (25.720, 11.190) um from the block's lower left
+corner. A site is VDD where its row and column add up to an even number, which gives 32 VDD and
+31 VSS in a checkerboard, and each bump feeds its own net's M9 straps under a 16 um pad. The
+chip's bump grid must land on these sites.
+
+The specification allows the block a static drop of 3% at 1.25 times full-load power from ideal
+sources at its bumps, which is 2.4% at full load, 0.6% for a slice and 1.8% for the top. The drop
+in the package and the bumps is outside that budget and is the chip's. Two analyses have been run,
+and neither is the drop at the bumps at full-load power:
+
+=================================== ============================== ==============================
+analysis                            result                         source
+=================================== ============================== ==============================
+full-load power                     158.2 mW, 18.4 mW of it in     sign-off ``power``, whole run
+                                    the top's own cells            of the top
+static drop at full-load power,     0.63% in the top, 0.33% in a   sign-off ``ir``, whole runs
+ideal supplies on every M9 pin      slice (on its M6 pins)
+shape of the net
+static drop at the 63 bump sites,   0.44% (VSS), 0.43% (VDD)       the layout flow's drop
+96.3 mW (the top's cells at 16.3                                   analysis of the top, 14:04
+mW, each slice at 10 mW)
+=================================== ============================== ==============================
+
+Idle slices stop their own clocks, so the block's current can change by the slices' share within
+a few cycles when traffic starts or stops.
+
+SRAMs
+-----
+
+Each slice holds one ``fakeram7_64x256`` (write-back data) and one ``fakeram_32x46`` (request
+metadata). The platform gives them a typical Liberty view only, and the same file is loaded at SS,
+TT and FF. The slice's constraints derate their cell delays by 0.90 early and 1.10 late in place
+of a corner. The slice's views, and so the top's, therefore carry every path through an SRAM at
+typical delay with that derate at all three corners, and those paths are estimates.
+
+The platform has no layout for either memory either. Their cells are empty in the delivered GDS,
+and the chip's GDS needs the memories' own layouts before DRC and LVS of the chip.
+
 Scan and MBIST
 --------------
 
 For scan, set ``test_mode`` to 1, which opens every clock gate, and ``scan_en`` to 1 for shift,
 with ``clk`` at 100 MHz. ``axi_phase`` has no effect then. The block has 156 chains, 144 in the
-slices (18 a slice) and 12 in the top, each of at most 550 flops (438 in a slice and 447 in the
-top as placed). Port bit ``scan_in[18s + i]`` feeds chain i of slice s, and ``scan_out[18s + i]``
-ends it, and bits 144 to 155 are the top's own chains. The chains are stitched in the layout, so
-their order is in the delivered netlist, and the RTL has ``scan_out`` tied low.
+slices (18 a slice) and 12 in the top. The project's scan check on the final netlists (14:10)
+counted 437 to 438 flops in each slice chain and 448 in each of the top's, against a limit of 550.
+Port bit ``scan_in[18s + i]`` feeds chain i of slice s, and ``scan_out[18s + i]`` ends it, and
+bits 144 to 155 are the top's own chains. Slice s stands in column s / 2 (rounded down) from the
+west, in the lower row for even s and the upper row for odd s. The chains are stitched in the
+layout, so their order is in the delivered netlist, and the RTL has ``scan_out`` tied low.
 
 For the memory test, raise ``mbist_mode`` with ``clk`` running and ``axi_phase`` toggling. The
 functional readies and valids go low. A pulse on ``mbist_start`` runs March C- on all 16 SRAMs at
 speed, in about 640 cycles. ``mbist_done`` then rises and ``mbist_fail`` shows whether any memory
 failed. The ``MBIST`` register has one sticky bit a memory, bit 2s for the write-back SRAM of
 slice s and bit 2s+1 for its request SRAM. When ``mbist_mode`` falls the block runs its core
-reset, with R the first edge at which ``mbist_mode`` is sampled low, and keeps the MBIST results.
-Snoops accepted before MBIST are not answered.
+reset and keeps the MBIST results. Snoops accepted before MBIST are not answered. The ``mbist``
+constraints time this mode at 1 GHz.
 
-Power
------
+Hand-off views
+--------------
 
-The block has one supply, ``VDD``, and ground, ``VSS``, with no power domains. Both come in
-through bumps on M9 at a 50 um pitch over the whole block, VDD and VSS alternating in a
-checkerboard that matches the M9 straps of the block's mesh. The block's static IR drop is signed
-off at full-load power from ideal sources at those bumps, at most 2.4% (0.6% in a slice and 1.8%
-in the top), which is 3% at 1.25 times full-load power. The drop in the package and bumps is the
-chip's. The layout flow's own analysis, on assumed activity, reads 0.70% in a slice and 0.52% in
-the top. These are estimates until the sign-off drop check runs.
+``make views`` writes the views of both levels from their final databases, into
+``build/views/snoop_responder/`` and ``build/views/snoop_slice/``. ``make views-top`` writes the
+top's alone. ``make views-slice`` writes the slice's and then brings the slice's views for the
+top's flow up to date, which lays the slice out again if its netlist or constraints have changed.
+Every call of ``make views`` writes the views anew from the layouts as they stand and builds a
+level's layout only if it is missing. The chip needs only the top's views. The
+slice's are delivered for flat timing, which reads the slice's netlist and SPEF for each copy.
 
-Idle slices stop their own clocks, so the block's current can change by the slices' share within
-a few cycles when traffic starts or stops.
+=============================== ============================================ =====================
+file                            contents                                     read by
+=============================== ============================================ =====================
+``snoop_responder.gds``         the flow's own stream-out with the slices'   KLayout, in the
+                                layouts merged in (SRAM cells empty)         chip's GDS merge
+``snoop_responder.lef``         outline, pins by edge and layer, VDD and     OpenROAD
+                                VSS, obstructions on M1 to M9                (``read_lef``)
+``snoop_responder_ss.lib``,     timing model of one corner, with the clock   OpenSTA
+``_tt.lib``, ``_ff.lib``        tree inside                                  (``read_liberty``)
+``snoop_responder.v``           final netlist, scan stitched, slices as      OpenSTA, simulation
+                                instances of ``snoop_slice``, without
+                                supply pins and physical-only cells
+``snoop_responder_pwr.v``       the same with ``VDD`` and ``VSS`` and every  LVS, power analysis
+                                tap, filler and decap
+``snoop_responder_ss.spef``,    parasitics of the top's own nets             OpenSTA
+``_tt.spef``, ``_ff.spef``                                                   (``read_spef``)
+``snoop_responder_func.sdc``,   each mode's constraints                      OpenSTA, with the
+``_shift.sdc``, ``_mbist.sdc``                                               netlist
+``pins.txt``, ``arcs.txt``,     pin map, corner comparison, file list
+``MANIFEST.txt``
+=============================== ============================================ =====================
+
+The slice's files have the same names with ``snoop_slice``.
+
+======== ============================ ======================================
+corner   conditions                   cells
+======== ============================ ======================================
+SS       0.63 V, 100 C                ASAP7 RVT, LVT and SLVT, SS
+TT       0.70 V, 25 C                 the same, TT
+FF       0.77 V, 0 C                  the same, FF
+======== ============================ ======================================
+
+Each Liberty view is written in a session of its own with only its corner's libraries loaded,
+because with several corners loaded the fast view would get the slow clock-to-output. It is
+written from the final database with that corner's SPEF, the flow's final constraints with every
+``set_driving_cell`` line left out, propagated clocks and no source latency. A driving cell on
+the clock port would be counted into every arc, so the chip adds its own driver instead. The
+top's view reads the slice's views that the top was built and signed off with.
+
+The SPEF files are extracted from the final database with the platform's extraction rules, by
+the same commands as the flow's final report, and match the flow's SPEF but for the last digit of
+a few values. The rules hold a single model, so the three files are one extraction under three
+names, and no corner has its own RC. They hold each level's own nets. A flat run reads the
+slice's SPEF once for each slice copy under its instance name (``read_spef -path``).
+
+The mode constraints are the files in ``constraints/``, read on the final database with all three
+corners loaded and the clock tree built, then written out plainly. Their port delays name a
+register clock pin near the mean clock arrival as reference (``-reference_pin``), so they apply to
+the netlist with its SPEF, not to the Liberty view.
+
+``make views`` then checks what it wrote. The run fails on a missing or empty file, a LEF without
+``VDD`` and ``VSS`` pins or without obstructions on routing layers, a signal pin without a shape,
+LEF pins that differ from the netlist's ports, a Liberty view without the level's cell and arcs,
+a SPEF or constraints file for another design, a GDS whose top cell is not the level, and an
+output whose clock-to-output is not smaller at each faster corner. ``make check-views-bad`` runs
+the same checks on a hand-made case and passes only if both reject it. The run above gave:
+
+========================================= ======== ======== ======== ==========================
+arc of the top's views, no load (ps)      SS       TT       FF       note
+========================================= ======== ======== ======== ==========================
+``clk`` to ``d2h_rsp_valid``              770.2    572.2    459.7
+``clk`` to ``cc_rel_valid``               676.7    488.4    381.2
+``clk`` to ``s_axi_rdata[0]``             668.2    483.3    378.8
+``clk`` to ``d2h_rsp_opcode[0]``          828.4    615.0    494.0    the latest output
+setup of ``h2d_req_valid``                -22.1    -42.0    -45.7
+hold of ``h2d_req_valid``                 261.6    215.2    188.8
+setup of ``axi_phase``                    43.1     19.4     14.4
+hold of ``s_axi_araddr[0]``               380.3    287.2    233.1    the largest hold
+========================================= ======== ======== ======== ==========================
+
+Each of the top's 1,179 timed ports read back at all three corners, and each output's
+clock-to-output falls from SS to TT to FF. The 29 unread inputs have no arcs. The hold figures
+are large because they count from the clock port and include the block's insertion delay, which
+the chip's launching flops, balanced to it, also have. The slice's hand-off views and the views
+that the top was built on gave the same figure at each of the slice's 830 ports.
+
+The checks do not cover LVS of the netlists against the GDS, DRC of the merged GDS, or the
+accuracy of the timing models against flat timing.
 
 Flat timing
 -----------
@@ -295,9 +438,25 @@ The worst setup path lies inside a slice, 14.7 ps short of the slice's own sign-
 (+55.0 ps), and the worst hold paths are inputs of the top, which the flat mean arrival makes
 18 ps tighter than on the views. Every ``clk_en`` check and budget was met.
 
-Status
-------
+Open items
+----------
 
 Both levels pass their whole sign-off runs on the final layouts, and flat timing across the
 hierarchy passes in every mode. The design is not signed off, because quarter-load power is 47.9%
 of full load against the specification's 40%. The README lists the figures.
+
+These points are open for the chip:
+
+* Quarter-load power is over its limit, as above. Its cures change the plan and need its review,
+  and any of them changes the layouts, whose views must then be written again.
+* The SRAMs have typical timing views and no layout. Paths through them are estimates at every
+  corner, and their layouts must come with the chip's GDS.
+* The extraction rules have one model, so the views have no RC corners.
+* The timing views relate the AXI ports to ``clk``, as described under `Clocks`_.
+* The specification gives ``scan_en``, ``scan_in`` and ``scan_out`` 2 ns of the 10 ns
+  ``scan_clk`` cycle in shift, while the delivered constraints give them 500 ps in every mode,
+  which is stricter.
+* The mode constraints name internal register pins and serve only with the netlist.
+* The static drop fed at the bump sites at full-load power has not been run. Sign-off fed each
+  net over all of its M9 pin shapes.
+* LVS and DRC of the block inside the chip, with the memories' layouts, have not been run.

@@ -1,0 +1,5 @@
+module views_bad (clk, d, q);
+  input clk;
+  input d;
+  output q;
+endmodule
