@@ -12,9 +12,13 @@ include tools/pnr_top.mk
 include tools/flat_timing.mk
 include tools/sim.mk
 include scripts/checks.mk
+include tools/views.mk
+include scripts/mbist_netlist.mk
+include scripts/power_groups.mk
 -include model/model.mk
 
-.PHONY: all slice top pictures bench early check-floorplan ci signoff-slice signoff-top signoff
+.PHONY: all slice top pictures bench early check-floorplan ci ci-steps ci-lock ci-slice ci-top signoff-slice \
+	signoff-top signoff
 
 all: slice top
 
@@ -46,16 +50,23 @@ check-floorplan: check-floorplan-slice check-floorplan-bad
 
 # Continuous integration: sources, bench and mutants, the slice through placement,
 # equivalence of its last netlist, constraints of both levels, floorplan targets
+# The steps run in this order, one make call each, so that CI can count the ones that ran
+CI_STEPS := ci-lock ci-slice ci-top place-slice check-supply-bad equiv-slice-placed early check-floorplan checks-bad
+
 ci:
+	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci-lock:
 	$(SIGNOFF) lock
+
+ci-slice:
 	$(SIGNOFF) run signoff/snoop_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_slice
+
+ci-top:
 	$(SIGNOFF) run signoff/snoop_responder.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
-	$(MAKE) place-slice
-	$(MAKE) check-supply-bad
-	$(MAKE) equiv-slice-placed
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) checks-bad
 
 # Small pictures of both routed levels for the repository, made from the flow's own
 runs/snoop_slice.png: build/snoop_slice/pnr/final.png
@@ -72,9 +83,11 @@ signoff-slice:
 signoff-top:
 	$(SIGNOFF) run signoff/snoop_responder.toml
 
-# Both levels from a clean checkout to GDS, the whole sign-off of each, then the project's own checks
+# Both levels from a clean checkout to GDS, the whole sign-off of each, the hand-off views, then the
+# project's own checks
 signoff:
 	$(MAKE) all
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
+	$(MAKE) views
 	$(MAKE) checks

@@ -36,8 +36,10 @@ SLICE_RESET_HARNESS = --harness tests/cases/reset_x/slice_reset_tb.sv --top slic
 	check-reset-netlist check-reset-slice-rtl check-reset-slice-netlist check-reset-bad \
 	check-scan check-scan-slice check-scan-top check-scan-bad check-power check-power-bad
 
-checks: check-gating check-reset check-scan check-power flat-timing
-checks-bad: check-gating-bad check-reset-bad check-scan-bad check-power-bad check-flat-timing-bad
+# The memory test's bad case runs on the final netlists, so it goes with the checks of the layouts
+checks: check-gating check-reset check-scan check-power flat-timing check-mbist-netlist check-mbist-netlist-bad
+checks-bad: check-gating-bad check-reset-bad check-scan-bad check-power-bad check-flat-timing-bad \
+	check-views-bad power-groups-bad
 
 # Clock-gated flops over the whole block and SLVT cells at each level
 check-gating: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
