@@ -34,12 +34,14 @@ SLICE_RESET_HARNESS = --harness tests/cases/reset_x/slice_reset_tb.sv --top slic
 
 .PHONY: checks checks-bad check-gating check-gating-bad check-reset check-reset-rtl \
 	check-reset-netlist check-reset-slice-rtl check-reset-slice-netlist check-reset-bad \
-	check-scan check-scan-slice check-scan-top check-scan-bad check-power check-power-bad
+	check-scan check-scan-slice check-scan-top check-scan-bad check-power check-power-bad bump-sources \
+	check-bump-sources cell-classes cell-classes-bad
 
 # The memory test's bad case runs on the final netlists, so it goes with the checks of the layouts
-checks: check-gating check-reset check-scan check-power flat-timing check-mbist-netlist check-mbist-netlist-bad
+checks: check-gating check-reset check-scan check-power flat-timing check-mbist-netlist check-mbist-netlist-bad \
+	check-bump-sources cell-classes
 checks-bad: check-gating-bad check-reset-bad check-scan-bad check-power-bad check-flat-timing-bad \
-	check-views-bad power-groups-bad
+	check-views-bad power-groups-bad cell-classes-bad
 
 # Clock-gated flops over the whole block and SLVT cells at each level
 check-gating: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
@@ -131,3 +133,29 @@ check-power-bad:
 		tests/cases/power_bad/quarter.json tests/cases/power_bad/idle.json \
 		> $(CHECK_OUT)/power_bad.log 2>&1
 	$(call bad_case,$(CHECK_OUT)/power_bad.log,^FAIL idle load: 20.0% of full load,1,1)
+
+# The bumps' feed points for sign-off's IR check, written by the top's flow and committed, since
+# sign-off reads them before any layout exists. The check fails when the layout's differ.
+BUMP_SOURCES := signoff/snoop_responder.bumps.toml
+
+bump-sources:
+	cp $(TOP_PNR)/power_sources.toml $(BUMP_SOURCES)
+
+check-bump-sources:
+	cmp $(TOP_PNR)/power_sources.toml $(BUMP_SOURCES) \
+		|| { echo "FAIL $(BUMP_SOURCES) differs from the layout's, run make bump-sources"; exit 1; }
+
+# Placed cells of both levels by class, against their synthesized netlists
+cell-classes:
+	mkdir -p $(CHECK_OUT)
+	set -o pipefail; $(CHECK_PYTHON) scripts/cell_classes.py \
+		--level snoop_slice $(CHECK_SLICE_DEF) build/snoop_slice/synth/snoop_slice.v \
+		--level snoop_responder $(CHECK_TOP_DEF) build/snoop_responder/synth/snoop_responder.v \
+		| tee $(CHECK_OUT)/cell_classes.log
+
+# A layout whose component count disagrees with its section
+cell-classes-bad:
+	mkdir -p $(CHECK_OUT)
+	! $(CHECK_PYTHON) scripts/cell_classes.py --level short tests/cases/cell_classes_bad/short.def \
+		tests/cases/cell_classes_bad/short.v > $(CHECK_OUT)/cell_classes_bad.log 2>&1
+	$(call bad_case,$(CHECK_OUT)/cell_classes_bad.log,^FAIL short: .* 2 components read,0,1)
