@@ -1,5 +1,6 @@
 # Snoop responder, the top with eight slices
-include = "signoff/snoop_responder.limits.toml"
+# The bumps feed the grid in the IR check
+include = ["signoff/snoop_responder.limits.toml", "signoff/snoop_responder.bumps.toml"]
 design = "designs/snoop_responder.json"
 
 # The routed slice's views; before the slice is routed, --early runs on its RTL ports alone

@@ -64,7 +64,7 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 
 set out [open $::env(TOP_SOURCES) w]
-puts $out "# Written by flow/scripts/top_bumps.tcl from [file normalize $::env(TOP_DB)]"
+puts $out "# Written by flow/scripts/top_bumps.tcl from the top's placed layout; make bump-sources copies it"
 puts $out "# [llength $bumps] bumps, $columns by $rows at $pitch um, first at ([format %.3f $x0], [format %.3f $y0]) um, VDD where row + column is even"
 puts $out "# Each bump feeds its own net's M9 straps under a $pad um pad"
 puts $out {[power]}
