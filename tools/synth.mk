@@ -22,11 +22,14 @@ $(SLICE_SYNTH)/snoop_slice.v: tools/synth.tcl constraints/snoop_slice.sdc $(SLIC
 		|| { rm -f $@; tail -20 $(@D)/synth.log; exit 1; }
 	cat $(@D)/counts.txt
 
-# The slice is a black box here, filled by its own netlist or layout.
-$(TOP_SYNTH)/snoop_responder.v: tools/synth.tcl constraints/snoop_responder.sdc $(SYNTH_SOURCES)
+# The slice is a black box here, filled by its own netlist or layout, and timed by the slow view
+# of its layout.
+SLICE_TIMING_VIEW ?= $(CURDIR)/build/snoop_slice/pnr/views/snoop_slice_ss.lib
+
+$(TOP_SYNTH)/snoop_responder.v: tools/synth.tcl constraints/snoop_responder.sdc $(SYNTH_SOURCES) $(SLICE_TIMING_VIEW)
 	rm -f $@
 	mkdir -p $(@D)
-	gatesyn tools/synth.tcl snoop_responder $(@D) $(SYNTH_RTL) > $(@D)/synth.log 2>&1 \
+	SLICE_TIMING_VIEW=$(SLICE_TIMING_VIEW) gatesyn tools/synth.tcl snoop_responder $(@D) $(SYNTH_RTL) > $(@D)/synth.log 2>&1 \
 		|| { rm -f $@; tail -20 $(@D)/synth.log; exit 1; }
 	cat $(@D)/counts.txt
 

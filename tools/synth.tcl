@@ -23,6 +23,15 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty [list $nldm/fakeram7_64x256.lib $nldm/fakeram_32x46.lib]
 
+# The slice's slow timing view from its layout times the enables that come from the slices'
+# outputs, such as the pushes of the top's queues. Untimed, they would get no clock gate.
+if {$level eq "snoop_responder"} {
+    if {![info exists ::env(SLICE_TIMING_VIEW)] || ![file exists $::env(SLICE_TIMING_VIEW)]} {
+        error "the top needs the slice's slow timing view in SLICE_TIMING_VIEW"
+    }
+    read_liberty $::env(SLICE_TIMING_VIEW)
+}
+
 # Cells
 # Flops only of the kinds that the scan step can swap for SDFH, which has QN alone: no DFFHQx4, no
 # falling edge and no asynchronous set or reset. ICGx1 is the one clock gate.
