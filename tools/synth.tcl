@@ -34,9 +34,9 @@ if {$level eq "snoop_responder"} {
 
 # Cells
 # Flops only of the kinds that the scan step can swap for SDFH, which has QN alone: no DFFHQx4, no
-# falling edge and no asynchronous set or reset. ICGx1 is the one clock gate.
+# falling edge and no asynchronous set or reset. ICGx4 is the one inferred clock gate.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL* ICG*}
-unset_dont_use ICGx1_ASAP7_75t_R
+unset_dont_use ICGx4_ASAP7_75t_R
 
 # Registers
 # Every register of the RTL keeps its own flop under its own name and polarity, for the register
@@ -46,7 +46,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Clock gating
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# Up to 32 flops share a gate, with the tree built below it, so that the tree that runs with the
+# slice's root gate reaches about 320 gates rather than 1,160 of ICGx1 and six flops each.
+set_clock_gating -cells ICGx4_ASAP7_75t_R -max_bits 32
 
 # Clock tree
 # Port budgets count from the mean clock arrival at the registers once the tree is built, so the
