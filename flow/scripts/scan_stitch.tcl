@@ -8,30 +8,6 @@
 
 source [file join [file dirname [info script]] scan_cells.tcl]
 
-# Follows a port buffer to the net that it drives
-proc net_behind_buffers { net } {
-  while { 1 } {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if { [$iterm getIoType] == "INPUT" } {
-        lappend loads $iterm
-      }
-    }
-    if { [llength $loads] != 1 } {
-      return $net
-    }
-    set cell [sta::db_inst_to_sta [[lindex $loads 0] getInst]]
-    if { ![get_property [get_lib_cells -of_objects $cell] is_buffer] } {
-      return $net
-    }
-    set output [[[lindex $loads 0] getInst] findITerm Y]
-    if { [$output getNet] == "NULL" } {
-      return $net
-    }
-    set net [$output getNet]
-  }
-}
-
 set block [ord::get_db_block]
 set chain_max $::env(SCAN_CHAIN_MAX)
 

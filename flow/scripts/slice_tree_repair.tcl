@@ -95,6 +95,9 @@ foreach entry $::slice_sram_clocks {
   incr index
 }
 
+# Scan chains by clock gate
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Output buffers
 # Every output port must meet a buffer. The scan chains are stitched to their
 # output ports after the ports were buffered, so those ports get theirs here,
