@@ -77,6 +77,15 @@ set core_height [expr {round(($height - 2.0 * $e) / $row_pair) * $row_pair}]
 set die_width [expr {$core_width + 2.0 * $e}]
 set die_height [expr {$core_height + 2.0 * $e}]
 
+# The outline was frozen with the RTL, so later changes of the cell area move the starting
+# utilization instead of the outline
+set derived [format "%.3f x %.3f um" $die_width $die_height]
+if { [info exists ::env(SLICE_DIE)] && $::env(SLICE_DIE) != "" } {
+  lassign $::env(SLICE_DIE) die_width die_height
+  set core_width [expr {$die_width - 2.0 * $e}]
+  set core_height [expr {$die_height - 2.0 * $e}]
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $e $e [expr {$e + $core_width}] \
   [expr {$e + $core_height}]]
@@ -87,7 +96,8 @@ set top_height [expr {2.0 * $die_height + $::env(TOP_SPINE) + 2.0 * $::env(TOP_E
 set report [open $::env(REPORTS_DIR)/outline.txt w]
 puts $report [format "cells %.1f um2, scan growth %.1f um2, macros %.1f um2" \
   $cell_area $scan_growth $macro_area]
-puts $report [format "core target %.1f um2 at %.0f%%" $core_target $::env(SLICE_UTILIZATION)]
+puts $report [format "core target %.1f um2 at %.0f%%, derived die %s" $core_target \
+  $::env(SLICE_UTILIZATION) $derived]
 puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um (%.1f um2), utilization %.2f%%" \
   $die_width $die_height $core_width $core_height [expr {$core_width * $core_height}] \
   [expr {100.0 * $needed / ($core_width * $core_height)}]]

@@ -27,6 +27,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Floorplan
 export SLICE_UTILIZATION = 54
+# The outline was frozen with the RTL; the derivation in the floorplan script is kept as a record
+export SLICE_DIE = 98.874 126.360
 export SLICE_CORE_MARGIN = 1.08
 export TOP_ASPECT = 1.4
 export TOP_CHANNEL = 12
