@@ -34,9 +34,9 @@ if {$level eq "snoop_responder"} {
 
 # Cells
 # Flops only of the kinds that the scan step can swap for SDFH, which has QN alone: no DFFHQx4, no
-# falling edge and no asynchronous set or reset. ICGx4 is the one inferred clock gate.
+# falling edge and no asynchronous set or reset. ICGx1 and ICGx4 are the inferred clock gates.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL* ICG*}
-unset_dont_use ICGx4_ASAP7_75t_R
+unset_dont_use {ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_R}
 
 # Registers
 # Every register of the RTL keeps its own flop under its own name and polarity, for the register
@@ -46,9 +46,15 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Clock gating
-# Up to 32 flops share a gate, with the tree built below it, so that the tree that runs with the
-# slice's root gate reaches about 320 gates rather than 1,160 of ICGx1 and six flops each.
-set_clock_gating -cells ICGx4_ASAP7_75t_R -max_bits 32
+# At the top up to 32 flops share a gate, with the tree built below it, so that the always-on tree
+# reaches about 190 gates rather than 820. The slice keeps a gate of a few flops for each enable:
+# merged gates took 6% off its cell area, and with it the starting utilization of its frozen
+# outline out of the floorplan's tolerance.
+if {$level eq "snoop_responder"} {
+    set_clock_gating -cells ICGx4_ASAP7_75t_R -max_bits 32
+} else {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R
+}
 
 # Clock tree
 # Port budgets count from the mean clock arrival at the registers once the tree is built, so the
