@@ -21,6 +21,9 @@ a missing chunk and a GO_WritePull. The host sends no GO for a line with a snoop
 drops a DirtyEvict only after a forward. The controller reuses an entry or slot only after its
 release, sends both beats of every DirtyEvict, and keeps the completion rule.
 
+Register values are checked against the Registers table's literals, never against the RTL
+package, so a wrong reset value in the RTL fails ``registers``, ``resets`` and ``wake``.
+
 A decision beyond the interface's text is checked: once a GO_WritePull or GO_WritePull_Drop is
 accepted, the slot answers no snoop, and a cached request for the line holds the snoop. Two
 bounds of the bench's own are checked too. A held snoop must be answered within 40 cycles of the
@@ -38,10 +41,11 @@ run                             checks and figures
                                 ``snoop_rate_pct``, ``data_rate_pct`` (97 or more)
 ``+test=latency``               one plain snoop and one dirty hit per slice, each from a
                                 stopped clock; ``rsp_latency_cycles``, ``data_latency_cycles``
-                                (6 and 9 at most)
+                                (6 and 9 at most); then the wake-ups below
 ``+test=quarter``               every channel at a quarter; ``quarter_*_rate_pct``
 ``+test=idle``                  a burst, then 1500 idle cycles; slice clocks off, no output;
-                                each slice's clock on for ``HYSTERESIS`` (48) idle cycles
+                                each slice's clock on for ``HYSTERESIS`` idle cycles, with 48,
+                                2 and 0
 ``+test=resets``                core reset in traffic with accesses at R+4; register reset in
                                 traffic; both together; core reset with slices gated
 ``+test=registers``             every register, strobes, SLVERR, DECERR, COMMAND once
@@ -52,10 +56,18 @@ run                             checks and figures
 ``+test=mbist``                 memory test in traffic, traffic again, results kept
 ``+test=directed``              the directed cases below, then the queue cases in every slice
 ``+test=random +seed=N``        random mixed traffic, every output checked
+``+test=wake``                  every slice woken from a stopped clock by each message that
+                                can reach it, with CTRL at its reset value;
+                                ``wake_rsp_latency_cycles``, ``wake_data_latency_cycles``
+                                (6 and 9 at most)
 =============================== ===========================================================
 
 Every run prints ``FIGURE cycles`` and its cycle budget, and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. ``+trace`` prints every transfer.
+
+The bench script runs all thirteen runs. Sign-off's bench takes at most twelve, so it runs every
+run but ``wake``, and the wake-ups reach sign-off's netlist simulations and mutants through
+``latency``.
 
 Test plan
 ---------
@@ -93,7 +105,13 @@ forward_rsp_stopped              dirty hits at queue places 0 to 14 while D2H Re
 pull_turns                       a pull behind ten waiting forwards of its slice      directed
 all_queues                       14 held snoops in every slice at once, then the      directed
                                  ingress stopped for all slices
-hysteresis                       slice clock on for ``HYSTERESIS`` idle cycles        idle
+R13                              every slice woken by each message that can reach it  wake, latency
+                                 with ``HYSTERESIS`` 0, a snoop to the line in the
+                                 same or the next cycle
+ctrl_reset                       CTRL reads ``0x100`` after power-on and after a      registers,
+                                 register reset                                       resets, wake
+hysteresis                       slice clock on for ``HYSTERESIS`` idle cycles and    idle
+                                 off two cycles later, with 48, 2 and 0
 saturation                       ``ERR_CQID`` stops at ``0xFFFF``                     errors
 ================================ ==================================================== ==============
 
@@ -117,3 +135,107 @@ A hit on a written DirtyEvict while D2H Resp is stopped is answered RspIFwdM (Rs
 SnpCur) when the responses resume, as the Snoops table gives. Only a later SnpData or SnpInv to
 the same, now forwarded, slot gets RspIHitI. ``forward_rsp_stopped`` checks both, at queue places
 0 to 14, with D2H Data flowing and stopped.
+
+Wake-ups
+--------
+
+At its reset value CTRL sets ``GATE_EN`` and a ``HYSTERESIS`` of 0, so a slice's clock stops a
+few cycles after its work ends. Before each wake-up the bench waits until STATUS shows every
+slice clock enable off. It then sends one message to one slice, and in most cases a snoop to the
+message's line, in the same cycle in even slices and one cycle later in odd ones. That snoop
+must see the message, so a payload that the slice loses at its first edge shows up as a wrong
+response, a wrong line, a wrong release or a wrong error count, all of which the reference model
+checks. Each slice is woken by every message below, ten wake-ups in all.
+
+================================ ============== ===================================================
+waking message                   snoop          outcome checked
+================================ ============== ===================================================
+snoop to a written DirtyEvict    none           RspVFwdV (SnpCur, even slices) or RspIFwdM
+                                                (SnpData, odd) in 6 cycles, the line in 9
+GO_WritePull of that DirtyEvict  SnpInv         RspIHitI in 6 cycles, the pull with the GO's UQID
+                                                and ``bogus`` set in odd slices
+GO with state E or M, RdAny      SnpData        snoop held until the completion
+allocation of a DirtyEvict       SnpData        snoop held until both beats, then RspIFwdM with
+                                                the line, and the entry's CQID and tag on release
+completion of a cached RdOwn     SnpInv         RspIHitI in 6 cycles, the entry's release
+last beat of a DirtyEvict        SnpData or     RspIFwdM in 6 cycles, the line with both beats
+                                 SnpInv         in 9 cycles, or as below
+GO for a free entry              none           ``ERR_GO`` counts it once
+completion of a free entry       none           ``ERR_CMP`` counts it once
+allocation of CleanEvict         none           ``ERR_ALLOC`` counts it once
+beat for a free slot             none           ``ERR_WB`` counts it once
+================================ ============== ===================================================
+
+The 6 and 9 cycles of the Latency and throughput section are stated with no earlier traffic. A
+snoop accepted in the same cycle as its line's last beat waits for the beat's SRAM write and gets
+its first chunk after 11 cycles, with the clock running or stopped. The interface gives no figure
+for that case, so the run first measures it with ``GATE_EN`` clear and holds the even slices'
+beat wake-ups to that figure. With the beat one cycle ahead of the snoop, the line comes in 9.
+
+The run was seen to fail on a copy of the RTL with the case ``wake_beat_payload``, in which a
+slice's write-back payload register skips the edge that wakes the slice, as a clock gate near the
+root of the slice's tree would. ``tests/wake_bad.sh`` applies the case to a copy of the RTL under
+``build/``, runs ``wake`` in the simulator and passes only when the run fails with its first error
+at a beat's wake-up. With the same fault on the snoop, GO or request payload instead, ``wake``
+failed as well. Since ``HYSTERESIS`` resets to 0 and slices stop between messages, most other
+runs failed on these copies too.
+
+Slice clock hysteresis
+----------------------
+
+The idle run sets ``HYSTERESIS`` to 48, 2 and 0 in turn and sends a plain snoop to each slice
+from a stopped clock. The slice goes idle three cycles after its response reaches the port, once
+the response credit is back, and its enable falls a cycle later. A STATUS read samples the enable
+four or five cycles after the read starts. So with the response at the port in cycle a, a read
+started at a + ``HYSTERESIS`` - 4 must find the slice's clock on (for a ``HYSTERESIS`` of 4 or
+more), and one started at a + ``HYSTERESIS`` + 2 must find it off. With ``HYSTERESIS`` 0 the
+clock must therefore be off about seven cycles after the response.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutants check of each level, run on the bench with the wake-ups and the hysteresis
+checks, caught all 30 mutants over all modules and 18 of 20 in control logic, as it did on the
+bench before them. It left four control mutants alive, two in each level. No test can kill them
+within the cache controller's rules, because each one changes a term that the rest of the design
+already implies. The slice level names its mutants inside the slice, and the top level
+names the slice copy it changed.
+
+====== ========================= =========================== ==========================================
+level  place                     change                      why it stands
+====== ========================= =========================== ==========================================
+slice  ``slice_release``,        ``releasing_entry ||        A release spends its credit at the edge that
+       line 120, ``busy``        releasing_slot ||           sets ``releasing_entry`` or
+                                 rel_valid`` stuck at 0      ``releasing_slot``, and the top returns it
+                                                             only after its queue has passed the release
+                                                             on, after ``rel_valid`` has fallen. So the
+                                                             credit count alone keeps ``busy`` high
+                                                             whenever one of the three is set. The proof
+                                                             takes ``rel_credit`` as a free input, and an
+                                                             unearned credit is the only difference.
+slice  ``slice_queue``,          ``alloc_valid &&            The change loses a read allocated for the
+       line 374, place 6's       !alloc_dirty`` stuck at 0   line of a held snoop. Such a read could only
+       ``entry_next``                                        matter with its GO cached while a slot still
+                                                             holds the snoop, but the controller sends no
+                                                             request for the line before the slot's GO,
+                                                             and that GO answers the snoop RspIHitI.
+top    ``slice_table``,          ``go_kind == GO_PLAIN``     A DirtyEvict's GO flag is set by its
+       line 236, slice 0         stuck at 1                  GO_WritePull or GO_WritePull_Drop, which
+       entry 23's ``go_set``                                 ends the entry on the same edge. Every use
+                                                             of the flag needs a live entry, and the next
+                                                             allocation clears it. The previous whole run
+                                                             of the top proved it equivalent, and this
+                                                             run's proof did not finish.
+top    ``slice_table``,          ``slot_pull[2]`` stuck at   A slot's release flag is set by
+       line 416, slice 2         0 in ``!slot_pull[j]``      GO_WritePull_Drop or by the start of its
+       slot 2's                                              pull, which clears the pull flag on the same
+       ``slot_free_ready``                                   edge, and a new pull needs a DirtyEvict
+                                                             naming the slot, which can't be allocated
+                                                             while the slot is. The two flags are never
+                                                             set together.
+====== ========================= =========================== ==========================================
+
+A monitor in a scratch copy of the bench counted, in every slice, the cycles with the pull and
+release flags of one slot set together, and the cycles with a release in flight and all release
+credits home. Both counts were zero in all thirteen runs. The monitor was not kept, since the
+bench does not reach inside the responder.

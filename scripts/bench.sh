@@ -11,7 +11,8 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -W
 failed=0
 start=$(date +%s.%N)
 for run in "+test=workload" "+test=latency" "+test=quarter" "+test=idle" "+test=resets" "+test=registers" \
-           "+test=errors" "+test=backpressure +seed=3" "+test=mbist" "+test=directed" "+test=random +seed=1" "+test=random +seed=2"; do
+           "+test=errors" "+test=backpressure +seed=3" "+test=mbist" "+test=directed" "+test=random +seed=1" "+test=random +seed=2" \
+           "+test=wake"; do
   name=$(echo "$run" | tr -d '+' | tr ' ' ',')
   t0=$(date +%s.%N)
   $out/obj/snoop_tb $run +period_ns=1 > $out/logs/$name.log 2>&1

@@ -35,13 +35,13 @@ SLICE_RESET_HARNESS = --harness tests/cases/reset_x/slice_reset_tb.sv --top slic
 .PHONY: checks checks-bad check-gating check-gating-bad check-reset check-reset-rtl \
 	check-reset-netlist check-reset-slice-rtl check-reset-slice-netlist check-reset-bad \
 	check-scan check-scan-slice check-scan-top check-scan-bad check-power check-power-bad bump-sources \
-	check-bump-sources cell-classes cell-classes-bad
+	check-bump-sources cell-classes cell-classes-bad check-wake-bad
 
 # The memory test's bad case runs on the final netlists, so it goes with the checks of the layouts
 checks: check-gating check-reset check-scan check-power flat-timing check-mbist-netlist check-mbist-netlist-bad \
 	check-bump-sources cell-classes
 checks-bad: check-gating-bad check-reset-bad check-scan-bad check-power-bad check-flat-timing-bad \
-	check-views-bad power-groups-bad cell-classes-bad
+	check-views-bad power-groups-bad cell-classes-bad check-wake-bad
 
 # Clock-gated flops over the whole block and SLVT cells at each level
 check-gating: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
@@ -159,3 +159,7 @@ cell-classes-bad:
 	! $(CHECK_PYTHON) scripts/cell_classes.py --level short tests/cases/cell_classes_bad/short.def \
 		tests/cases/cell_classes_bad/short.v > $(CHECK_OUT)/cell_classes_bad.log 2>&1
 	$(call bad_case,$(CHECK_OUT)/cell_classes_bad.log,^FAIL short: .* 2 components read,0,1)
+
+# The wake run on a copy of the RTL whose write-back payload misses the waking edge
+check-wake-bad:
+	sh tests/wake_bad.sh
