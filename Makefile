@@ -17,7 +17,7 @@ include scripts/mbist_netlist.mk
 include scripts/power_groups.mk
 -include model/model.mk
 
-.PHONY: all slice top pictures bench early check-floorplan ci ci-steps ci-lock ci-slice ci-top signoff-slice \
+.PHONY: all slice top pictures bench early check-floorplan ci ci-steps ci-lock ci-slice ci-top release signoff-slice \
 	signoff-top signoff
 
 all: slice top
@@ -77,11 +77,18 @@ runs/snoop_responder.png: $(TOP_PNR)/final.png
 
 pictures: runs/snoop_slice.png runs/snoop_responder.png
 
+# Whole runs write their figures into runs/signoff.csv; a release compares them with it
+SIGNOFF_RECORD ?= --record
+
 signoff-slice:
-	$(SIGNOFF) run signoff/snoop_slice.toml
+	$(SIGNOFF) run signoff/snoop_slice.toml $(SIGNOFF_RECORD)
 
 signoff-top:
-	$(SIGNOFF) run signoff/snoop_responder.toml
+	$(SIGNOFF) run signoff/snoop_responder.toml $(SIGNOFF_RECORD)
+
+release:
+	$(SIGNOFF) run signoff/snoop_slice.toml --release
+	$(SIGNOFF) run signoff/snoop_responder.toml --release
 
 # Both levels from a clean checkout to GDS, the whole sign-off of each, the hand-off views, then the
 # project's own checks
@@ -90,4 +97,4 @@ signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
 	$(MAKE) views
-	$(MAKE) checks
+	$(MAKE) -j 4 checks
