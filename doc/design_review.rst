@@ -248,3 +248,65 @@ found. Both fixes are in the Snoop responder interface.
        lines with CleanEvictNoData, a rule on the controller written in the interface.
      - ``+test=errors`` (an allocation of CleanEvict counted in ``ERR_ALLOC``)
      - passes
+
+Review of the clock-gating change
+---------------------------------
+
+The change that followed the first full pass (the plan's section on slice clock gating and the
+run record "Power of the three workloads") was reviewed in the same way, and three more cases
+were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 28 25 22 12
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+     - result
+   * - R13
+     - high
+     - A snoop or write-back beat goes to a gated slice. Its valid leaves the top's steering
+       register at e1 and the payload register must load at e2, the slice's first edge. A gate
+       for that register placed near the slice's clock root sees e2 about one tree depth early,
+       and the 350 ps that the slice gets of the input budget does not cover it, so the payload
+       is lost on every wake-up.
+     - The ingress payloads load only with their valid, and their enables come from the slice's
+       pins. Synthesis gives them gates of a few flops each, placed beside their flops with no
+       tree below, and no gate of the slice moved toward the root.
+     - ``+test=wake`` (every slice woken by each message that can reach it, with ``CTRL`` at
+       its reset value) and ``+test=latency``; the clock-gating checks of every gate in
+       sign-off's slack check of the slice, every mode at SS and FF
+     - ``wake`` passes (80 wake-ups, responses in 6 cycles, first chunks in 9) and fails on a
+       copy whose write-back payload misses the waking edge (``make check-wake-bad``); every
+       gating check passed in the slice's slack check (17:40), and flat timing (17:42) met
+       every root gate by +467.2 ps of setup and +161.5 ps of hold
+   * - R14
+     - high
+     - Merging the gates and building the tree below them takes almost as much off full load as
+       off quarter load, because that power runs in every full-load cycle and in 54% of
+       quarter-load cycles, so the ratio stays near 45%.
+     - The root's open share comes down first (``HYSTERESIS`` resets to 0 and follows only the
+       slice's own activity), payloads load only with their valid (the top's queues among them),
+       and gates are merged only where the removed power's quarter-load share is above the
+       target, which at this outline was the top alone.
+     - power runs of the three workloads on the final layouts at register reset values, with
+       the tables by group and unit before and after (run record "Power of the three
+       workloads")
+     - quarter load 38.3% and idle 5.1% of full load (power runs 17:40 to 17:59); the aim of
+       37% is missed by 1.3 points. Merged gates in the slice too reached about 37.5% in a
+       trial, at a starting utilization of 52.3%, out of tolerance at the frozen outline
+   * - R15
+     - medium
+     - Two adjacent flops under separate gates share only the tree above those gates. At FF the
+       OCV over the separate tree and the skew between subtrees exceed what a direct scan link
+       holds, so hold buffers grow, and paths between groups lose setup at SS.
+     - The slice's chains are stitched again once the tree stands, by clock gate first and
+       location second. The hold buffers are counted by class in the run record.
+     - hold at FF in shift mode in sign-off's slack check, the count of hold buffers
+       (``make cell-classes``), the scan flush through every chain (``make check-scan``)
+     - the slice's hold buffers fell from 2,406 to 1,479; the top's chains keep their stitch
+       by location, and its worst hold is a scan link between two gates of 32 flops in shift
+       mode at FF, +5.6 ps; the scan flush passes through all 156 chains (17:40)

@@ -23,6 +23,14 @@ slice-route-3 (12:01)     slice        GDS            +55.0 (4)  0          +10.
 top-route-4 (12:05)       top          GDS            -31.7 (4)  -219.2     +11.2 (4) --         0         3,778
 top-route-5 (12:44)       top          GDS            +21.3 (4)  0          +7.5 (4)  --         0         4,012
 top-route-6 (14:07)       top          GDS            +51.0 (4)  0          +7.5 (4)  --         0         4,025
+slice-route-4 (16:53)     slice        GDS            +22.4 (5)  0          +8.9 (5)  --         --        5,498
+top-route-7 (16:58)       top          GDS            -12.6 (5)  -28.8      +9.7 (5)  --         --        4,257
+slice-route-5 (17:00)     slice        GDS            +3.1 (5)   0          +10.5 (5) --         --        5,335
+top-route-8 (17:10)       top          GDS            -3.8 (5)   -3.8       +9.9 (5)  --         --        4,053
+top-route-9 (17:21)       top          GDS            +54.2 (5)  0          +7.6 (5)  --         --        3,797
+slice-route-6 (17:23)     slice        GDS            -0.4 (5)   -0.4       +12.8 (5) --         --        5,187
+slice-route-7 (17:36)     slice        GDS            +57.5 (4)  0          +5.6 (4)  --         0         5,401
+top-route-10 (17:38)      top          GDS            +30.0 (4)  0          +5.6 (4)  --         0         3,861
 ========================= ============ ============== ========== ========== ========= ========== ========= ==========
 
 Notes on the table:
@@ -32,6 +40,11 @@ Notes on the table:
 * (3) Functional paths only. Paths from ``test_mode`` and ``scan_en``, which every sign-off mode
   holds constant, are left out.
 * (4) Sign-off's slack check, on extracted parasitics at every corner.
+* (5) The flow's final report, functional paths only. These were trials for the power change,
+  built in scratch copies of the repository and never signed off: slice-route-4 and top-route-7
+  with the RTL change alone, slice-route-5 and top-route-8 with gates of 32 flops at both levels,
+  top-route-9 with the top's synthesis timed by the slice's view, and slice-route-6 with the
+  chains stitched again by gate. The committed layouts are slice-route-7 and top-route-10.
 
 Records:
 
@@ -41,4 +54,7 @@ Records:
 * `Slice routing and sign-off <slice_route.rst>`_
 * `Top timing after routing <top_timing.rst>`_
 * `Rule M4.W.3 and the top's timing after the grid change <top_closure_m4.rst>`_
+* `Power by unit and register group <power_diagnosis.rst>`_
 * `Power of the three workloads <power.rst>`_
+* `Closure after the power change <power_closure.rst>`_
+* `MBIST on the final netlists <mbist_netlist.rst>`_
