@@ -10,3 +10,4 @@ documents are:
 * `Testbench <testbench.rst>`_, the self-checking bench, its runs and what each checks
 * `Design review <design_review.rst>`_, the faults found in the plan and the tests that cover them
 * `Integration notes <integration.rst>`_, the hand-off views and what the chip must provide
+* `Power report <power.rst>`_, the three workloads on the final layouts, by level and group, and IR drop

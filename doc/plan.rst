@@ -478,13 +478,13 @@ add.
 level      at full load       at 1.25 x full load    sign-off, final layout
 ========== ================== ====================== =========================
 slice      0.6%               0.75%                  0.33%
-top        1.8%               2.25%                  0.63%
-total      2.4%               3.0%                   0.96%
+top        1.8%               2.25%                  0.96%
+total      2.4%               3.0%                   1.29%
 ========== ================== ====================== =========================
 
 The last column is sign-off's static drop at full-load power, from the whole runs of both levels
-(the top's with each slice at its own run's power, fed at the bumps). Both levels sit under their
-shares, and the sum is well under the total.
+after the power change (the top's with each slice at its own run's power, fed at its 63 bumps).
+Both levels sit under their shares, and the sum is well under the total.
 
 For IR each ``fakeram7_64x256`` counts 4.0 mW and each ``fakeram_32x46`` 1.2 mW, their figures at
 one access per cycle, 41.6 mW for all sixteen. At full load a write-back SRAM averages about a
@@ -513,9 +513,12 @@ tree stops. Quarter load cannot count on them. It brings a slice a message about
 (a quarter of three messages per cycle, spread over eight slices). Each message keeps the slice's
 clock on for at least four cycles and the default hysteresis adds four more, so the root gates
 stop a slice only briefly, and there the 40% rests on the fine-grained gates and lower data
-activity. The final layouts do not bear this out: quarter load draws 47.9% of full load, because
-the root gates stay open in 54% of its cycles and the clock trees below them do not scale with
-the load (run record "Power of the three workloads").
+activity. The first routed layouts did not bear this out: quarter load drew 47.9% of full load,
+because the root gates stayed open in 54% of its cycles and the clock trees below them did not
+scale with the load. After the change that the section on slice clock gating describes
+(``HYSTERESIS`` at 0 after reset, payloads that load only with their valid, and gates of up to 32
+flops at the top), quarter load draws 38.3% and idle 5.1% of full load, against an aim of 37%
+(run record "Power of the three workloads", and the power report).
 
 Test
 ----
@@ -558,19 +561,19 @@ most 35% of the cells at each level. The final layouts use 8.2% in the slice and
 Layout runs
 -----------
 
-Both levels have been placed and routed, the top on the routed slice's views, and both pass their
-whole sign-off runs. The final layouts give:
+Both levels have been placed and routed, the top on the routed slice's views, and laid out again
+after the power change. The final layouts give:
 
 ========================= =================================== ===================================
                           slice                               top (own cells)
 ========================= =================================== ===================================
 die                       98.874 x 126.360 um                 451.44 x 322.38 um
-utilization               54.0% at the start                  --
-cells, placed             30,475                              27,059
-SLVT                      8.2%                                14.3%
-setup, SS (sign-off)      +55.0 ps                            +51.0 ps
-hold, FF (sign-off)       +10.6 ps                            +7.5 ps
-static drop at full load  0.33%                               0.63%
+utilization               54.4% at the start                  --
+cells, placed             30,265                              25,693
+SLVT                      10.7%                               17.6%
+setup, SS (sign-off)      +57.5 ps                            +30.0 ps
+hold, FF (sign-off)       +5.6 ps                             +5.6 ps
+static drop at full load  0.33%                               0.96%, fed at the bumps
 router violations         0                                   0
 ========================= =================================== ===================================
 
@@ -581,12 +584,14 @@ their end of the spine after global placement, the counters read their own copie
 and the late signals pick between values worked out from flops. A later change of the slice's
 power grid moved its timing views by up to 30 ps a pin and the top by 65 ps, which the repairs'
 price of area, a late pick of the data merge's pending counts and stronger enable flops made up.
-The run records give each step.
+The run records give each step. After the power change the slice's hold is held by its inputs,
+whose payload registers now sit behind gates, and the top's by a scan link between two of its
+wider gates (run record "Closure after the power change").
 
 Setup is given for functional paths, leaving out those from ``test_mode``, ``scan_en`` and
 ``mbist_mode``, which every sign-off mode holds constant. Flat timing across the hierarchy meets
-setup by 40.3 ps and hold by 5.1 ps in every mode. Quarter-load power misses its limit (47.9% of
-full load against 40%), so the design is not signed off.
+setup by 31.0 ps and hold by 6.5 ps in every mode. Quarter-load power is 38.3% of full load
+against the limit of 40%.
 
 Known risks
 -----------
