@@ -41,7 +41,7 @@ bench:
 	scripts/bench.sh
 
 # Constraints and taps of both levels before routing
-early: place-slice synth-top
+early: place-slice top-slice-views synth-top
 	$(SIGNOFF) run signoff/snoop_slice.toml --early build/snoop_slice/pnr/placed.def
 	$(SIGNOFF) run signoff/snoop_responder.toml --early build/snoop_responder/synth/snoop_responder.v
 
