@@ -201,11 +201,12 @@ within the cache controller's rules, because each one changes a term that the re
 already implies. The slice level names its mutants inside the slice, and the top level
 names the slice copy it changed.
 
-====== ========================= =========================== ==========================================
-level  place                     change                      why it stands
-====== ========================= =========================== ==========================================
-slice  ``slice_release``,        ``releasing_entry ||        A release spends its credit at the edge that
-       line 120, ``busy``        releasing_slot ||           sets ``releasing_entry`` or
+====== ========================= =========================== ============================================ ============
+level  place                     change                      why it stands                                proof from
+                                                                                                          reset
+====== ========================= =========================== ============================================ ============
+slice  ``slice_release``,        ``releasing_entry ||        A release spends its credit at the edge that no answer
+       line 120, ``busy``        releasing_slot ||           sets ``releasing_entry`` or                  (773 s)
                                  rel_valid`` stuck at 0      ``releasing_slot``, and the top returns it
                                                              only after its queue has passed the release
                                                              on, after ``rel_valid`` has fallen. So the
@@ -213,29 +214,38 @@ slice  ``slice_release``,        ``releasing_entry ||        A release spends it
                                                              whenever one of the three is set. The proof
                                                              takes ``rel_credit`` as a free input, and an
                                                              unearned credit is the only difference.
-slice  ``slice_queue``,          ``alloc_valid &&            The change loses a read allocated for the
-       line 374, place 6's       !alloc_dirty`` stuck at 0   line of a held snoop. Such a read could only
+slice  ``slice_queue``,          ``alloc_valid &&            The change loses a read allocated for the    no answer
+       line 374, place 6's       !alloc_dirty`` stuck at 0   line of a held snoop. Such a read could only (686 s)
        ``entry_next``                                        matter with its GO cached while a slot still
                                                              holds the snoop, but the controller sends no
                                                              request for the line before the slot's GO,
                                                              and that GO answers the snoop RspIHitI.
-top    ``slice_table``,          ``go_kind == GO_PLAIN``     A DirtyEvict's GO flag is set by its
-       line 236, slice 0         stuck at 1                  GO_WritePull or GO_WritePull_Drop, which
+top    ``slice_table``,          ``go_kind == GO_PLAIN``     A DirtyEvict's GO flag is set by its         no answer
+       line 236, slice 0         stuck at 1                  GO_WritePull or GO_WritePull_Drop, which     (693 s)
        entry 23's ``go_set``                                 ends the entry on the same edge. Every use
                                                              of the flag needs a live entry, and the next
                                                              allocation clears it. The previous whole run
                                                              of the top proved it equivalent, and this
                                                              run's proof did not finish.
-top    ``slice_table``,          ``slot_pull[2]`` stuck at   A slot's release flag is set by
-       line 416, slice 2         0 in ``!slot_pull[j]``      GO_WritePull_Drop or by the start of its
+top    ``slice_table``,          ``slot_pull[2]`` stuck at   A slot's release flag is set by              no answer
+       line 416, slice 2         0 in ``!slot_pull[j]``      GO_WritePull_Drop or by the start of its     (700 s)
        slot 2's                                              pull, which clears the pull flag on the same
        ``slot_free_ready``                                   edge, and a new pull needs a DirtyEvict
                                                              naming the slot, which can't be allocated
                                                              while the slot is. The two flags are never
                                                              set together.
-====== ========================= =========================== ==========================================
+====== ========================= =========================== ============================================ ============
 
 A monitor in a scratch copy of the bench counted, in every slice, the cycles with the pull and
 release flags of one slot set together, and the cycles with a release in flight and all release
 credits home. Both counts were zero in all thirteen runs. The monitor was not kept, since the
 bench does not reach inside the responder.
+
+Each mutant was also given to the equivalence checker as a change to a single slice, which we then
+compared with the unchanged slice at its ports, from reset, with every input but the clock enable
+and the test and memory-test modes left free. That claim is stronger than the bench needs, because
+the free inputs include sequences that the host and the controller never send, such as an unearned
+release credit. The last column gives the outcome and the run time, with a budget of 15 minutes for
+each. None of the four proofs was decided, and none found a sequence that tells the mutant from the
+original, so all four stay listed as weaknesses of the bench. The run record "Sequential proofs of
+the surviving mutants" has the settings and the verdicts.

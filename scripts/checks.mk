@@ -35,13 +35,13 @@ SLICE_RESET_HARNESS = --harness tests/cases/reset_x/slice_reset_tb.sv --top slic
 .PHONY: checks checks-bad check-gating check-gating-bad check-reset check-reset-rtl \
 	check-reset-netlist check-reset-slice-rtl check-reset-slice-netlist check-reset-bad \
 	check-scan check-scan-slice check-scan-top check-scan-bad check-power check-power-bad bump-sources \
-	check-bump-sources cell-classes cell-classes-bad check-wake-bad
+	check-bump-sources cell-classes cell-classes-bad check-wake-bad check-mutant-proof-bad
 
 # The memory test's bad case runs on the final netlists, so it goes with the checks of the layouts
 checks: check-gating check-reset check-scan check-power flat-timing check-mbist-netlist check-mbist-netlist-bad \
 	check-bump-sources cell-classes
 checks-bad: check-gating-bad check-reset-bad check-scan-bad check-power-bad check-flat-timing-bad \
-	check-views-bad power-groups-bad cell-classes-bad check-wake-bad
+	check-views-bad power-groups-bad cell-classes-bad check-wake-bad check-mutant-proof-bad
 
 # Clock-gated flops over the whole block and SLVT cells at each level
 check-gating: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
@@ -163,3 +163,9 @@ cell-classes-bad:
 # The wake run on a copy of the RTL whose write-back payload misses the waking edge
 check-wake-bad:
 	sh tests/wake_bad.sh
+
+# The sequential proof on a slice that resets one release credit short must find a difference
+check-mutant-proof-bad:
+	mkdir -p $(CHECK_OUT)
+	! MUTANT_BUDGET_S=300 tools/mutant_proofs.sh lost_credit > $(CHECK_OUT)/mutant_proof_bad.log 2>&1
+	grep "^lost_credit: not equivalent" $(CHECK_OUT)/mutant_proof_bad.log
