@@ -8,10 +8,12 @@ layer on its west side and the accelerator's cache controller on its east side. 
 and registers are specified in the Snoop responder interface, which these notes do not repeat.
 
 The figures below that describe the delivered layout come from ``make views`` of 2026-12-20 at
-17:00 UTC (commit 3149c7c), run on the slice's final database of 12:01 and the top's of 14:03.
-Those are the layouts of the whole sign-off runs, built from commits 04d6cc1 (slice) and a05727f
-(top), and later RTL changes are not in them. Every rebuilt layout needs a new ``make views``,
-and its ``MANIFEST.txt`` names the database and the time.
+18:20 UTC (commit 9a06089, with uncommitted changes that touch none of the views' inputs), run
+on the slice's final database of 17:35 and the top's of 17:38. Both levels were built from commit
+b85b71b, which holds the power change (payloads load with their valid, ``HYSTERESIS`` resets to 0,
+the top's clock gates serve up to 32 flops and the slice's chains are stitched again after the
+clock tree), and these are the layouts of the latest whole sign-off runs. Every rebuilt layout
+needs a new ``make views``, and its ``MANIFEST.txt`` names the database and the time.
 
 Outline and pins
 ----------------
@@ -27,16 +29,16 @@ ports                                                edge   layers     position 
 ==================================================== ====== ========== ===========================
 ``h2d_req_*``, ``h2d_rsp_*``, ``d2h_rsp_*``,         west   M4, M6     136.7 to 185.7
 ``d2h_data_*``
-``clk``, ``rst_n``, ``axi_phase``                    west   M4         162.2, 167.1, 145.8
-``cc_req_*``, ``cc_wb_*``, ``cc_rel_*``              east   M4, M6     150.2 to 185.7
-``s_axi_*``, with ``s_axi_aresetn``                  north  M5, M7     229.0 to 278.2
+``clk``, ``rst_n``, ``axi_phase``                    west   M6, M4, M4 161.3, 170.2, 185.1
+``cc_req_*``, ``cc_wb_*``, ``cc_rel_*``              east   M4, M6     146.6 to 185.7
+``s_axi_*``, with ``s_axi_aresetn``                  north  M5, M7     210.8 to 263.7
 ``s_axi_wdata[31:9]``, ``s_axi_wstrb[3:2]``          north  M5, M7     0.8 to 1.5 and 448.4 to
                                                                        450.6
 ``scan_in``, ``scan_out`` of slices 1, 3, 5 and 7    north  M5, M7     55.8 to 393.7
-``scan_in``, ``scan_out`` of slices 0, 2, 4 and 6    south  M5, M7     55.8 to 444.3
+``scan_in``, ``scan_out`` of slices 0, 2, 4 and 6    south  M5, M7     55.8 to 445.9
 and bits 144 to 155
-``test_mode``, ``scan_en``                           south  M5, M7     225.6, 229.8
-``mbist_mode``, ``mbist_start``, ``mbist_done``,     south  M5, M7     271.2 to 272.8
+``test_mode``, ``scan_en``                           south  M5         227.5, 228.2
+``mbist_mode``, ``mbist_start``, ``mbist_done``,     south  M5, M7     260.0 to 262.1
 ``mbist_fail``
 ``VDD``, ``VSS``                                     whole  M7, M8, M9 straps over the whole block
 ==================================================== ====== ========== ===========================
@@ -69,9 +71,9 @@ block's insertion delay, so the chip balances its own launching and capturing fl
 ====== ===================== =====================
 corner insertion, min (ps)   insertion, max (ps)
 ====== ===================== =====================
-SS     389.5                 460.7
-TT     299.5                 351.5
-FF     247.2                 289.0
+SS     331.7                 411.1
+TT     254.2                 319.4
+FF     210.9                 266.9
 ====== ===================== =====================
 
 These are the views' clock tree arcs at the smallest clock slew. In scan shift the same port
@@ -217,21 +219,27 @@ chip's bump grid must land on these sites.
 
 The specification allows the block a static drop of 3% at 1.25 times full-load power from ideal
 sources at its bumps, which is 2.4% at full load, 0.6% for a slice and 1.8% for the top. The drop
-in the package and the bumps is outside that budget and is the chip's. Two analyses have been run,
-and neither is the drop at the bumps at full-load power:
+in the package and the bumps is outside that budget and is the chip's. Sign-off's IR check feeds
+the top at the 63 bumps, VDD at 340 points under its bumps' pads and VSS at 288, and feeds the
+slice over its own M6 pin shapes:
 
 =================================== ============================== ==============================
 analysis                            result                         source
 =================================== ============================== ==============================
-full-load power                     158.2 mW, 18.4 mW of it in     sign-off ``power``, whole run
-                                    the top's own cells            of the top
-static drop at full-load power,     0.63% in the top, 0.33% in a   sign-off ``ir``, whole runs
-ideal supplies on every M9 pin      slice (on its M6 pins)
-shape of the net
-static drop at the 63 bump sites,   0.44% (VSS), 0.43% (VDD)       the layout flow's drop
-96.3 mW (the top's cells at 16.3                                   analysis of the top, 14:04
+full-load power                     146.2 mW, 16.0 mW of it in     sign-off ``power``, whole runs
+                                    the top's own cells and        of the slice (17:40 to 18:01)
+                                    16.3 mW in each slice          and the top (18:02 to 18:34)
+static drop at full-load power,     0.96% (VDD), 0.88% (VSS)       sign-off ``ir``, whole run of
+top fed at the 63 bumps                                            the top
+static drop at full-load power,     0.33% (VDD), 0.29% (VSS)       sign-off ``ir``, whole run of
+slice fed on its M6 pins                                           the slice
+static drop at the 63 bump sites,   0.44% (VDD), 0.38% (VSS)       the layout flow's drop
+93.5 mW (the top's cells at 13.5                                   analysis of the top, 17:39
 mW, each slice at 10 mW)
 =================================== ============================== ==============================
+
+The top's worst drop lies over a slice (``g_column[3].g_slice[0]`` for VDD). The two levels' drops
+add up to 1.29%, against the 2.4% allowed at full load.
 
 Idle slices stop their own clocks, so the block's current can change by the slices' share within
 a few cycles when traffic starts or stops.
@@ -253,7 +261,7 @@ Scan and MBIST
 
 For scan, set ``test_mode`` to 1, which opens every clock gate, and ``scan_en`` to 1 for shift,
 with ``clk`` at 100 MHz. ``axi_phase`` has no effect then. The block has 156 chains, 144 in the
-slices (18 a slice) and 12 in the top. The project's scan check on the final netlists (14:10)
+slices (18 a slice) and 12 in the top. The project's scan check on the final layouts (17:40)
 counted 437 to 438 flops in each slice chain and 448 in each of the top's, against a limit of 550.
 Port bit ``scan_in[18s + i]`` feeds chain i of slice s, and ``scan_out[18s + i]`` ends it, and
 bits 144 to 155 are the top's own chains. Slice s stands in column s / 2 (rounded down) from the
@@ -262,8 +270,8 @@ layout, so their order is in the delivered netlist, and the RTL has ``scan_out``
 
 For the memory test, raise ``mbist_mode`` with ``clk`` running and ``axi_phase`` toggling. The
 functional readies and valids go low. A pulse on ``mbist_start`` runs March C- on all 16 SRAMs at
-speed, in about 640 cycles. ``mbist_done`` then rises and ``mbist_fail`` shows whether any memory
-failed. The ``MBIST`` register has one sticky bit a memory, bit 2s for the write-back SRAM of
+speed, in 655 cycles on the final netlists (run record "MBIST on the final netlists").
+``mbist_done`` then rises and ``mbist_fail`` shows whether any memory failed. The ``MBIST`` register has one sticky bit a memory, bit 2s for the write-back SRAM of
 slice s and bit 2s+1 for its request SRAM. When ``mbist_mode`` falls the block runs its core
 reset and keeps the MBIST results. Snoops accepted before MBIST are not answered. The ``mbist``
 constraints time this mode at 1 GHz.
@@ -320,9 +328,9 @@ top's view reads the slice's views that the top was built and signed off with.
 
 The SPEF files are extracted from the final database with the platform's extraction rules, by
 the same commands as the flow's final report, and match the flow's SPEF but for the last digit of
-a few values. The rules hold a single model, so the three files are one extraction under three
-names, and no corner has its own RC. They hold each level's own nets. A flat run reads the
-slice's SPEF once for each slice copy under its instance name (``read_spef -path``).
+a few values. The rules hold a single model, so no corner has its own RC, and the three files of a
+level differ from each other in the same way at most. They hold each level's own nets. A flat run
+reads the slice's SPEF once for each slice copy under its instance name (``read_spef -path``).
 
 The mode constraints are the files in ``constraints/``, read on the final database with all three
 corners loaded and the clock tree built, then written out plainly. Their port delays name a
@@ -339,21 +347,25 @@ the same checks on a hand-made case and passes only if both reject it. The run a
 ========================================= ======== ======== ======== ==========================
 arc of the top's views, no load (ps)      SS       TT       FF       note
 ========================================= ======== ======== ======== ==========================
-``clk`` to ``d2h_rsp_valid``              770.2    572.2    459.7
-``clk`` to ``cc_rel_valid``               676.7    488.4    381.2
-``clk`` to ``s_axi_rdata[0]``             668.2    483.3    378.8
-``clk`` to ``d2h_rsp_opcode[0]``          828.4    615.0    494.0    the latest output
-setup of ``h2d_req_valid``                -22.1    -42.0    -45.7
-hold of ``h2d_req_valid``                 261.6    215.2    188.8
-setup of ``axi_phase``                    43.1     19.4     14.4
-hold of ``s_axi_araddr[0]``               380.3    287.2    233.1    the largest hold
+``clk`` to ``d2h_rsp_valid``              654.2    493.2    401.8
+``clk`` to ``cc_rel_valid``               583.6    425.2    334.4
+``clk`` to ``s_axi_rdata[0]``             643.5    464.7    364.3
+``clk`` to ``d2h_data_data[250]``         789.0    558.8    428.7    the latest output at SS
+setup of ``h2d_req_valid``                58.0     36.9     31.4
+hold of ``h2d_req_valid``                 222.8    183.4    163.8
+setup of ``cc_wb_data[0]``                -155.3   -138.7   -124.3
+hold of ``cc_wb_data[0]``                 256.7    212.3    186.0
+setup of ``axi_phase``                    68.7     25.4     -1.6
+hold of ``axi_phase``                     36.3     44.9     55.0
+hold of ``cc_req_addr[2]``                316.0    242.9    199.9    the largest hold at SS
 ========================================= ======== ======== ======== ==========================
 
 Each of the top's 1,179 timed ports read back at all three corners, and each output's
 clock-to-output falls from SS to TT to FF. The 29 unread inputs have no arcs. The hold figures
 are large because they count from the clock port and include the block's insertion delay, which
-the chip's launching flops, balanced to it, also have. The slice's hand-off views and the views
-that the top was built on gave the same figure at each of the slice's 830 ports.
+the chip's launching flops, balanced to it, also have. Read back the same way, the slice's
+hand-off views and the views that the top was built on differ by less than 0.1 ps at each of the
+slice's 830 ports.
 
 The checks do not cover LVS of the netlists against the GDS, DRC of the merged GDS, or the
 accuracy of the timing models against flat timing.
@@ -412,7 +424,7 @@ negative slack and one without the ``clk_en`` section, and passes only if it rej
 
 Port paths read differently flat. The constraints count port delays from the mean register clock
 arrival, and flat that mean takes in the slices' registers, which sit earlier on the tree than the
-top's own (425.2 ps against 443.3 ps at the slow corner in the run below). Every input path
+top's own (386.9 ps against 392.6 ps at the slow corner in the run below). Every input path
 therefore gains and every output path loses about that difference against the top's timing on the
 views, and the reverse for hold. The ``constraints`` section gives both means.
 
@@ -421,34 +433,43 @@ given the same files in runs of an earlier layout, loaded the egress buffer of `
 with the slice's part of its net alone (0.58 fF in place of 7.17 fF) and read that path 43 ps
 better, so its flat figures are no check on nets across the slice pins.
 
-The run of 2026-12-20 at 14:09 UTC, on the slice routed at 12:01 and the top routed at 14:07, gave:
+The run of 2026-12-20 from 17:41 to 17:43 UTC, on the slice's final database of 17:35 and the
+top's of 17:38, gave:
 
 ===== ====== ========== ======== ========================================== ================== ==============
 mode  corner worst (ps) TNS (ps) worst end                                  clk_en slack (ps)  ``used`` (ps)
 ===== ====== ========== ======== ========================================== ================== ==============
-func  SS     +40.31     0        a slice's snoop-queue credit count         +416.9 to +500.4   132.1 to 195.6
-func  FF     +5.09      0        input ``cc_req_cqid[7]`` to the ingress    +173.6 to +203.0   51.8 to 75.8
-shift SS     +8547.32   0        an AXI register                            +9416.9 to +9500.4 not judged
-shift FF     +5.60      0        input ``cc_req_cqid[7]`` to the ingress    +173.6 to +203.0   not judged
-mbist SS     +40.31     0        a slice's snoop-queue credit count         +416.9 to +500.4   132.1 to 195.6
-mbist FF     +9.05      0        the data merge's pending counts            +173.6 to +203.0   51.8 to 75.8
+func  SS     +31.02     0        input ``cc_req_complete`` to the ingress   +467.2 to +525.7   121.3 to 171.2
+func  FF     +6.53      0        a scan link in the data merge's queue      +161.5 to +184.5   44.3 to 67.3
+shift SS     +8568.14   0        an AXI register                            +9467.2 to +9525.7 not judged
+shift FF     +6.53      0        a scan link in the data merge's queue      +161.5 to +184.5   not judged
+mbist SS     +46.54     0        a slice's write-back SRAM address          +467.2 to +525.7   121.3 to 171.2
+mbist FF     +6.53      0        a scan link in the data merge's queue      +161.5 to +184.5   44.3 to 67.3
 ===== ====== ========== ======== ========================================== ================== ==============
 
-The worst setup path lies inside a slice, 14.7 ps short of the slice's own sign-off figure
-(+55.0 ps), and the worst hold paths are inputs of the top, which the flat mean arrival makes
-18 ps tighter than on the views. Every ``clk_en`` check and budget was met.
+The worst setup path in ``func`` is the input ``cc_req_complete`` into the ingress's CQID error
+flag, through five hold buffers (176 ps), and the top's own sign-off on the slices' views has the
+same end at +30.0 ps. In ``mbist`` the worst path runs inside each slice from the snoop queue's
+order flops (``u_queue.queue_ahead``) to its write-back SRAM's address, 10.9 ps short of the
+slice's own sign-off figure (+57.5 ps), and it rests on the SRAM's typical view. The worst hold
+path in every mode is the scan link from ``u_data_merge.u_queue.storage[627]`` to
+``storage[897]``, whose flops sit under different clock gates, and it is also the top's worst hold
+in sign-off (+5.6 ps). Every ``clk_en`` check and budget was met.
 
 Open items
 ----------
 
-Both levels pass their whole sign-off runs on the final layouts, and flat timing across the
-hierarchy passes in every mode. The design is not signed off, because quarter-load power is 47.9%
-of full load against the specification's 40%. The README lists the figures.
+The whole sign-off runs of ``make signoff`` from a clean checkout of commit effe842 (slice 18:43
+to 18:59, top 18:59 to 19:31) gave SIGNOFF PASS at both levels, on the same layouts as the views
+above, and flat timing across the hierarchy passes in every mode. Quarter-load power is 38.3% of
+full load, within the specification's 40% (run record "Power of the three workloads").
 
 These points are open for the chip:
 
-* Quarter-load power is over its limit, as above. Its cures change the plan and need its review,
-  and any of them changes the layouts, whose views must then be written again.
+* Quarter-load power misses the aim of 37% by 1.3 points (run record "Power of the three
+  workloads"). A further cut, such as merged clock gates in the slice, needs a smaller slice
+  outline and so the plan's review, and any change to the layouts means the views must be
+  written again.
 * The SRAMs have typical timing views and no layout. Paths through them are estimates at every
   corner, and their layouts must come with the chip's GDS.
 * The extraction rules have one model, so the views have no RC corners.
@@ -457,6 +478,4 @@ These points are open for the chip:
   ``scan_clk`` cycle in shift, while the delivered constraints give them 500 ps in every mode,
   which is stricter.
 * The mode constraints name internal register pins and serve only with the netlist.
-* The static drop fed at the bump sites at full-load power has not been run. Sign-off fed each
-  net over all of its M9 pin shapes.
 * LVS and DRC of the block inside the chip, with the memories' layouts, have not been run.

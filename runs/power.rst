@@ -24,7 +24,8 @@ after the change (b85b71b) full     5.370     16.020    58.98   --      --
 ========================== ======== ========= ========= ======= ======= ==========
 
 Figures are standard-cell mW. The first layouts' runs were 13:51 to 14:13; the runs after the
-change were 17:40 to 17:59 on the layouts built at 17:33 from commit b85b71b (slice and top). The
+change were 17:40 to 17:59 on the layouts built at 17:33 from commit b85b71b (slice and top), and
+``make signoff`` in a clean checkout of commit effe842 gave the same figures at 19:32 to 19:52. The
 quarter-load figure meets the limit of 40% and misses the aim of 37% by 1.3 points.
 
 Diagnosis

@@ -45,6 +45,9 @@ Notes on the table:
   with the RTL change alone, slice-route-5 and top-route-8 with gates of 32 flops at both levels,
   top-route-9 with the top's synthesis timed by the slice's view, and slice-route-6 with the
   chains stitched again by gate. The committed layouts are slice-route-7 and top-route-10.
+  ``make signoff`` in a clean checkout of commit effe842 (18:37) built both again, with DEFs equal
+  to theirs byte for byte, and its whole runs gave SIGNOFF PASS at both levels (slice 18:43 to
+  18:59, top 18:59 to 19:31).
 
 Records:
 
@@ -58,3 +61,4 @@ Records:
 * `Power of the three workloads <power.rst>`_
 * `Closure after the power change <power_closure.rst>`_
 * `MBIST on the final netlists <mbist_netlist.rst>`_
+* `Sequential proofs of the surviving mutants <mutant_proofs.rst>`_
