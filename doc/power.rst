@@ -214,11 +214,12 @@ IR drop, top                   the top's whole sign-off run, 18:02 to 18:34
 ============================== ===================================================
 
 Every run was on the final layouts, slice-route-7 (17:36) and top-route-10 (17:38), built from
-commit b85b71b, and the top's runs read the slice's views of slice-route-7. Both whole runs
-passed their power and IR checks but ended with a verdict of FAIL. Their record checks found
-figures that still hold the earlier layouts' values, two in the slice and five in the top, among
-them the power (17.47 against 16.27 mW in the slice, 158.21 against 146.17 mW in the top). The
-top's levels check failed on the slice's verdict.
+commit b85b71b, and the top's runs read the slice's views of slice-route-7. Those whole runs
+ended FAIL only on their record checks, which still held the first layouts' figures. ``make
+signoff`` in a clean checkout of commit effe842 then built the same layouts, byte for byte, and
+its whole runs gave SIGNOFF PASS at both levels (slice 18:43 to 18:59, top 18:59 to 19:31). Its
+power checks (19:32 to 19:52) gave every figure above to the last digit, and the release runs read
+the same IR drop (slice 0.329% at 19:33 to 19:50, top 0.963% at 19:50 to 20:27).
 
 What was not measured
 ---------------------
