@@ -82,6 +82,12 @@ Open, and weaknesses:
 - Quarter-load power meets its limit but misses the plan's aim of 37% by 1.3 points. Merged gates
   in the slice as well reached about 37.5% in a trial, but took the slice's starting utilization
   at its frozen outline to 52.3%, out of tolerance, so they need the plan's review of the outline.
+- The SLVT share rose with the new layouts, from 8.2% to 10.7% in the slice and from 14.3% to
+  17.6% at the top. Both are well under the limit of 35%, but not at or below their earlier
+  figures, which the power change had aimed to keep.
+- 544 slice flops (the table's and the queue's entry flags, each bit with an enable of its own)
+  still have no clock gate and run whenever the slice's root gate is open (0.29 mW a slice at
+  quarter load, run record "Power of the three workloads").
 - Four surviving control mutants (two in each level) are listed in `doc/testbench.rst` with the
   reason no test kills them. Sequential proofs from reset, 15 minutes each, settled none of them
   (run record "Sequential proofs of the surviving mutants"), so they stay listed as weaknesses.
