@@ -1,6 +1,9 @@
 # After the tree: port budgets from the built tree, then setup and hold at both corners
 source [file join [file dirname [info script]] top_stage_report.tcl]
 
+# Scan chains by clock gate
+source [file join [file dirname [info script]] top_scan_restitch.tcl]
+
 # Input and output delays count from the mean register arrival once the tree stands
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
