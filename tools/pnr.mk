@@ -64,7 +64,8 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_PNR)/results/1_2_yosys.v
 	$(MAKE) place-slice
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_HOOKS) \
-	flow/scripts/slice_clock_tree.tcl flow/scripts/slice_tree_repair.tcl flow/scripts/scan_restitch.tcl
+	flow/scripts/slice_clock_tree.tcl flow/scripts/slice_tree_repair.tcl flow/scripts/scan_restitch.tcl \
+	flow/scripts/scan_groups.tcl
 	$(SLICE_FLOW) do-cts
 
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb \
