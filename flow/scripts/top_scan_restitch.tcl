@@ -10,24 +10,53 @@
 source [file join [file dirname [info script]] scan_cells.tcl]
 source [file join [file dirname [info script]] scan_groups.tcl]
 
-# The input pin that the chain's last flop feeds: the first of the port's output buffers, if any
+# The input pin that the chain's last flop feeds: the first of the port's own output buffers. Repair
+# may have shared an inverter or buffer between the port and functional loads, so the walk stops at
+# the first stage whose output feeds anything else, and at any inverter.
 proc restitch_end_load { bterm } {
   set load ""
   set net [$bterm getNet]
   while { $net != "NULL" } {
     set driver ""
+    set loads 0
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         set driver [$iterm getInst]
+      } elseif { [$iterm isInputSignal] } {
+        incr loads
       }
     }
-    if { $driver == "" || [$driver findITerm SI] != "NULL" || ![restitch_is_repeater $driver] } {
+    if { $loads + [llength [$net getBTerms]] != 1 || $driver == "" || [$driver findITerm A] == "NULL" \
+           || ![get_property [get_lib_cells -of_objects [sta::db_inst_to_sta $driver]] is_buffer] } {
       break
     }
     set load [$driver findITerm A]
     set net [$load getNet]
   }
   return $load
+}
+
+# Removes the buffers and inverters that fed only an old link, up to the cell that drove them
+proc restitch_remove_stub { net } {
+  set removed 0
+  while { $net != "NULL" && [llength [$net getBTerms]] == 0 && ![$net isDoNotTouch] } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        return $removed
+      }
+      set driver [$iterm getInst]
+    }
+    if { $driver == "" || [$driver isDoNotTouch] || [$driver findITerm A] == "NULL" || ![restitch_is_repeater $driver] } {
+      return $removed
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  return $removed
 }
 
 set block [ord::get_db_block]
@@ -91,7 +120,12 @@ foreach inst $flops {
     }
   }
 }
+set old_links {}
 foreach inst $flops {
+  set link [[$inst findITerm SI] getNet]
+  if { $link != "NULL" } {
+    lappend old_links [$link getName]
+  }
   [$inst findITerm SI] disconnect
 }
 
@@ -157,7 +191,14 @@ for {set strip 0} {$strip < $chains} {incr strip} {
     [llength $members_of_strip] $chain_links $length]
 }
 
-# Chain nets that now load nothing
+# Buffers left on old links, and chain nets that now load nothing
+set stubs 0
+foreach name [lsort -unique $old_links] {
+  set link [$block findNet $name]
+  if { $link != "NULL" } {
+    incr stubs [restitch_remove_stub $link]
+  }
+}
 set removed 0
 foreach net [$block getNets] {
   if { [string match scan_chain_* [$net getName]] && [llength [$net getBTerms]] == 0 } {
@@ -180,5 +221,5 @@ foreach object $held {
   $object setDoNotTouch 1
 }
 close $report
-puts [format "Top scan chains stitched again by gate: %d flops in %d chains, %d groups, %d links between groups, %.0f um in all, %d unused chain nets removed" \
-  $count $chains [llength $groups] $links $total_length $removed]
+puts [format "Top scan chains stitched again by gate: %d flops in %d chains, %d groups, %d links between groups, %.0f um in all, %d buffers of old links and %d unused chain nets removed" \
+  $count $chains [llength $groups] $links $total_length $stubs $removed]
