@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 out=build/bench
 mkdir -p $out/logs
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module snoop_tb \
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module snoop_tb \
   -f tb/files.f $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   -Mdir $out/obj -j 8 -o snoop_tb > $out/build.log 2>&1 || { echo "bench build failed, see $out/build.log"; exit 1; }
 

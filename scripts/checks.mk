@@ -35,13 +35,15 @@ SLICE_RESET_HARNESS = --harness tests/cases/reset_x/slice_reset_tb.sv --top slic
 .PHONY: checks checks-bad check-gating check-gating-bad check-reset check-reset-rtl \
 	check-reset-netlist check-reset-slice-rtl check-reset-slice-netlist check-reset-bad \
 	check-scan check-scan-slice check-scan-top check-scan-bad check-power check-power-bad bump-sources \
-	check-bump-sources cell-classes cell-classes-bad check-wake-bad check-mutant-proof-bad
+	check-bump-sources cell-classes cell-classes-bad check-wake-bad check-quarter-bad check-mutant-proof-bad \
+	check-survivor-assertions-bad
 
 # The memory test's bad case runs on the final netlists, so it goes with the checks of the layouts
 checks: check-gating check-reset check-scan check-power flat-timing check-mbist-netlist check-mbist-netlist-bad \
 	check-bump-sources cell-classes
 checks-bad: check-gating-bad check-reset-bad check-scan-bad check-power-bad check-flat-timing-bad \
-	check-views-bad power-groups-bad cell-classes-bad check-wake-bad check-mutant-proof-bad
+	check-views-bad power-groups-bad cell-classes-bad check-wake-bad check-quarter-bad check-mutant-proof-bad \
+	check-survivor-assertions-bad
 
 # Clock-gated flops over the whole block and SLVT cells at each level
 check-gating: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
@@ -164,8 +166,40 @@ cell-classes-bad:
 check-wake-bad:
 	sh tests/wake_bad.sh
 
+# The quarter run on a copy that drops every tenth hit must fail on its rates
+check-quarter-bad:
+	sh tests/quarter_bad.sh
+
 # The sequential proof on a slice that resets one release credit short must find a difference
 check-mutant-proof-bad:
 	mkdir -p $(CHECK_OUT)
 	! MUTANT_BUDGET_S=300 tools/mutant_proofs.sh lost_credit > $(CHECK_OUT)/mutant_proof_bad.log 2>&1
 	grep "^lost_credit: not equivalent" $(CHECK_OUT)/mutant_proof_bad.log
+
+# The assertions on the surviving mutants' arguments, each on a copy of the RTL that breaks it.
+# The bench's random run must stop with that assertion's report first, and the proof of the first
+# assertion must find a trace.
+SURVIVOR_BAD_OUT := build/survivors/bad
+
+define survivor_bad_case
+	rm -rf $(SURVIVOR_BAD_OUT)/$(1)
+	mkdir -p $(SURVIVOR_BAD_OUT)/$(1)
+	cp -r rtl $(SURVIVOR_BAD_OUT)/$(1)/rtl
+	patch -s -d $(SURVIVOR_BAD_OUT)/$(1) -p1 < tests/cases/survivor_$(1).patch
+	grep -q "$(1): assert property" $(SURVIVOR_BAD_OUT)/$(1)/rtl/*.sv
+	sed "s#^rtl/#$(SURVIVOR_BAD_OUT)/$(1)/rtl/#" tb/files.f > $(SURVIVOR_BAD_OUT)/$(1)/files.f
+	echo "$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> $(SURVIVOR_BAD_OUT)/$(1)/files.f
+	! $(subst {top},snoop_tb,$(subst {files},$(SURVIVOR_BAD_OUT)/$(1)/files.f,$(CHECK_SIMULATE))) \
+		+test=random +seed=1 +period_ns=1 > $(SURVIVOR_BAD_OUT)/$(1)/random.log 2>&1
+	grep -m 1 -E "^ERROR|BENCH ERROR" $(SURVIVOR_BAD_OUT)/$(1)/random.log | grep ": $(1): "
+endef
+
+check-survivor-assertions-bad:
+	$(call survivor_bad_case,release_credit_out)
+	$(call survivor_bad_case,read_behind_snoop)
+	$(call survivor_bad_case,dirty_go_ends_entry)
+	$(call survivor_bad_case,slot_pull_release_apart)
+	mkdir -p $(CHECK_OUT)
+	! SURVIVOR_BUDGET_S=300 tools/survivor_proofs.sh release_credit_out \
+		tests/cases/survivor_release_credit_out.patch > $(CHECK_OUT)/survivor_proof_bad.log 2>&1
+	grep "^survivor_release_credit_out: counterexample" $(CHECK_OUT)/survivor_proof_bad.log
