@@ -74,7 +74,8 @@ set_input_delay {*}$outside -max 250 [get_ports axi_phase]
 set_input_delay {*}$outside -min 0 [get_ports axi_phase]
 
 # Test, south edge
-# The tester and the chip's test controller take half the core period.
+# The chip's test controller registers every test port beside this edge, so the tester's delays end
+# there. Its register, wire and buffer get half the core period, in scan shift too.
 set_input_delay {*}$outside -max 500 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 500 $test_outputs

@@ -303,10 +303,10 @@ were found.
      - Two adjacent flops under separate gates share only the tree above those gates. At FF the
        OCV over the separate tree and the skew between subtrees exceed what a direct scan link
        holds, so hold buffers grow, and paths between groups lose setup at SS.
-     - The slice's chains are stitched again once the tree stands, by clock gate first and
-       location second. The hold buffers are counted by class in the run record.
+     - The chains of both levels are stitched again once the tree stands, by clock gate first
+       and location second. The hold buffers are counted by class in the run records.
      - hold at FF in shift mode in sign-off's slack check, the count of hold buffers
        (``make cell-classes``), the scan flush through every chain (``make check-scan``)
-     - the slice's hold buffers fell from 2,406 to 1,479; the top's chains keep their stitch
-       by location, and its worst hold is a scan link between two gates of 32 flops in shift
-       mode at FF, +5.6 ps; the scan flush passes through all 156 chains (17:40)
+     - the slice's hold buffers fell from 2,406 to 1,479, and the top's from 3,262 to 2,504,
+       its worst hold rising from +5.6 to +12.6 ps (run record "Top scan chains stitched by
+       gate"); the scan flush passes through all 156 chains

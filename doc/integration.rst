@@ -143,7 +143,9 @@ ports                                 func and mbist   shift (``scan_clk``, 10 n
 ``mbist_*``
 ===================================== ================ =========================== ================
 
-The driver is BUFx4_ASAP7_75t_R on every input. Uncertainty is 30 ps for setup and 8 ps for hold
+The test ports' 500 ps in every mode, shift included, rest on the chip's test controller
+registering them beside the south edge (Snoop responder interface, section Port timing). The
+driver is BUFx4_ASAP7_75t_R on every input. Uncertainty is 30 ps for setup and 8 ps for hold
 on every clock, with 5% on-chip variation. The modes hold the test inputs by case analysis:
 
 ====== ============= =========== ==============
@@ -474,8 +476,5 @@ These points are open for the chip:
   corner, and their layouts must come with the chip's GDS.
 * The extraction rules have one model, so the views have no RC corners.
 * The timing views relate the AXI ports to ``clk``, as described under `Clocks`_.
-* The specification gives ``scan_en``, ``scan_in`` and ``scan_out`` 2 ns of the 10 ns
-  ``scan_clk`` cycle in shift, while the delivered constraints give them 500 ps in every mode,
-  which is stricter.
 * The mode constraints name internal register pins and serve only with the netlist.
 * LVS and DRC of the block inside the chip, with the memories' layouts, have not been run.

@@ -327,6 +327,13 @@ the response's, or the first chunk's, ``valid`` high, with every output ready an
 traffic. It is 6 cycles for a response and 9 for the first chunk, also when the snoop's slice has
 stopped its clock. The limits are 8 and 10.
 
+One case of two requests on one line takes longer. A snoop accepted in the same cycle as the last
+write-back beat of its line's DirtyEvict gets its first chunk after 11 cycles, because the beat's
+SRAM write goes ahead of the snoop's read of the line. With the last beat one cycle ahead of the
+snoop, the first chunk comes after 9 cycles. Both figures hold with the slice's clock running and
+stopped, and the response keeps its 6 cycles in both. The 11 cycles are a wait for the write
+buffer's port, which the 10-cycle limit, stated with no earlier traffic, does not cover.
+
 The block accepts one snoop per cycle and sends one beat per cycle. ``h2d_req_ready`` falls when
 some slice has fewer free places for snoops than may still arrive, and ``cc_wb_ready`` falls when
 some slice's write buffer is nearly full. Both rise again without any action from outside.
@@ -337,9 +344,18 @@ Port timing
 The link layer's ports have 400 ps of the cycle outside the block, the cache controller's 550 ps,
 and the AXI4-Lite ports 900 ps of the 2 ns ``axi_clk`` cycle, counted from the mean clock arrival
 at the block's registers. ``rst_n`` and ``axi_phase`` come from the clock source on the west
-edge with the same 400 ps as the link. ``mbist_mode``, ``mbist_start``, ``test_mode`` and the
-``mbist_done`` and ``mbist_fail`` outputs have 500 ps. In scan shift, ``scan_en``, ``scan_in``
-and ``scan_out`` have 2 ns of the 10 ns ``scan_clk`` cycle.
+edge with the same 400 ps as the link. The test ports (``test_mode``, ``scan_en``, ``scan_in``,
+``mbist_mode``, ``mbist_start``, ``scan_out``, ``mbist_done`` and ``mbist_fail``) have 500 ps in
+every mode, in scan shift too, where the ``scan_clk`` cycle is 10 ns.
+
+The 500 ps hold because the chip's test controller launches every test input from a register
+clocked by the block's clock source and captures every test output in one, beside the south edge.
+The tester's own delays (its channel skew, the board and the chip's pads, several nanoseconds at
+100 MHz) end at those registers and are the controller's to budget, so only the register's
+clock-to-output, the wire to the edge and one buffer remain outside the block. Half the 1 ns
+core cycle is given to these, which leaves room for the controller's placement, and the same
+figure serves at ``scan_clk``, where it leaves the block 9.5 ns. A test port driven straight
+from a pad does not meet this budget. For hold the block counts on nothing outside (0 ps).
 
 Resets and modes
 ----------------

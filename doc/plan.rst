@@ -524,9 +524,9 @@ Test
 ----
 
 The design has full scan. Scan flops are swapped in after the floorplan and stitched by location
-after global placement. In the slice the chains are stitched again once the clock tree stands, by
-clock gate first and location second, because a scan link between flops under different gates
-costs hold buffers (Design review, R15). Every clock gate has ``test_mode`` on its test enable.
+after global placement. At both levels the chains are stitched again once the clock tree stands,
+by clock gate first and location second, because a scan link between flops under different gates
+costs hold buffers (Design review, R15). Each chain keeps its strip and its ports. Every clock gate has ``test_mode`` on its test enable.
 Each chain holds at most 550 flops.
 
 ======== ======== ===================== =====================================

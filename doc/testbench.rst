@@ -42,7 +42,9 @@ run                             checks and figures
 ``+test=latency``               one plain snoop and one dirty hit per slice, each from a
                                 stopped clock; ``rsp_latency_cycles``, ``data_latency_cycles``
                                 (6 and 9 at most); then the wake-ups below
-``+test=quarter``               every channel at a quarter; ``quarter_*_rate_pct``
+``+test=quarter``               a snoop every fourth cycle, dirty hits and misses in turn,
+                                a write-back beat two cycles after each snoop;
+                                ``quarter_*_rate_pct`` (24% to 26% on the exact counts)
 ``+test=idle``                  a burst, then 1500 idle cycles; slice clocks off, no output;
                                 each slice's clock on for ``HYSTERESIS`` idle cycles, with 48,
                                 2 and 0
@@ -59,7 +61,8 @@ run                             checks and figures
 ``+test=wake``                  every slice woken from a stopped clock by each message that
                                 can reach it, with CTRL at its reset value;
                                 ``wake_rsp_latency_cycles``, ``wake_data_latency_cycles``
-                                (6 and 9 at most)
+                                (6 and 9 at most); a snoop with its line's last beat,
+                                11 and 9 cycles exactly, clock stopped and running
 =============================== ===========================================================
 
 Every run prints ``FIGURE cycles`` and its cycle budget, and ends with ``BENCH PASS`` or
@@ -145,7 +148,8 @@ slice clock enable off. It then sends one message to one slice, and in most case
 message's line, in the same cycle in even slices and one cycle later in odd ones. That snoop
 must see the message, so a payload that the slice loses at its first edge shows up as a wrong
 response, a wrong line, a wrong release or a wrong error count, all of which the reference model
-checks. Each slice is woken by every message below, ten wake-ups in all.
+checks. Each slice is woken by every message below, and by a last beat twice, so eleven
+wake-ups in all.
 
 ================================ ============== ===================================================
 waking message                   snoop          outcome checked
@@ -158,8 +162,9 @@ GO with state E or M, RdAny      SnpData        snoop held until the completion
 allocation of a DirtyEvict       SnpData        snoop held until both beats, then RspIFwdM with
                                                 the line, and the entry's CQID and tag on release
 completion of a cached RdOwn     SnpInv         RspIHitI in 6 cycles, the entry's release
-last beat of a DirtyEvict        SnpData or     RspIFwdM in 6 cycles, the line with both beats
-                                 SnpInv         in 9 cycles, or as below
+last beat of a DirtyEvict        SnpData (even  RspIFwdM in 6 cycles, the line with both beats
+                                 slices) or     in exactly 11 cycles with the snoop in the beat's
+                                 SnpInv (odd)   cycle and 9 with it a cycle later, on two lines
 GO for a free entry              none           ``ERR_GO`` counts it once
 completion of a free entry       none           ``ERR_CMP`` counts it once
 allocation of CleanEvict         none           ``ERR_ALLOC`` counts it once
@@ -167,10 +172,13 @@ beat for a free slot             none           ``ERR_WB`` counts it once
 ================================ ============== ===================================================
 
 The 6 and 9 cycles of the Latency and throughput section are stated with no earlier traffic. A
-snoop accepted in the same cycle as its line's last beat waits for the beat's SRAM write and gets
-its first chunk after 11 cycles, with the clock running or stopped. The interface gives no figure
-for that case, so the run first measures it with ``GATE_EN`` clear and holds the even slices'
-beat wake-ups to that figure. With the beat one cycle ahead of the snoop, the line comes in 9.
+snoop accepted in the same cycle as its line's last write-back beat waits for the beat's SRAM
+write and gets its first chunk after 11 cycles. With the beat one cycle ahead of the snoop, the
+line comes in 9. The interface gives no figure for a snoop this close behind a beat, so the bench
+states the two as constants and checks them exactly, counted as that section counts latency and
+with every output ready. Every slice is checked with both spacings twice: woken from a stopped
+clock by the beat, and with ``GATE_EN`` clear so that STATUS shows its clock running. The run
+prints the four figures of each slice, and the response must still come within 6 cycles.
 
 The run was seen to fail on a copy of the RTL with the case ``wake_beat_payload``, in which a
 slice's write-back payload register skips the edge that wakes the slice, as a clock gate near the
@@ -201,51 +209,58 @@ within the cache controller's rules, because each one changes a term that the re
 already implies. The slice level names its mutants inside the slice, and the top level
 names the slice copy it changed.
 
-====== ========================= =========================== ============================================ ============
-level  place                     change                      why it stands                                proof from
-                                                                                                          reset
-====== ========================= =========================== ============================================ ============
-slice  ``slice_release``,        ``releasing_entry ||        A release spends its credit at the edge that no answer
-       line 120, ``busy``        releasing_slot ||           sets ``releasing_entry`` or                  (773 s)
+====== ========================= =========================== ============================================ =======================
+level  place                     change                      why it stands                                assertion, proof
+====== ========================= =========================== ============================================ =======================
+slice  ``slice_release``,        ``releasing_entry ||        A release spends its credit at the edge that ``release_credit_out``,
+       line 120, ``busy``        releasing_slot ||           sets ``releasing_entry`` or                  proved (54 s)
                                  rel_valid`` stuck at 0      ``releasing_slot``, and the top returns it
                                                              only after its queue has passed the release
                                                              on, after ``rel_valid`` has fallen. So the
                                                              credit count alone keeps ``busy`` high
-                                                             whenever one of the three is set. The proof
-                                                             takes ``rel_credit`` as a free input, and an
-                                                             unearned credit is the only difference.
-slice  ``slice_queue``,          ``alloc_valid &&            The change loses a read allocated for the    no answer
-       line 374, place 6's       !alloc_dirty`` stuck at 0   line of a held snoop. Such a read could only (686 s)
+                                                             whenever one of the three is set.
+slice  ``slice_queue``,          ``alloc_valid &&            The change loses a read allocated for the    ``read_behind_snoop``,
+       line 374, place 6's       !alloc_dirty`` stuck at 0   line of a held snoop. Such a read could only no answer (901 s)
        ``entry_next``                                        matter with its GO cached while a slot still
                                                              holds the snoop, but the controller sends no
                                                              request for the line before the slot's GO,
                                                              and that GO answers the snoop RspIHitI.
-top    ``slice_table``,          ``go_kind == GO_PLAIN``     A DirtyEvict's GO flag is set by its         no answer
-       line 236, slice 0         stuck at 1                  GO_WritePull or GO_WritePull_Drop, which     (693 s)
+top    ``slice_table``,          ``go_kind == GO_PLAIN``     A DirtyEvict's GO flag is set by its         ``dirty_go_ends_entry``,
+       line 236, slice 0         stuck at 1                  GO_WritePull or GO_WritePull_Drop, which     proved (10 s)
        entry 23's ``go_set``                                 ends the entry on the same edge. Every use
                                                              of the flag needs a live entry, and the next
-                                                             allocation clears it. The previous whole run
-                                                             of the top proved it equivalent, and this
-                                                             run's proof did not finish.
-top    ``slice_table``,          ``slot_pull[2]`` stuck at   A slot's release flag is set by              no answer
-       line 416, slice 2         0 in ``!slot_pull[j]``      GO_WritePull_Drop or by the start of its     (700 s)
+                                                             allocation clears it.
+top    ``slice_table``,          ``slot_pull[2]`` stuck at   A slot's release flag is set by              ``slot_pull_release_apart``,
+       line 416, slice 2         0 in ``!slot_pull[j]``      GO_WritePull_Drop or by the start of its     no answer (901 s)
        slot 2's                                              pull, which clears the pull flag on the same
        ``slot_free_ready``                                   edge, and a new pull needs a DirtyEvict
                                                              naming the slot, which can't be allocated
                                                              while the slot is. The two flags are never
                                                              set together.
-====== ========================= =========================== ============================================ ============
+====== ========================= =========================== ============================================ =======================
 
-A monitor in a scratch copy of the bench counted, in every slice, the cycles with the pull and
-release flags of one slot set together, and the cycles with a release in flight and all release
-credits home. Both counts were zero in all thirteen runs. The monitor was not kept, since the
-bench does not reach inside the responder.
+Each argument is checked by an assertion at the end of its module, named in the last column, for
+every entry, slot or place rather than only the mutated one. ``release_credit_out`` and
+``slot_pull_release_apart`` are rules on the whole state, so each is written as a step from a
+state that keeps its rule. From reset the step fails at the first edge that breaks the rule, and a
+netlist run from a random state is not stopped before its first reset. The assertions leave the
+netlist unchanged, so every bench run checks them at no cost to the layout. None of them reported in the
+thirteen runs of the bench. Note that the bench never allocates a read for the line of a queued
+snoop, so ``read_behind_snoop`` is only seen to hold vacuously there.
 
-Each mutant was also given to the equivalence checker as a change to a single slice, which we then
-compared with the unchanged slice at its ports, from reset, with every input but the clock enable
-and the test and memory-test modes left free. That claim is stronger than the bench needs, because
-the free inputs include sequences that the host and the controller never send, such as an unearned
-release credit. The last column gives the outcome and the run time, with a budget of 15 minutes for
-each. None of the four proofs was decided, and none found a sequence that tells the mutant from the
-original, so all four stay listed as weaknesses of the bench. The run record "Sequential proofs of
-the surviving mutants" has the settings and the verdicts.
+We then proved each assertion on the slice, from reset, with the cache controller's and the host's
+rules that its argument uses as assumptions, and with a budget of 15 minutes each:
+
+- ``release_credit_out`` assumes that the top returns a release credit only for a release that has
+  already left on ``rel_valid``.
+- ``read_behind_snoop`` assumes that no read is allocated for a line while a read of the line is
+  live, or while a DirtyEvict of it keeps its slot matching, except on the edge of that
+  DirtyEvict's GO.
+- ``dirty_go_ends_entry`` and ``slot_pull_release_apart`` need no rule of the controller.
+
+Two proofs closed, so the mutants on ``busy`` and on entry 23's ``go_set`` cannot be killed by any
+test within those rules. The other two proofs were not decided, and those mutants stay listed as
+weaknesses of the bench for the reasons given in the table. An earlier run had asked the
+equivalence checker to tell each mutant from the original slice with every input free, and none of
+those four proofs was decided either. The run record "Sequential proofs of the surviving mutants"
+has the settings, the verdicts and the checks on broken copies.

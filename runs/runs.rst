@@ -31,6 +31,8 @@ top-route-9 (17:21)       top          GDS            +54.2 (5)  0          +7.6
 slice-route-6 (17:23)     slice        GDS            -0.4 (5)   -0.4       +12.8 (5) --         --        5,187
 slice-route-7 (17:36)     slice        GDS            +57.5 (4)  0          +5.6 (4)  --         0         5,401
 top-route-10 (17:38)      top          GDS            +30.0 (4)  0          +5.6 (4)  --         0         3,861
+top-route-11 (22:13)      top          GDS            +40.8 (4)  0          +11.6 (4) --         0         3,733 (6)
+top-route-12 (22:47)      top          GDS            +35.7 (4)  0          +12.6 (4) --         0         3,721
 ========================= ============ ============== ========== ========== ========= ========== ========= ==========
 
 Notes on the table:
@@ -49,6 +51,11 @@ Notes on the table:
   to theirs byte for byte, and its whole runs gave SIGNOFF PASS at both levels (slice 18:43 to
   18:59, top 18:59 to 19:31).
 
+* (6) The top's chains stitched again by gate after the tree, from top-route-10's placement. Its
+  final netlist failed simulation, because the script had moved a repair inverter shared with
+  functional loads onto a chain's end. top-route-12 is the same run with the script mended
+  (run record "Top scan chains stitched by gate").
+
 Records:
 
 * `First synthesis and the write-back entries <slice_synthesis.rst>`_
@@ -62,3 +69,5 @@ Records:
 * `Closure after the power change <power_closure.rst>`_
 * `MBIST on the final netlists <mbist_netlist.rst>`_
 * `Sequential proofs of the surviving mutants <mutant_proofs.rst>`_
+* `Top scan chains stitched by gate <top_scan_restitch.rst>`_
+* `Quarter load at its definition <power_quarter.rst>`_
