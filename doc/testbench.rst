@@ -231,7 +231,7 @@ top    ``slice_table``,          ``go_kind == GO_PLAIN``     A DirtyEvict's GO f
                                                              of the flag needs a live entry, and the next
                                                              allocation clears it.
 top    ``slice_table``,          ``slot_pull[2]`` stuck at   A slot's release flag is set by              ``slot_pull_release_apart``,
-       line 416, slice 2         0 in ``!slot_pull[j]``      GO_WritePull_Drop or by the start of its     no answer (901 s)
+       line 416, slice 2         0 in ``!slot_pull[j]``      GO_WritePull_Drop or by the start of its     proved as a step (781 s)
        slot 2's                                              pull, which clears the pull flag on the same
        ``slot_free_ready``                                   edge, and a new pull needs a DirtyEvict
                                                              naming the slot, which can't be allocated
@@ -258,9 +258,11 @@ rules that its argument uses as assumptions, and with a budget of 15 minutes eac
   DirtyEvict's GO.
 - ``dirty_go_ends_entry`` and ``slot_pull_release_apart`` need no rule of the controller.
 
-Two proofs closed, so the mutants on ``busy`` and on entry 23's ``go_set`` cannot be killed by any
-test within those rules. The other two proofs were not decided, and those mutants stay listed as
-weaknesses of the bench for the reasons given in the table. An earlier run had asked the
+Three proofs closed, so the mutants on ``busy``, on entry 23's ``go_set`` and on slot 2's
+``slot_free_ready`` cannot be killed by any test within those rules. ``slot_pull_release_apart``
+was undecided in 15 minutes as a rule on every state and was proved in its form as a step. The
+proof for ``read_behind_snoop`` was not decided, and the mutant at place 6 of the queue stays
+listed as a weakness of the bench for the reason given in the table. An earlier run had asked the
 equivalence checker to tell each mutant from the original slice with every input free, and none of
 those four proofs was decided either. The run record "Sequential proofs of the surviving mutants"
 has the settings, the verdicts and the checks on broken copies.
