@@ -1,7 +1,7 @@
 # Slice layout: the ORFS flow with laypnr in OpenROAD's place
 
 LAYOUT_EXE ?= $(shell command -v laypnr)
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 SLICE_PNR ?= build/snoop_slice/pnr
 SLICE_NETLIST ?= build/snoop_slice/synth/snoop_slice.v

@@ -1,6 +1,6 @@
 # Top level from the netlist to GDS: the stock flow scripts with laypnr in OpenROAD's place
 LAYOUT_EXE ?= $(shell command -v laypnr)
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 TOP_ROUTE_THREADS ?= 8
 TOP_PICTURE_EXE ?= $(shell command -v openroad)
 export FLOW_HOME ?= /opt/orfs/flow
