@@ -10,9 +10,9 @@ snoop_responder,bench_idle_data_rate_pct,0
 snoop_responder,bench_idle_end_ns,2068
 snoop_responder,bench_idle_snoop_rate_pct,0
 snoop_responder,bench_idle_start_ns,568
-snoop_responder,bench_quarter_data_rate_pct,22
+snoop_responder,bench_quarter_data_rate_pct,25
 snoop_responder,bench_quarter_end_ns,2615
-snoop_responder,bench_quarter_snoop_rate_pct,24
+snoop_responder,bench_quarter_snoop_rate_pct,25
 snoop_responder,bench_quarter_start_ns,215
 snoop_responder,bench_rsp_latency_cycles,6
 snoop_responder,bench_snoop_rate_pct,100
@@ -20,18 +20,18 @@ snoop_responder,bench_wake_data_latency_cycles,9
 snoop_responder,bench_wake_rsp_latency_cycles,6
 snoop_responder,bench_workload_end_ns,2715
 snoop_responder,bench_workload_start_ns,315
-snoop_responder,cell_area_um2,3861.28
+snoop_responder,cell_area_um2,3721.52
 snoop_responder,core_area_um2,144007
 snoop_responder,die_area_um2,145535
 snoop_responder,excepted_endpoints,0
 snoop_responder,exceptions,9
-snoop_responder,hold_slack_ns,0.005578
+snoop_responder,hold_slack_ns,0.012603
 snoop_responder,period_ns,1
-snoop_responder,power_mw,146.166
-snoop_responder,setup_slack_ns,0.030007
+snoop_responder,power_mw,145.596
+snoop_responder,setup_slack_ns,0.035723
 snoop_responder,synth_cells,13712
 snoop_responder,timed_endpoints,45660
-snoop_responder,wire_length_um,851160
+snoop_responder,wire_length_um,866136
 snoop_slice,bench_burst_data_rate_pct,100
 snoop_slice,bench_burst_end_ns,415
 snoop_slice,bench_burst_snoop_rate_pct,100
@@ -43,9 +43,9 @@ snoop_slice,bench_idle_data_rate_pct,0
 snoop_slice,bench_idle_end_ns,2068
 snoop_slice,bench_idle_snoop_rate_pct,0
 snoop_slice,bench_idle_start_ns,568
-snoop_slice,bench_quarter_data_rate_pct,22
+snoop_slice,bench_quarter_data_rate_pct,25
 snoop_slice,bench_quarter_end_ns,2615
-snoop_slice,bench_quarter_snoop_rate_pct,24
+snoop_slice,bench_quarter_snoop_rate_pct,25
 snoop_slice,bench_quarter_start_ns,215
 snoop_slice,bench_rsp_latency_cycles,6
 snoop_slice,bench_snoop_rate_pct,100
