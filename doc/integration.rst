@@ -7,13 +7,15 @@ memory of its own. The chip places the block once for each x16 CXL port, between
 layer on its west side and the accelerator's cache controller on its east side. Ports, messages
 and registers are specified in the Snoop responder interface, which these notes do not repeat.
 
-The figures below that describe the delivered layout come from ``make views`` of 2026-12-20 at
-18:20 UTC (commit 9a06089, with uncommitted changes that touch none of the views' inputs), run
-on the slice's final database of 17:35 and the top's of 17:38. Both levels were built from commit
-b85b71b, which holds the power change (payloads load with their valid, ``HYSTERESIS`` resets to 0,
-the top's clock gates serve up to 32 flops and the slice's chains are stitched again after the
-clock tree), and these are the layouts of the latest whole sign-off runs. Every rebuilt layout
-needs a new ``make views``, and its ``MANIFEST.txt`` names the database and the time.
+The figures below that describe the delivered layout are those of release 1.1. Both levels were
+built by ``make signoff`` in a clean checkout of commit b4adc1b, and its ``make views`` wrote the
+views on 2026-12-21 at 00:14 to 00:15 UTC from the slice's final database of 23:31 and the top's
+of 23:34 (20 December). The checkout's only change was ``runs/signoff.csv``, which the sign-off
+runs record into and which no view reads. The slice's layout is that of release 1.0, down to the
+same DEF. The top was laid out again with its scan chains stitched by clock gate after the clock
+tree, as the slice's already were. These are the layouts of the release 1.1 whole sign-off runs.
+Every rebuilt layout needs a new ``make views``, and its ``MANIFEST.txt`` names the database and
+the time.
 
 Outline and pins
 ----------------
@@ -71,9 +73,9 @@ block's insertion delay, so the chip balances its own launching and capturing fl
 ====== ===================== =====================
 corner insertion, min (ps)   insertion, max (ps)
 ====== ===================== =====================
-SS     331.7                 411.1
-TT     254.2                 319.4
-FF     210.9                 266.9
+SS     328.8                 408.7
+TT     251.7                 313.4
+FF     208.5                 261.0
 ====== ===================== =====================
 
 These are the views' clock tree arcs at the smallest clock slew. In scan shift the same port
@@ -228,15 +230,15 @@ slice over its own M6 pin shapes:
 =================================== ============================== ==============================
 analysis                            result                         source
 =================================== ============================== ==============================
-full-load power                     146.2 mW, 16.0 mW of it in     sign-off ``power``, whole runs
-                                    the top's own cells and        of the slice (17:40 to 18:01)
-                                    16.3 mW in each slice          and the top (18:02 to 18:34)
-static drop at full-load power,     0.96% (VDD), 0.88% (VSS)       sign-off ``ir``, whole run of
+full-load power                     145.6 mW, 15.4 mW of it in     sign-off ``power``, whole runs
+                                    the top's own cells and        of the slice (23:35 to 23:48)
+                                    16.3 mW in each slice          and the top (23:48 to 00:14)
+static drop at full-load power,     0.96% (VDD), 0.87% (VSS)       sign-off ``ir``, whole run of
 top fed at the 63 bumps                                            the top
 static drop at full-load power,     0.33% (VDD), 0.29% (VSS)       sign-off ``ir``, whole run of
 slice fed on its M6 pins                                           the slice
-static drop at the 63 bump sites,   0.44% (VDD), 0.38% (VSS)       the layout flow's drop
-93.5 mW (the top's cells at 13.5                                   analysis of the top, 17:39
+static drop at the 63 bump sites,   0.48% (VDD), 0.48% (VSS)       the layout flow's drop
+96.7 mW (the top's cells at 16.7                                   analysis of the top, 23:35
 mW, each slice at 10 mW)
 =================================== ============================== ==============================
 
@@ -263,12 +265,14 @@ Scan and MBIST
 
 For scan, set ``test_mode`` to 1, which opens every clock gate, and ``scan_en`` to 1 for shift,
 with ``clk`` at 100 MHz. ``axi_phase`` has no effect then. The block has 156 chains, 144 in the
-slices (18 a slice) and 12 in the top. The project's scan check on the final layouts (17:40)
-counted 437 to 438 flops in each slice chain and 448 in each of the top's, against a limit of 550.
+slices (18 a slice) and 12 in the top. The project's scan check on the release 1.1 layouts
+(``make -j 4 checks``, 00:50 on 21 December) counted 437 to 438 flops in each slice chain and 448
+in each of the top's, against a limit of 550, and shifted a pattern through all 156.
 Port bit ``scan_in[18s + i]`` feeds chain i of slice s, and ``scan_out[18s + i]`` ends it, and
 bits 144 to 155 are the top's own chains. Slice s stands in column s / 2 (rounded down) from the
 west, in the lower row for even s and the upper row for odd s. The chains are stitched in the
-layout, so their order is in the delivered netlist, and the RTL has ``scan_out`` tied low.
+layout, at both levels again by clock gate after the clock tree, so their order is in the
+delivered netlist, and the RTL has ``scan_out`` tied low.
 
 For the memory test, raise ``mbist_mode`` with ``clk`` running and ``axi_phase`` toggling. The
 functional readies and valids go low. A pulse on ``mbist_start`` runs March C- on all 16 SRAMs at
@@ -349,17 +353,17 @@ the same checks on a hand-made case and passes only if both reject it. The run a
 ========================================= ======== ======== ======== ==========================
 arc of the top's views, no load (ps)      SS       TT       FF       note
 ========================================= ======== ======== ======== ==========================
-``clk`` to ``d2h_rsp_valid``              654.2    493.2    401.8
-``clk`` to ``cc_rel_valid``               583.6    425.2    334.4
-``clk`` to ``s_axi_rdata[0]``             643.5    464.7    364.3
-``clk`` to ``d2h_data_data[250]``         789.0    558.8    428.7    the latest output at SS
-setup of ``h2d_req_valid``                58.0     36.9     31.4
-hold of ``h2d_req_valid``                 222.8    183.4    163.8
-setup of ``cc_wb_data[0]``                -155.3   -138.7   -124.3
-hold of ``cc_wb_data[0]``                 256.7    212.3    186.0
-setup of ``axi_phase``                    68.7     25.4     -1.6
-hold of ``axi_phase``                     36.3     44.9     55.0
-hold of ``cc_req_addr[2]``                316.0    242.9    199.9    the largest hold at SS
+``clk`` to ``d2h_rsp_valid``              769.0    555.2    435.6
+``clk`` to ``cc_rel_valid``               574.8    415.5    325.0
+``clk`` to ``s_axi_rdata[0]``             644.2    463.4    361.2
+``clk`` to ``d2h_data_data[222]``         794.4    567.6    438.2    the latest output at SS
+setup of ``h2d_req_valid``                55.3     33.7     28.1
+hold of ``h2d_req_valid``                 222.7    182.9    162.7
+setup of ``cc_wb_data[0]``                -169.7   -148.6   -130.7
+hold of ``cc_wb_data[0]``                 268.5    220.2    191.1
+setup of ``axi_phase``                    85.0     36.9     7.1
+hold of ``axi_phase``                     21.5     34.0     46.6
+hold of ``s_axi_awaddr[6]``               308.5    235.4    195.9    the largest hold at SS
 ========================================= ======== ======== ======== ==========================
 
 Each of the top's 1,179 timed ports read back at all three corners, and each output's
@@ -367,7 +371,8 @@ clock-to-output falls from SS to TT to FF. The 29 unread inputs have no arcs. Th
 are large because they count from the clock port and include the block's insertion delay, which
 the chip's launching flops, balanced to it, also have. Read back the same way, the slice's
 hand-off views and the views that the top was built on differ by less than 0.1 ps at each of the
-slice's 830 ports.
+slice's 830 ports. That comparison was made on release 1.0's slice views, and both sets of
+release 1.1 are the same files byte for byte.
 
 The checks do not cover LVS of the netlists against the GDS, DRC of the merged GDS, or the
 accuracy of the timing models against flat timing.
@@ -426,7 +431,7 @@ negative slack and one without the ``clk_en`` section, and passes only if it rej
 
 Port paths read differently flat. The constraints count port delays from the mean register clock
 arrival, and flat that mean takes in the slices' registers, which sit earlier on the tree than the
-top's own (386.9 ps against 392.6 ps at the slow corner in the run below). Every input path
+top's own (385.2 ps against 391.3 ps at the slow corner in the run below). Every input path
 therefore gains and every output path loses about that difference against the top's timing on the
 views, and the reverse for hold. The ``constraints`` section gives both means.
 
@@ -435,41 +440,47 @@ given the same files in runs of an earlier layout, loaded the egress buffer of `
 with the slice's part of its net alone (0.58 fF in place of 7.17 fF) and read that path 43 ps
 better, so its flat figures are no check on nets across the slice pins.
 
-The run of 2026-12-20 from 17:41 to 17:43 UTC, on the slice's final database of 17:35 and the
-top's of 17:38, gave:
+The run of 2026-12-21 at 00:50 UTC, in ``make -j 4 checks`` of the release 1.1 checkout, on the
+slice's final database of 23:31 and the top's of 23:34, gave:
 
 ===== ====== ========== ======== ========================================== ================== ==============
 mode  corner worst (ps) TNS (ps) worst end                                  clk_en slack (ps)  ``used`` (ps)
 ===== ====== ========== ======== ========================================== ================== ==============
-func  SS     +31.02     0        input ``cc_req_complete`` to the ingress   +467.2 to +525.7   121.3 to 171.2
-func  FF     +6.53      0        a scan link in the data merge's queue      +161.5 to +184.5   44.3 to 67.3
-shift SS     +8568.14   0        an AXI register                            +9467.2 to +9525.7 not judged
-shift FF     +6.53      0        a scan link in the data merge's queue      +161.5 to +184.5   not judged
-mbist SS     +46.54     0        a slice's write-back SRAM address          +467.2 to +525.7   121.3 to 171.2
-mbist FF     +6.53      0        a scan link in the data merge's queue      +161.5 to +184.5   44.3 to 67.3
+func  SS     +31.30     0        input ``cc_req_cqid[5]`` to the ingress    +469.9 to +518.7   125.9 to 163.8
+func  FF     +13.16     0        a scan link into the data merge's queue    +159.7 to +185.2   47.0 to 67.2
+shift SS     +8527.24   0        an AXI register                            +9469.9 to +9518.7 not judged
+shift FF     +13.16     0        a scan link into the data merge's queue    +159.7 to +185.2   not judged
+mbist SS     +38.84     0        a slice's response into the response merge +469.9 to +518.7   125.9 to 163.8
+mbist FF     +13.16     0        a scan link into the data merge's queue    +159.7 to +185.2   47.0 to 67.2
 ===== ====== ========== ======== ========================================== ================== ==============
 
-The worst setup path in ``func`` is the input ``cc_req_complete`` into the ingress's CQID error
-flag, through five hold buffers (176 ps), and the top's own sign-off on the slices' views has the
-same end at +30.0 ps. In ``mbist`` the worst path runs inside each slice from the snoop queue's
-order flops (``u_queue.queue_ahead``) to its write-back SRAM's address, 10.9 ps short of the
-slice's own sign-off figure (+57.5 ps), and it rests on the SRAM's typical view. The worst hold
-path in every mode is the scan link from ``u_data_merge.u_queue.storage[627]`` to
-``storage[897]``, whose flops sit under different clock gates, and it is also the top's worst hold
-in sign-off (+5.6 ps). Every ``clk_en`` check and budget was met.
+The worst setup path in ``func`` is the input ``cc_req_cqid[5]`` into the ingress's request flag
+``u_ingress.req_valid[7]``, through three hold buffers (99 ps), and the top's own sign-off on the
+slices' views has the same end at +35.7 ps. In ``mbist`` the worst path crosses a slice pin. It
+starts at the snoop queue's ``rsp_valid`` flop in ``g_column[0].g_slice[1]`` and ends at the
+top's ``u_response_merge.d2h_rsp_opcode[2]``, and it is second in ``func`` (+38.87 ps). The top's own
+sign-off gives no setup below +48.9 ps in ``mbist`` at SS, so flat timing reads this path at least
+10 ps worse than the views do. The path inside each slice from the snoop queue's order flops to its
+write-back SRAM's address comes to +46.54 ps, 10.9 ps short of the slice's own sign-off figure
+(+57.5 ps), and rests on the SRAM's typical view. The worst hold path in every mode is the scan
+link from ``g_column[0].u_steering.wb_valid[1]``, a flop behind no clock gate, to
+``u_data_merge.u_queue.storage[817]``, one of the links that still join two gate groups after
+the chains were stitched by gate. It is also the top's worst hold in sign-off (+12.6 ps). Every
+``clk_en`` check and budget was met.
 
 Open items
 ----------
 
-The whole sign-off runs of ``make signoff`` from a clean checkout of commit effe842 (slice 18:43
-to 18:59, top 18:59 to 19:31) gave SIGNOFF PASS at both levels, on the same layouts as the views
-above, and flat timing across the hierarchy passes in every mode. Quarter-load power is 38.3% of
-full load, within the specification's 40% (run record "Power of the three workloads").
+The whole sign-off runs of ``make signoff`` from a clean checkout of commit b4adc1b (slice 23:35
+to 23:48, top 23:48 to 00:14, 20 and 21 December) gave SIGNOFF PASS at both levels, on the same
+layouts as the views above, and flat timing across the hierarchy passes in every mode.
+Quarter-load power is 37.4% of full load, within the specification's 40%, with the quarter-load
+window at exactly 25% snoops and data beats (Snoop responder power, Against the specification).
 
 These points are open for the chip:
 
-* Quarter-load power misses the aim of 37% by 1.3 points (run record "Power of the three
-  workloads"). A further cut, such as merged clock gates in the slice, needs a smaller slice
+* Quarter-load power misses the plan's aim of 37% by 0.4 points (run record "Quarter load at its
+  definition"). A further cut, such as merged clock gates in the slice, needs a smaller slice
   outline and so the plan's review, and any change to the layouts means the views must be
   written again.
 * The SRAMs have typical timing views and no layout. Paths through them are estimates at every

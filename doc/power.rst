@@ -6,7 +6,8 @@ network, so that is where the design saves power. Each of the eight slices has a
 the slice has been idle for ``HYSTERESIS`` cycles, and below it a small fine-grained gate for
 each register enable. The top's tree runs whenever ``clk`` does, with gates of up to 32 flops
 below it. The 16 SRAMs, two in each slice, are selected only on access. The figures here are for
-the final layouts, slice-route-7 and top-route-10, both built from commit b85b71b, at 1 GHz.
+the release 1.1 layouts at 1 GHz, the slice unchanged from slice-route-7 and the top top-route-12,
+both built from commit b4adc1b in a clean checkout.
 
 Workloads
 ---------
@@ -20,7 +21,9 @@ workload     bench run          traffic
 full load    ``+test=workload`` one snoop per cycle, half of them hitting dirty write-backs, and one
                                 write-back beat per cycle. The host answers a DirtyEvict whose line
                                 was forwarded with GO_WritePull_Drop.
-quarter load ``+test=quarter``  every channel at a quarter of full load
+quarter load ``+test=quarter``  full load's mix at a quarter of its rate, in regular frames of
+                                eight cycles: a DirtyEvict and a dirty hit in cycle 0, a miss in
+                                cycle 4, and write-back beats in cycles 2 and 6
 idle         ``+test=idle``     ``clk`` running and no traffic, after a burst of 300 cycles at full
                                 load and 40 quiet cycles
 ============ ================== =====================================================================
@@ -33,7 +36,7 @@ write-back beats taken per cycle of the window, in the same simulations that gav
 workload window (ns) cycles snoops write-back beats
 ======== =========== ====== ====== ================
 full     315 to 2715 2400   100%   100%
-quarter  215 to 2615 2400   24%    22%
+quarter  215 to 2615 2400   25%    25%
 idle     568 to 2068 1500   0%     0%
 ======== =========== ====== ====== ================
 
@@ -72,26 +75,26 @@ Standard cells
 
 Power in mW:
 
-======== =========== ====== ===== ====== ======
-workload level       clock  flops logic  total
-======== =========== ====== ===== ====== ======
-full     slice, each 3.473  1.179 0.718  5.370
-         slices, x8  27.785 9.432 5.746  42.963
-         top, own    2.254  3.640 10.126 16.020
-         whole block 30.04  13.07 15.87  58.98
-quarter  slice, each 1.461  0.417 0.214  2.092
-         slices, x8  11.691 3.333 1.711  16.736
-         top, own    1.677  1.498 2.706  5.882
-         whole block 13.37  4.83  4.42   22.62
-idle     slice, each 0.008  0.015 0.057  0.080
-         slices, x8  0.060  0.119 0.459  0.639
-         top, own    1.493  0.759 0.119  2.370
-         whole block 1.55   0.88  0.58   3.01
-======== =========== ====== ===== ====== ======
+======== =========== ====== ===== ===== ======
+workload level       clock  flops logic total
+======== =========== ====== ===== ===== ======
+full     slice, each 3.473  1.179 0.718 5.370
+         slices, x8  27.785 9.432 5.746 42.963
+         top, own    2.234  3.663 9.554 15.450
+         whole block 30.02  13.09 15.30 58.41
+quarter  slice, each 1.356  0.405 0.227 1.989
+         slices, x8  10.851 3.240 1.819 15.910
+         top, own    1.676  1.557 2.703 5.937
+         whole block 12.53  4.80  4.52  21.85
+idle     slice, each 0.008  0.015 0.057 0.080
+         slices, x8  0.060  0.119 0.459 0.639
+         top, own    1.478  0.760 0.058 2.296
+         whole block 1.54   0.88  0.52  2.93
+======== =========== ====== ===== ===== ======
 
 At full load the slices' clock networks draw about half of the block's standard-cell power, and
-the top's logic draws another sixth, 3.88 mW of it in the steering of write-back data along the
-spine. At idle every root gate is closed. What remains is the top's own tree (1.38 mW) and the
+the top's logic draws another sixth, 3.79 mW of it in the steering of write-back data along the
+spine. At idle every root gate is closed. What remains is the top's own tree (1.37 mW) and the
 top's 566 flops without a fine-grained gate, such as the credit counters and the error
 counters (0.69 mW).
 
@@ -104,9 +107,9 @@ state for the accesses of the simulation. The SRAM figures are therefore estimat
 ======== ============== ========= ================= ========== ===========
 workload SRAMs, a slice SRAMs, x8 sign-off, a slice difference whole block
 ======== ============== ========= ================= ========== ===========
-full     5.698          45.58     10.898            5.200      104.57
-quarter  2.567          20.53     7.767             5.200      43.15
-idle     0.258          2.06      5.458             5.200      5.07
+full     5.698          45.58     10.898            5.200      104.00
+quarter  2.394          19.15     7.594             5.200      41.00
+idle     0.258          2.06      5.458             5.200      5.00
 ======== ============== ========= ================= ========== ===========
 
 Figures are in mW. The SRAM columns are the two SRAM instances of each slice in the run's power
@@ -126,15 +129,16 @@ responder design plan, Power).
 ======== =================== ================== =====
 workload standard cells (mW) share of full load limit
 ======== =================== ================== =====
-quarter  22.62               38.3%              40%
-idle     3.01                5.1%               15%
+quarter  21.85               37.4%              40%
+idle     2.93                5.0%               15%
 ======== =================== ================== =====
 
 Both limits are met, and the check behind ``make check-power`` passes both on these six reports.
-Quarter load still misses the aim of 37%, which keeps 3 points of margin under the limit, by 1.3
-points (run record "Power of the three workloads"). A trial with merged gates in the slice came
-to about 37.5%, but its smaller cells would have filled the frozen slice outline to only 52.3% at
-the start, below the floorplan check's 53% to 55%, so it was not kept.
+Quarter load misses the plan's aim of 37%, which keeps 3 points of margin under the limit, by 0.4
+points (run record "Quarter load at its definition"). A trial with merged gates in the slice, run
+with the earlier random quarter-load traffic, cut about 0.8 points, but its smaller cells would
+have filled the frozen slice outline to only 52.3% at the start, below the floorplan check's 53%
+to 55%, so it was not kept.
 
 Where quarter-load power sits
 -----------------------------
@@ -142,36 +146,37 @@ Where quarter-load power sits
 The unit split gives each cell of the power runs to one unit, by the flops, gates and outputs
 that it serves (run record "Power by unit and register group", How power is split). A clock
 buffer that serves several units counts as the shared tree. At quarter load, with small units
-taken together, as shares of the block's 22.62 mW:
+taken together, as shares of the block's 21.85 mW:
 
 ===== ===================== =============== =====
 level unit                  mW in the block share
 ===== ===================== =============== =====
-slice slice table           5.22            23.1%
-slice clock tree, shared    5.05            22.3%
-slice write buffer and data 3.38            14.9%
-slice snoop queue           1.98            8.7%
-slice ingress registers     0.76            3.4%
-slice 2 other units         0.34            1.5%
-slice all                   16.74           74.0%
-top   steering              1.32            5.8%
-top   clock tree, shared    1.14            5.0%
-top   ingress               0.84            3.7%
-top   queues                0.83            3.7%
-top   ports and slice pins  0.53            2.3%
-top   data merge            0.49            2.2%
-top   7 other units         0.74            3.3%
-top   all                   5.88            26.0%
+slice slice table           4.90            22.4%
+slice clock tree, shared    4.66            21.3%
+slice write buffer and data 3.34            15.3%
+slice snoop queue           1.86            8.5%
+slice ingress registers     0.78            3.6%
+slice release               0.22            1.0%
+slice 1 other units         0.13            0.6%
+slice all                   15.91           72.8%
+top   steering              1.36            6.2%
+top   clock tree, shared    1.13            5.2%
+top   queues                0.85            3.9%
+top   ingress               0.83            3.8%
+top   ports and slice pins  0.57            2.6%
+top   data merge            0.50            2.3%
+top   7 other units         0.70            3.2%
+top   all                   5.94            27.2%
 ===== ===================== =============== =====
 
-The other units are the release and the control and egress logic in the slice, and at the top
-the merges of responses and releases, the registers, the error counters, MBIST, the clock
-enables and the reset.
+The other unit in the slice is the control and egress logic, and the other units at the top are
+the merges of responses and releases, the registers, the error counters, MBIST, the clock enables
+and the reset.
 
-Three quarters of quarter-load power is in the slices. Each slice's root gate was open in 42.6%
-of the window, and while it is open the slice's tree runs down to every fine-grained gate,
-whether that gate opens or not. The 82 leaf buffers that drive those gates draw 0.80 mW a slice.
-The 544 slice flops without a fine-grained gate, mostly entry flags, add 0.29 mW a slice. At the
+Nearly three quarters of quarter-load power is in the slices. Each slice's root gate was open in
+39.4% of the window, and while it is open the slice's tree runs down to every fine-grained gate,
+whether that gate opens or not. The 82 leaf buffers that drive those gates draw 0.74 mW a slice.
+The 544 slice flops without a fine-grained gate, mostly entry flags, add 0.27 mW a slice. At the
 top, the shared tree runs at every load.
 
 IR drop
@@ -187,7 +192,7 @@ power is that of the whole block, with the SRAMs at sign-off's figure.
 level power (mW) VDD    VSS    worst (mV) worst at x1.25 share at x1.25
 ===== ========== ====== ====== ========== ============== ==============
 slice 16.27      0.329% 0.292% 2.30       0.41%          0.75%
-top   146.17     0.963% 0.875% 6.74       1.20%          2.25%
+top   145.60     0.962% 0.875% 6.74       1.20%          2.25%
 sum                                       1.61%          3.00%
 ===== ========== ====== ====== ========== ============== ==============
 
@@ -204,22 +209,22 @@ top the worst VDD point lies at the slice ``g_column[3].g_slice[0]`` and the wor
 Runs behind the figures
 -----------------------
 
-============================== ===================================================
-figures                        run
-============================== ===================================================
-power by level, group and SRAM sign-off's power checks, 17:40 to 17:59
-power by unit                  ``make power-groups`` at 17:59, on the same reports
-IR drop, slice                 the slice's whole sign-off run, 17:40 to 18:01
-IR drop, top                   the top's whole sign-off run, 18:02 to 18:34
-============================== ===================================================
+=============================== ====================================================
+figures                         run
+=============================== ====================================================
+power by level, group and SRAM  sign-off's power checks: the slice's three runs 00:32
+                                to 00:42, the top's full load 00:15 to 00:20, idle
+                                00:25 to 00:29 and quarter load 00:45 to 00:48
+power by unit                   ``make power-groups`` at 00:51, on the same reports
+IR drop, slice                  the slice's whole sign-off run, 23:35 to 23:48
+IR drop, top                    the top's whole sign-off run, 23:48 to 00:14
+=============================== ====================================================
 
-Every run was on the final layouts, slice-route-7 (17:36) and top-route-10 (17:38), built from
-commit b85b71b, and the top's runs read the slice's views of slice-route-7. Those whole runs
-ended FAIL only on their record checks, which still held the first layouts' figures. ``make
-signoff`` in a clean checkout of commit effe842 then built the same layouts, byte for byte, and
-its whole runs gave SIGNOFF PASS at both levels (slice 18:43 to 18:59, top 18:59 to 19:31). Its
-power checks (19:32 to 19:52) gave every figure above to the last digit, and the release runs read
-the same IR drop (slice 0.329% at 19:33 to 19:50, top 0.963% at 19:50 to 20:27).
+Every run was on the release 1.1 layouts, built by ``make signoff`` in a clean checkout of commit
+b4adc1b on 20 and 21 December. The slice's layout has the same DEF as slice-route-7 and the top's
+the same DEF as top-route-12, and the top's runs read the slice's views of that layout. Both
+whole runs gave SIGNOFF PASS. The check behind ``make check-power`` passed on the six reports at
+00:48, and the whole ``make -j 4 checks`` passed after it (00:50).
 
 What was not measured
 ---------------------

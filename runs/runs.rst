@@ -56,6 +56,11 @@ Notes on the table:
   functional loads onto a chain's end. top-route-12 is the same run with the script mended
   (run record "Top scan chains stitched by gate").
 
+Release 1.1: ``make signoff`` in a clean checkout of commit b4adc1b (23:30) rebuilt both levels
+with DEFs equal byte for byte to slice-route-7's and top-route-12's, and its whole runs gave
+SIGNOFF PASS at both levels (slice 23:35 to 23:48, top 23:48 to 00:14). The release runs on commit
+2e6e3f5, which adds the record, passed too (run excerpts in ``runs/signoff/``).
+
 Records:
 
 * `First synthesis and the write-back entries <slice_synthesis.rst>`_

@@ -68,16 +68,19 @@ the change with no violation, and shift at 10 ns has ample room.
 Where the hold margin goes now
 ------------------------------
 
-The worst hold, +12.6 ps in shift mode at FF, is one of the 270 links that still join two groups:
+The worst hold, +12.6 ps at FF, is one of the 270 links that still join two groups:
 ``g_column[0].u_steering.wb_valid[1]``, a flop behind no gate clocked from a leaf buffer at
 0.226 ns, into ``u_data_merge.u_queue.storage[817]``, behind ``clockgate$_150`` at 0.265 ns. Its
 flop-to-flop delay of 42 ps covers the 39 ps between the branches, less the 23 ps of common path
-that the timer credits, without a hold buffer. In the functional and memory-test modes the worst
-hold is +21.0 ps, between two AXI registers (``u_registers.gate_enable`` to ``hysteresis[6]``).
+that the timer credits, without a hold buffer. The same link is the worst hold in the functional
+and memory-test modes too, since the timer checks a scan input's hold whatever ``scan_en`` holds.
+On ``axi_clk`` the worst is +21.0 ps, between two AXI registers (``u_registers.gate_enable`` to
+``hysteresis[6]``).
 
 Not run
 -------
 
-This record's figures come from partial sign-off runs. The whole runs of both levels on these
-layouts are in the run table (release 1.1). No other order of groups, such as a nearest-neighbour
+This record's figures come from partial sign-off runs on top-route-12. The whole runs of release
+1.1 rebuilt the same layouts from a clean checkout, with DEFs equal byte for byte, and gave the
+same slack (run table). No other order of groups, such as a nearest-neighbour
 order within each group, was tried.
