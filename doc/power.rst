@@ -157,7 +157,7 @@ slice write buffer and data 3.34            15.3%
 slice snoop queue           1.86            8.5%
 slice ingress registers     0.78            3.6%
 slice release               0.22            1.0%
-slice 1 other units         0.13            0.6%
+slice control and egress    0.13            0.6%
 slice all                   15.91           72.8%
 top   steering              1.36            6.2%
 top   clock tree, shared    1.13            5.2%
@@ -169,8 +169,7 @@ top   7 other units         0.70            3.2%
 top   all                   5.94            27.2%
 ===== ===================== =============== =====
 
-The other unit in the slice is the control and egress logic, and the other units at the top are
-the merges of responses and releases, the registers, the error counters, MBIST, the clock enables
+The other units at the top are the merges of responses and releases, the registers, the error counters, MBIST, the clock enables
 and the reset.
 
 Nearly three quarters of quarter-load power is in the slices. Each slice's root gate was open in

@@ -246,10 +246,12 @@ def main():
     for level, copies in (("slice", SLICES), ("top", 1)):
         listed = sorted(((copies * value, unit) for unit, value in units[level].items()
                          if unit not in ("standard cells", "macros")), reverse=True)
-        small = [value for value, _ in listed if value < SMALL_UNIT * whole["quarter"]]
+        small = [(value, unit) for value, unit in listed if value < SMALL_UNIT * whole["quarter"]]
         listed = [(value, unit) for value, unit in listed if value >= SMALL_UNIT * whole["quarter"]]
-        if small:
-            listed.append((sum(small), f"{len(small)} other units"))
+        if len(small) == 1:
+            listed.extend(small)
+        elif small:
+            listed.append((sum(value for value, _ in small), f"{len(small)} other units"))
         for value, unit in listed:
             rows.append([level, unit, f"{value:.2f}", f"{100 * value / whole['quarter']:.1f}%"])
         rows.append([level, "all", f"{copies * units[level]['standard cells']:.2f}",
