@@ -169,8 +169,8 @@ top   7 other units         0.70            3.2%
 top   all                   5.94            27.2%
 ===== ===================== =============== =====
 
-The other units at the top are the merges of responses and releases, the registers, the error counters, MBIST, the clock enables
-and the reset.
+The other units at the top are the merges of responses and releases, the registers, the error
+counters, MBIST, the clock enables and the reset.
 
 Nearly three quarters of quarter-load power is in the slices. Each slice's root gate was open in
 39.4% of the window, and while it is open the slice's tree runs down to every fine-grained gate,
