@@ -114,8 +114,8 @@ Open, and weaknesses:
 - The top's worst hold, +12.6 ps at FF in every mode, is a scan link that still joins two gate
   groups (run record "Top scan chains stitched by gate").
 - `make bench` now builds the bench in Verilator with assertions enabled, but that build's compile
-  had not finished after an hour under load and was stopped, so it has not run to the end in this
-  form. Sign-off's bench check builds without assertions. The assertions were checked by the
+  did not finish in two attempts (about an hour under load, then 45 minutes on an idle machine,
+  both spent on one generated file) and was stopped, so it has not run to the end in this form. Sign-off's bench check builds without assertions. The assertions were checked by the
   simulator's runs and by sign-off's netlist runs of the top, whose Verilator build enables them.
 
 ## Release 1.1
