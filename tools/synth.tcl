@@ -76,12 +76,19 @@ if {$level eq "snoop_responder"} {
 }
 read_sdc -read_dir /opt/signoff [file join $root constraints $level.sdc]
 
-synthesize -stages [file join $out stages]
+# A functional ECO builds its operators and register polarities as the release did, so that its
+# netlist stays close to the released one
+if {[info exists ::env(SYNTH_LIKE)]} {
+    synthesize -stages [file join $out stages] -like $::env(SYNTH_LIKE)
+} else {
+    synthesize -stages [file join $out stages]
+}
 
 # Netlist
 write_netlist [file join $out $level.v]
 write_hints [file join $out hints]
 write_register_record [file join $out registers.tsv]
+report_choices > [file join $out choices.txt]
 
 # Reports
 report_results > [file join $out results.txt]
