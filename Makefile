@@ -15,6 +15,8 @@ include scripts/checks.mk
 include tools/views.mk
 include scripts/mbist_netlist.mk
 include scripts/power_groups.mk
+include eco/eco.mk
+include tools/eco.mk
 -include model/model.mk
 
 .PHONY: all slice top pictures bench early check-floorplan ci ci-steps ci-lock ci-slice ci-top release signoff-slice \
