@@ -10,9 +10,13 @@ checked exhaustively by rumur at the smallest size at which requests collide.
 
 ``make model`` runs both and fails on any error, deadlock, cover that is never reached, or run
 longer than five minutes. ``make model-broken`` applies each ``tests/cases/model_*.patch`` to a
-copy of the models and fails unless every patched model fails. Both call ``model/run.sh``, which
-builds under ``build/model/`` with 4 verifier threads and prints the fired rules of any
-counterexample, one line per clock edge for the pipeline model.
+copy of the models, and also runs two broken copies of the pipeline model that ``model/run.sh``
+makes by editing one line each, and fails unless every one of them fails. The copy
+``pipeline_no_forward`` never takes a row from the write buffer, and ``pipeline_two_beats``
+starts the matched read with two beats buffered (at the wider size of ``--wide``). Both must fail
+on the line read's data check, and an edit that no longer changes exactly its lines is reported
+as an error. All runs build under ``build/model/`` with 4 verifier threads and print the fired
+rules of any counterexample, one line per clock edge for the pipeline model.
 
 What both models check
 ----------------------
@@ -24,15 +28,17 @@ models:
 * ownership: the peer, the device's cache (E or M) and a slot that matches the line and has not
   forwarded it never hold one line at the same time
 * data: every forwarded line and every pulled line that is not bogus carries the last value the
-  device wrote, and after RspIHitI the peer reads memory that holds that value
+  device wrote, and after RspIHitI the peer reads memory that holds that value. The pipeline
+  model also checks every line read as it captures each row (see below)
 * bogus: a pulled line has ``bogus`` set exactly when a snoop forwarded the DirtyEvict's line
 * order: snoops to one line are answered in the order they were accepted
 * unexpected messages: every message that the Snoop responder interface counts as an error is an
   assertion, so the models show that correct traffic never produces one
 * progress: the system can always finish its work without new requests or snoops
 
-Data is one bit per line, flipped by each write of the device's cache, and every SRAM word in the
-pipeline model also carries the line that wrote it.
+Data is one bit per line, flipped by each write of the device's cache. In the pipeline model a
+beat also carries its slot, chunk and allocation number, and the SRAM rows keep what was last
+written to them.
 
 Message model
 -------------
@@ -53,7 +59,9 @@ at once and then writes the two chunks in either order.
 The responder keeps request entries (valid, line, GO, cached, completion, has-data, no-GO,
 DirtyEvict and slot) and slots (match-valid, chunks written, forwarded, pull pending, bogus, drop
 pending). A matching slot decides a snoop, otherwise a request whose GO arrived cached and whose
-completion has not holds it. A held snoop is looked up again after every message.
+completion has not holds it. A held snoop is looked up again after every message. A beat is one
+message that writes its chunk, so a beat that takes effect before the snoop is looked up is seen
+by it, and a later one holds it. This is the order rule for a beat accepted in the snoop's cycle.
 
 ======================= ==========================================================
 size                    value
@@ -83,22 +91,31 @@ e3     the update is written into the tables, and the snoop beside it is matched
        update and any snoop resolving on the same edge bypassed into its match
 e4     the matched snoop resolves from its match register: the response leaves, a forward
        queues its reads, a hold puts it into the snoop queue
-later  SRAM port, one beat read or written per edge, reads first unless the write buffer
-       holds two beats, line buffer, and the data merge, which grants a full line buffer
-       on any edge or not at all
+later  SRAM port, which starts a line read or writes the oldest buffered beat on each
+       edge, two line buffers, and the data merge, which grants a full line buffer on any
+       edge or not at all
 ====== =================================================================================
 
-Held snoops are looked up in full on every edge, oldest first, against the tables as the edge
-finds them. One snoop resolves per edge, a held one first, and a matched snoop that finds an
-older held snoop for its line, or loses the edge to a held one, joins the queue. A pull is queued
-once both beats of its slot are in the SRAM, and a slot is released once both beats are in the
-SRAM and none of its reads is waiting or running. The release after a pull comes from its second
-read.
+The SRAM port follows the RTL. A read starts only while the write buffer holds at most one beat,
+holds the port on its start edge and the next, and captures row 0 and row 1 on the two edges
+after the start. A new read may start on the edge that captures row 1, and writes take every
+edge on which no read starts or captures row 0. Pulls and queued snoop reads are served in the
+order they were queued, a pull once both beats of its slot are written and a snoop's read once
+both rows of its slot are written, and a line buffer stays taken until the grant.
+
+A slot holds a snoop until both its beats are accepted into the write buffer, written to the
+SRAM or not. Held snoops are looked up in full on every edge, oldest first, against the tables
+as the edge finds them. One snoop resolves per edge, a held one first, and a matched snoop that
+finds an older held snoop for its line, or loses the edge to a held one, joins the queue. A pull
+is queued once both beats of its slot are in the SRAM, and a slot is released once both beats
+are in the SRAM and none of its reads is waiting or in its row 0 edge. The release after a pull
+comes from its start.
 
 The host sends a snoop, a GO and the controller one message per cycle, so a GO and a snoop, and
 a GO and a completion, can meet in one cycle. The host grants a read with GO-I, GO-S or GO-E. It
 may send GO_WritePull while a snoop to the line is still unanswered, which its rule forbids, so
-that both orders of R3 are reached. Its other GOs keep the rule.
+that both orders of R3 are reached. Its other GOs keep the rule. The controller sends the two
+beats of a DirtyEvict in either order.
 
 ======================= ==========================================================
 size                    value
@@ -108,12 +125,55 @@ request entries         2
 write-back slots        2
 snoops in flight        2 (snoop queue of 2)
 write buffer            4 beats, writes take the port at 2
-read jobs               4, one line buffer
-new work                2 reads and 2 snoops between idle states
+read jobs               4, two line buffers
+new work                2 reads and 2 snoops between idle states (3 snoops with
+                        ``--wide``)
+allocation numbers      3 per slot
 ======================= ==========================================================
 
 The budget of new work is what makes the state space finite in the busy periods. A state with
 work left whose every move leaves it unchanged is reported as a deadlock.
+
+Last write-back beat
+--------------------
+
+The pipeline model holds the functional ECO of the slice as patched after release 1.1. A snoop
+that resolves from the match register with a forward starts its read on that edge, without
+waiting for the slot's SRAM writes, when no read is in its row 0 edge, a line buffer is free, no
+queued read or ready pull waits and the write buffer holds at most one beat. Otherwise it is
+queued, and its read waits for both rows to be written as in release 1.1. At most one row of the
+line can then still be unwritten, and it is the beat at the buffer's head, which stays there
+because no write takes the port before row 1 is captured. Each capture takes the head beat in
+place of the SRAM row when the head is the line's slot and the row's chunk. The release rule is
+the RTL's. A slot is released after its GO_WritePull_Drop or the start of its pull, once both
+rows are written and no read of it waits or is in its row 0 edge.
+
+The data check is made at each capture, for pulls and forwards alike. Every DirtyEvict takes the
+next allocation number of its slot (0 to 2), and its beats carry slot, chunk and number. A read
+records the number of the allocation that its snoop matched, and the captured row must be the
+beat of that allocation and the row's chunk. A row of the slot's earlier line, a row of a newer
+allocation of the slot or another slot's beat fails the assertion "line read returns a row that
+is not the matched allocation's beat". A released slot that no read, matched forward or buffered
+beat still refers to goes back to number 0 with its rows unwritten, which keeps the numbers
+small. It can only turn a stale row into an unwritten one, which fails the same check.
+
+The covers reached by ``make model`` include these cases of the ECO:
+
+* the read at once with the buffer empty, with the line's last beat accepted in the snoop's
+  cycle, and with a beat accepted a cycle earlier still buffered
+* row 0 and row 1 taken from the write buffer, so that either chunk can be the missing one, and
+  row 1 taken on the edge that writes its beat
+* a snoop matched ahead of its line's last beat, held, then forwarding the line from the queue
+* the read at once while another line waits for its grant, a pull and a read starting back to
+  back, and each waiting behind the other in the queue
+* GO_WritePull_Drop while a forward of its slot is unread, and the slot allocated again while
+  the forwarded line waits for its grant (R16)
+
+With two snoops per busy period the port never holds two beats of a line while its snoop is
+matched, because only one DirtyEvict can be open and the port's other reads then belong to the
+previous line. ``sh model/run.sh --wide`` runs the model with three snoops, which reaches a
+snoop matching a line with both rows unwritten and a read held back only by two buffered beats.
+It takes about four minutes, so ``make model`` leaves it out.
 
 Rules the models hold
 ---------------------
@@ -144,29 +204,37 @@ the others in the slice's RTL.
    this bypass two snoops to one line both forward it.
 #. GO_WritePull copies the forwarded bit with a bypass from a snoop resolving on the same edge
    (R3).
-#. A slot is released only after both beats are in the SRAM and every read of it has finished
-   (D2). A GO_WritePull_Drop always finds both beats written, because the host drops a line only
-   after a snoop forwarded it, and a forward needs both beats.
+#. A slot is released only after both beats are in the SRAM and every read of it has passed its
+   row 0 edge (D2). A GO_WritePull_Drop may find a beat still buffered, because a snoop forwards
+   the line once both beats are accepted, and the host may drop the line right after the
+   response (R16).
 #. A pull reads its slot only once both beats are in the SRAM (D4).
 
 Results
 -------
 
-Runs of ``make model`` and ``make model-broken`` with rumur 2025.02.02 on the shared 15-core
-machine, which was also running other jobs (load average 16 to 24), with 4 verifier threads:
+Runs of ``make model``, ``make model-broken`` and ``sh model/run.sh --wide`` with rumur
+2025.02.02 on the shared 15-core machine, which was also running other jobs (load average 3 to
+18), with 4 verifier threads, on the pipeline model with the ECO:
 
 =================== ============ ============= ======== ========================================
 model               states       rules fired   time     result
 =================== ============ ============= ======== ========================================
-messages            6,225,317    35,492,632    113 s    no error, every cover reached
-pipeline            3,854,820    11,192,812    47 s     no error, every cover reached
-model_early_read    17,262       55,857        1 s      fails: one owner of a line
-model_no_bypass     9,467        12,022        0 s      fails: one owner of a line
+messages            6,225,317    35,492,632    112 s    no error, every cover reached
+pipeline            5,832,628    17,418,948    78 s     no error, every cover reached
+pipeline_wide       16,177,848   50,257,884    207 s    no error, every cover reached
+pipeline_no_forward 212,766      467,606       2 s      fails: line read's data
+pipeline_two_beats  3,961,189    10,541,986    39 s     fails: line read's data
+model_early_read    18,804       62,568        0 s      fails: one owner of a line
+model_no_bypass     9,559        14,165        0 s      fails: one owner of a line
 =================== ============ ============= ======== ========================================
 
-The two correct models give the same counts on every run. A broken model stops at its first
-error, which the threads reach after a varying number of states. Building both verifiers takes
-about a minute more.
+The correct models give the same counts on every run. A broken model stops at its first error,
+which the threads reach after a varying number of states, and the table gives the first run.
+Building both verifiers takes about 75 s, and ``make model`` took 4 min 25 s in all at a load
+average of 3 to 7. Two more runs took 3 min 52 s and, at a load average of 11 to 18, 5 min 13 s,
+so the five minutes hold only on a machine that is not loaded. The release 1.1 pipeline model,
+before the ECO, explored 3,854,820 states in 44 s on the same machine.
 
 The covers name the collisions that must be reached, among them a snoop held by a completion and by
 a missing chunk, a completion before its GO, a GO and a snoop to one line in one cycle, a snoop one
@@ -187,14 +255,20 @@ What the models leave out
 * The top is not modeled: steering, the response merge, credits other than the write buffer's,
   and the data merge, which is one grant that may come on any edge. The response reaches the
   host at e4.
-* The plan's slice has a two-line data buffer. The model has one line buffer, which only makes
-  reads wait longer.
+* The job queue is served in order, where the RTL picks a ready queued read or a pull by turns,
+  and a queued read may start one edge earlier than in the RTL, which registers its ready bit.
+  A queued read that is not ready holds back the reads behind it and the match register's read.
+* At the start the SRAM holds no line, and a row stays unwritten until a beat is written to it.
+  An unwritten row fails the data check like a stale one.
+* At the model's sizes a beat of another slot is never at the buffer's head when a read starts
+  at once, and a ready pull never takes the port from the match register's read, so those two
+  branches of the RTL's selections are not reached.
 * The request metadata SRAM, releases of request entries on ``cc_rel``, error counters,
   malformed messages, resets, clock gating, MBIST and latency are not modeled.
 * In the pipeline model the controller sees a GO when it is accepted, gets a read's data when the
   host grants it, and never sends an allocation or completion in the same cycle as a beat.
-* The pipeline model issues at most two reads and two snoops between idle states. With no limit
-  it did not finish in 15 minutes.
+* The pipeline model issues at most two reads and two snoops between idle states (three snoops
+  with ``--wide``). With no limit it did not finish in 15 minutes.
 
 Counterexamples and directed tests
 ----------------------------------
@@ -258,3 +332,20 @@ bench's own.
    * - ``go_then_snoop``
      - message model with snoops looked up before earlier GOs: two owners (R4)
      - RdOwn A, GO-E at t, SnpInv A at t+1. Expect the snoop held until completion.
+   * - ``last_beat_chunk0``
+     - pipeline model with the ECO's selection off (``pipeline_no_forward``): row 0 is read from
+       the SRAM while its beat waits at the buffer's head
+     - RdOwn A in entry 1 at t, GO-E at t+1, DirtyEvict A in entry 0 at t+2, chunk 1 at t+3,
+       SnpInv A and chunk 0 at t+4, nothing after. The slot's previous line and both beats
+       differ. Expect RspIFwdM and the line with chunk 0 from t+4 and chunk 1 from t+3, read at
+       once with chunk 0 taken from the write buffer.
+   * - ``last_beat_two_buffered``
+     - pipeline model starting the match register's read with two beats buffered
+       (``pipeline_two_beats``): row 0 is read from the SRAM behind the buffer's head
+     - RdOwn A in entry 0 at t, SnpCur A with its GO-E at t+1, SnpInv A with DirtyEvict A in
+       entry 1 at t+2, chunk 0 at t+3, chunk 1 at t+4, GO_WritePull for entry 1 with the
+       completion of entry 0 at t+6. RdOwn B in entry 0 at t+8, GO-E at t+9, DirtyEvict B in
+       entry 1 at t+10, chunk 1 at t+11, SnpInv B and chunk 0 at t+12. One line is granted at
+       t+11 and one at t+13, no other. Expect RspVFwdV and RspIFwdM with A's line, a bogus pull
+       of A, and RspIFwdM for B with chunk 0 from t+12 and chunk 1 from t+11, its read taken
+       from the queue once both rows are written.

@@ -23,11 +23,14 @@ type
   BufferCount: 0 .. BUFFER_DEPTH;
   JobIndex: 0 .. JOB_COUNT - 1;
   JobCount: 0 .. JOB_COUNT;
+  LineIndex: 0 .. 1;
+  LineCount: 0 .. 2;
   Chunk: 0 .. 1;
   ChunkCount: 0 .. 2;
   Value: boolean;
   ReadBudget: 0 .. READ_BUDGET;
   SnoopBudget: 0 .. SNOOP_BUDGET;
+  Epoch: 0 .. 2;
 
   -- inputs offered on one edge, named for two lines and two entries
   SnoopChoice: enum { NoSnoop, SnpInvLine0, SnpCurLine0, SnpInvLine1, SnpCurLine1 };
@@ -35,7 +38,8 @@ type
   RequestChoice: enum { NoRequest,
     RdAnyEntry0Line0, RdAnyEntry0Line1, RdAnyEntry1Line0, RdAnyEntry1Line1,
     RdCurrEntry0Line0, RdCurrEntry0Line1, RdCurrEntry1Line0, RdCurrEntry1Line1,
-    CompleteEntry0, CompleteEntry1, EvictEntry0, EvictEntry1, BeatEntry0, BeatEntry1 };
+    CompleteEntry0, CompleteEntry1, EvictEntry0, EvictEntry1,
+    Chunk0Entry0, Chunk1Entry0, Chunk0Entry1, Chunk1Entry1 };
   RequestAction: enum { AllocateRead, AllocateCurrent, CompleteRead, Evict, SendBeat };
 
   SnoopKind: enum { SnpInv, SnpCur };
@@ -49,11 +53,19 @@ type
   CacheState: enum { Invalid, Exclusive, Modified };
   DataState: enum { NoData, DataArrived };
 
-  -- an SRAM word, tagged with the line and value that wrote it
-  Word: record
-    written: boolean;
+  -- a beat's data, named by the slot, chunk and allocation that sent it
+  Beat: record
+    slot: Slot;
+    chunk: Chunk;
+    epoch: Epoch;
     line: Line;
     value: Value;
+  end;
+
+  -- an SRAM row, or a row captured by a line read
+  Row: record
+    written: boolean;
+    data: Beat;
   end;
 
   RequestEntry: record
@@ -73,7 +85,8 @@ type
     valid: boolean;
     matchValid: boolean;
     line: Line;
-    word: array [Chunk] of Word;
+    received: array [Chunk] of boolean;
+    written: array [Chunk] of boolean;
     forwarded: boolean;
     pullPending: boolean;
     pullQueued: boolean;
@@ -86,6 +99,7 @@ type
   Lookup: record
     decision: Decision;
     slot: Slot;
+    epoch: Epoch;
   end;
 
   SnoopRegister: record
@@ -109,6 +123,7 @@ type
     slot: Slot;
     chunk: Chunk;
     value: Value;
+    epoch: Epoch;
     writeback: WritebackId;
   end;
 
@@ -117,26 +132,21 @@ type
     id: SnoopId;
     decision: Decision;
     slot: Slot;
-  end;
-
-  BufferedBeat: record
-    slot: Slot;
-    chunk: Chunk;
-    line: Line;
-    value: Value;
+    epoch: Epoch;
+    lastBeat: boolean;
   end;
 
   ReadJob: record
     pull: boolean;
     id: SnoopId;
     slot: Slot;
+    epoch: Epoch;
     bogus: boolean;
     writeback: WritebackId;
   end;
 
   LineBuffer: record
-    reads: ChunkCount;
-    word: array [Chunk] of Word;
+    word: array [Chunk] of Row;
   end;
 
   Slice: record
@@ -145,14 +155,19 @@ type
     requestIn: RequestRegister;
     entry: array [Entry] of RequestEntry;
     slot: array [Slot] of WritebackSlot;
+    epoch: array [Slot] of Epoch;
+    ram: array [Slot] of array [Chunk] of Row;
     match: MatchRegister;
     held: array [HeldIndex] of SnoopId;
     heldCount: HeldCount;
-    buffer: array [BufferIndex] of BufferedBeat;
+    buffer: array [BufferIndex] of Beat;
     bufferCount: BufferCount;
     job: array [JobIndex] of ReadJob;
     jobCount: JobCount;
-    lineBuffer: LineBuffer;
+    -- the first lines jobs have started their reads, the newest has captured rows of its line
+    line: array [LineIndex] of LineBuffer;
+    lines: LineCount;
+    rows: ChunkCount;
   end;
 
   -- host
@@ -178,6 +193,7 @@ type
     opcode: Opcode;
     line: Line;
     slot: Slot;
+    epoch: Epoch;
     writeback: WritebackId;
     atHost: boolean;
     granted: boolean;
@@ -186,7 +202,7 @@ type
     goSeen: boolean;
     goState: GoState;
     completed: boolean;
-    sent: ChunkCount;
+    sent: array [Chunk] of boolean;
   end;
 
   CacheLine: record
@@ -298,12 +314,28 @@ begin
   return s.slot[t].valid & s.slot[t].matchValid & s.slot[t].line = l;
 end;
 
-function SlotWritten(t: Slot): boolean;
+function BothReceived(u: WritebackSlot): boolean;
 begin
-  return s.slot[t].word[0].written & s.slot[t].word[1].written;
+  return u.received[0] & u.received[1];
 end;
 
--- A matching slot decides. Otherwise a request holds the snoop.
+function BothWritten(u: WritebackSlot): boolean;
+begin
+  return u.written[0] & u.written[1];
+end;
+
+function PullReady(u: WritebackSlot): boolean;
+begin
+  return u.valid & u.pullPending & !u.pullQueued & BothWritten(u);
+end;
+
+function NextEpoch(e: Epoch): Epoch;
+begin
+  return e = 2 ? 0 : e + 1;
+end;
+
+-- A matching slot decides, and holds the snoop until both beats are accepted, written to the
+-- SRAM or not. Otherwise a request holds the snoop.
 function LookUp(l: Line): Lookup;
 var result: Lookup;
     found: boolean;
@@ -318,13 +350,14 @@ begin
   end;
 
   if found then
-    if !SlotWritten(result.slot) then
+    if !BothReceived(s.slot[result.slot]) then
       result.decision := Hold;
     elsif s.slot[result.slot].forwarded then
       result.decision := Miss;
       undefine result.slot;
     else
       result.decision := Forward;
+      result.epoch := s.epoch[result.slot];
     end;
   elsif RequestHolds(l) then
     result.decision := Hold;
@@ -391,21 +424,22 @@ begin
   end;
 end;
 
-procedure HostData(i: SnoopId; first: Word; second: Word);
+procedure HostData(i: SnoopId; first: Row; second: Row);
 var l: Line;
 begin
   l := snoop[i].line;
   assert snoop[i].valid & snoop[i].dataPending "data for no forward";
   assert first.written & second.written "forward sends a beat that was never written";
-  assert first.line = l & second.line = l "forward sends another line's data";
-  assert first.value = latest[l] & second.value = latest[l] "forwarded line is not the latest data";
+  assert first.data.line = l & second.data.line = l "forward sends another line's data";
+  assert first.data.value = latest[l] & second.data.value = latest[l]
+    "forwarded line is not the latest data";
   if snoop[i].kind = SnpInv then
-    memory[l] := first.value;
+    memory[l] := first.data.value;
   end;
   RetireSnoop(i);
 end;
 
-procedure HostPull(t: WritebackId; first: Word; second: Word; bogus: boolean);
+procedure HostPull(t: WritebackId; first: Row; second: Row; bogus: boolean);
 var l: Line;
 begin
   assert writeback[t].live & writeback[t].pullExpected "pulled data that the host did not ask for";
@@ -413,9 +447,10 @@ begin
   assert bogus = writeback[t].forwarded "bogus bit differs from whether the line was forwarded";
   if !bogus then
     assert first.written & second.written "pull sends a beat that was never written";
-    assert first.line = l & second.line = l "pull sends another line's data";
-    assert first.value = latest[l] & second.value = latest[l] "pulled line is not the latest data";
-    memory[l] := first.value;
+    assert first.data.line = l & second.data.line = l "pull sends another line's data";
+    assert first.data.value = latest[l] & second.data.value = latest[l]
+      "pulled line is not the latest data";
+    memory[l] := first.data.value;
   end;
   if writeback[t].waiting then
     pullWait[l] := false;
@@ -433,7 +468,7 @@ begin
     case RdCurr:
       done := request[e].completed;
     case DirtyEvict:
-      done := request[e].goSeen & request[e].sent = 2;
+      done := request[e].goSeen & request[e].sent[0] & request[e].sent[1];
     else
       done := request[e].completed & request[e].goSeen;
   end;
@@ -474,10 +509,18 @@ function RequestedEntry(c: RequestChoice): Entry;
 begin
   switch c
     case RdAnyEntry0Line0, RdAnyEntry0Line1, RdCurrEntry0Line0, RdCurrEntry0Line1,
-         CompleteEntry0, EvictEntry0, BeatEntry0:
+         CompleteEntry0, EvictEntry0, Chunk0Entry0, Chunk1Entry0:
       return 0;
     else
       return 1;
+  end;
+end;
+
+function RequestedChunk(c: RequestChoice): Chunk;
+begin
+  switch c
+    case Chunk0Entry0, Chunk0Entry1: return 0;
+    else return 1;
   end;
 end;
 
@@ -568,8 +611,8 @@ begin
     case Evict:
       return ModifiedLine() & EntryFree(e) & exists t: Slot do SlotFree(t) end;
     else
-      return request[e].active & request[e].opcode = DirtyEvict & request[e].sent < 2
-        & BeatsQueued() < BUFFER_DEPTH;
+      return request[e].active & request[e].opcode = DirtyEvict
+        & !request[e].sent[RequestedChunk(c)] & BeatsQueued() < BUFFER_DEPTH;
   end;
 end;
 
@@ -586,6 +629,7 @@ begin
     s.job[s.jobCount].pull := false;
     s.job[s.jobCount].id := i;
     s.job[s.jobCount].slot := t;
+    s.job[s.jobCount].epoch := result.epoch;
     s.jobCount := s.jobCount + 1;
     s.slot[t].reads := s.slot[t].reads + 1;
     if snoop[i].kind = SnpInv then
@@ -609,6 +653,32 @@ procedure ReleaseEntry(e: Entry);
 begin
   undefine s.entry[e];
   s.entry[e].valid := false;
+end;
+
+-- a read not yet past its rows, a matched forward or a buffered beat
+function SlotReferenced(u: Slot): boolean;
+begin
+  return (exists j: JobIndex do
+      j < s.jobCount & s.job[j].slot = u & (j >= s.lines | j = s.lines - 1 & s.rows < 2)
+    end)
+    | (s.match.valid & s.match.decision = Forward & s.match.slot = u)
+    | (exists b: BufferIndex do b < s.bufferCount & s.buffer[b].slot = u end);
+end;
+
+-- A released slot that nothing refers to starts again at epoch 0 with its rows unwritten. This
+-- keeps the epochs small and can only turn a stale row into an unwritten one, which fails the
+-- same check. A slot released under a waiting read keeps its epoch and rows.
+procedure ReleaseSlot(u: Slot);
+begin
+  undefine s.slot[u];
+  s.slot[u].valid := false;
+  if !SlotReferenced(u) then
+    s.epoch[u] := 0;
+    for c: Chunk do
+      undefine s.ram[u][c];
+      s.ram[u][c].written := false;
+    end;
+  end;
 end;
 
 -- updates from the slice ingress register
@@ -638,6 +708,7 @@ begin
       -- The forwarded bit already holds a forward resolved on this edge.
       s.slot[t].bogus := s.slot[t].forwarded;
     else
+      cover "GO_WritePull_Drop while a forward of its slot is unread" s.slot[t].reads > 0;
       s.slot[t].releasePending := true;
     end;
     ReleaseEntry(e);
@@ -665,6 +736,8 @@ begin
       t := message.slot;
       assert !s.entry[e].valid "allocation of an occupied entry";
       assert !s.slot[t].valid "allocation of an occupied slot";
+      cover "slot allocated again while its forwarded line waits for the grant"
+        exists j: JobIndex do j < s.jobCount & !s.job[j].pull & s.job[j].slot = t end;
       s.entry[e].valid := true;
       s.entry[e].line := message.line;
       s.entry[e].go := false;
@@ -679,9 +752,10 @@ begin
       s.slot[t].matchValid := true;
       s.slot[t].line := message.line;
       for c: Chunk do
-        undefine s.slot[t].word[c];
-        s.slot[t].word[c].written := false;
+        s.slot[t].received[c] := false;
+        s.slot[t].written[c] := false;
       end;
+      s.epoch[t] := message.epoch;
       s.slot[t].forwarded := false;
       s.slot[t].pullPending := false;
       s.slot[t].pullQueued := false;
@@ -697,10 +771,14 @@ begin
         ReleaseEntry(e);
       end;
     case WriteBeat:
-      assert s.slot[message.slot].valid "beat for a free slot";
+      t := message.slot;
+      assert s.slot[t].valid "beat for a free slot";
+      assert !s.slot[t].received[message.chunk] "second beat for one chunk";
       assert s.bufferCount < BUFFER_DEPTH "write buffer overflow";
-      s.buffer[s.bufferCount].slot := message.slot;
+      s.slot[t].received[message.chunk] := true;
+      s.buffer[s.bufferCount].slot := t;
       s.buffer[s.bufferCount].chunk := message.chunk;
+      s.buffer[s.bufferCount].epoch := message.epoch;
       s.buffer[s.bufferCount].line := message.line;
       s.buffer[s.bufferCount].value := message.value;
       s.bufferCount := s.bufferCount + 1;
@@ -813,12 +891,14 @@ begin
       s.requestIn.kind := AllocateDirtyEvict;
       s.requestIn.line := l;
       s.requestIn.slot := t;
+      s.requestIn.epoch := NextEpoch(s.epoch[t]);
       s.requestIn.writeback := w;
       undefine request[e];
       request[e].active := true;
       request[e].opcode := DirtyEvict;
       request[e].line := l;
       request[e].slot := t;
+      request[e].epoch := s.requestIn.epoch;
       request[e].writeback := w;
       request[e].atHost := true;
       request[e].granted := false;
@@ -826,7 +906,8 @@ begin
       request[e].value := cache[l].value;
       request[e].goSeen := false;
       request[e].completed := false;
-      request[e].sent := 0;
+      request[e].sent[0] := false;
+      request[e].sent[1] := false;
       cache[l].state := Invalid;
       undefine cache[l].value;
       writeback[w].live := true;
@@ -837,10 +918,11 @@ begin
     else
       s.requestIn.kind := WriteBeat;
       s.requestIn.slot := request[e].slot;
-      s.requestIn.chunk := request[e].sent;
+      s.requestIn.chunk := RequestedChunk(c);
       s.requestIn.line := request[e].line;
       s.requestIn.value := request[e].value;
-      request[e].sent := request[e].sent + 1;
+      s.requestIn.epoch := request[e].epoch;
+      request[e].sent[RequestedChunk(c)] := true;
       RetireIfDone(e);
   end;
 end;
@@ -858,6 +940,10 @@ begin
   end;
   for t: Slot do
     s.slot[t].valid := false;
+    s.epoch[t] := 0;
+    for c: Chunk do
+      s.ram[t][c].written := false;
+    end;
   end;
   for w: WritebackId do
     undefine writeback[w];
@@ -867,7 +953,8 @@ begin
   s.heldCount := 0;
   s.bufferCount := 0;
   s.jobCount := 0;
-  s.lineBuffer.reads := 0;
+  s.lines := 0;
+  s.rows := 0;
 
   for i: SnoopId do
     undefine snoop[i];
@@ -905,7 +992,7 @@ end;
 
 ruleset newRequest: RequestChoice; grant: boolean do
   rule "clock"
-    (!grant | s.lineBuffer.reads = 2) & RequestLegal(newRequest)
+    (!grant | s.lines = 2 | s.lines = 1 & s.rows = 2) & RequestLegal(newRequest)
   ==>
   var result: Lookup;
       newSnoop: SnoopChoice;
@@ -922,11 +1009,20 @@ ruleset newRequest: RequestChoice; grant: boolean do
       goIn: GoRegister;
       requestIn: RequestRegister;
       slot: array [Slot] of WritebackSlot;
-      reads: ChunkCount;
-      words: array [Chunk] of Word;
+      lines: LineCount;
+      rows: ChunkCount;
+      words: array [Chunk] of Row;
       jobCount: JobCount;
       bufferCount: BufferCount;
-      beat: BufferedBeat;
+      beat: Beat;
+      portFree: boolean;
+      direct: boolean;
+      unwritten: ChunkCount;
+      capture: boolean;
+      start: boolean;
+      forward: boolean;
+      row: Row;
+      k: LineIndex;
   begin
     if hostDriven then
       newSnoop := drivenSnoop;
@@ -945,8 +1041,9 @@ ruleset newRequest: RequestChoice; grant: boolean do
     goIn := s.goIn;
     requestIn := s.requestIn;
     slot := s.slot;
-    reads := s.lineBuffer.reads;
-    words := s.lineBuffer.word;
+    lines := s.lines;
+    rows := s.rows;
+    words := s.line[0].word;
     jobCount := s.jobCount;
     job := s.job[0];
     bufferCount := s.bufferCount;
@@ -962,6 +1059,7 @@ ruleset newRequest: RequestChoice; grant: boolean do
       if !resolved & h < heldCount & !OlderHeld(h) then
         result := LookUp(snoop[held[h]].line);
         if result.decision != Hold then
+          cover "held snoop forwards its line" result.decision = Forward;
           Resolve(held[h], result);
           resolved := true;
           leaving := h;
@@ -978,6 +1076,11 @@ ruleset newRequest: RequestChoice; grant: boolean do
       undefine s.held[s.heldCount];
     end;
 
+    -- The matched snoop's read starts on this edge, without waiting for the SRAM writes, when the
+    -- port and a line buffer are free, no queued read or ready pull waits and at most one beat is
+    -- buffered. Otherwise it waits in the queue until both rows are written.
+    portFree := lines < 2 & !(lines > 0 & rows = 0);
+    direct := false;
     if match.valid then
       i := match.id;
       if resolved | HeldFor(snoop[i].line) | match.decision = Hold then
@@ -987,6 +1090,17 @@ ruleset newRequest: RequestChoice; grant: boolean do
         result.decision := match.decision;
         if result.decision = Forward then
           result.slot := match.slot;
+          result.epoch := match.epoch;
+          direct := portFree & jobCount = lines & bufferCount < WRITE_FIRST
+            & !exists u: Slot do PullReady(slot[u]) end;
+
+          t := match.slot;
+          unwritten := (slot[t].written[0] ? 0 : 1) + (slot[t].written[1] ? 0 : 1);
+          cover "read at once with the buffer empty" direct & bufferCount = 0;
+          cover "read at once for a snoop in its line's last beat's cycle" direct & match.lastBeat;
+          cover "read at once with the line's beat accepted a cycle earlier still buffered"
+            direct & !match.lastBeat & unwritten = 1;
+          cover "read at once while another line waits for its grant" direct & lines = 1;
         end;
         Resolve(i, result);
       end;
@@ -1010,27 +1124,59 @@ ruleset newRequest: RequestChoice; grant: boolean do
       s.match.decision := result.decision;
       if result.decision = Forward then
         s.match.slot := result.slot;
+        s.match.epoch := result.epoch;
       end;
+      s.match.lastBeat := result.decision = Forward & requestIn.valid & requestIn.kind = WriteBeat
+        & requestIn.slot = result.slot;
+      cover "snoop matched ahead of its line's last beat"
+        result.decision = Hold & exists u: Slot do SlotMatches(u, snoop[snoopIn.id].line) end;
     end;
 
     -- SRAM port, reads first unless the write buffer is filling
-    if jobCount > 0 & reads < 2 & bufferCount < WRITE_FIRST then
-      t := job.slot;
+    -- A started read holds the port for two edges and captures its rows on the next two. A row
+    -- whose beat is at the head of the write buffer is taken from there instead of the SRAM.
+    capture := lines > 0 & rows < 2;
+    start := direct
+      | portFree & jobCount > lines & bufferCount < WRITE_FIRST
+        & (s.job[lines].pull | BothWritten(slot[s.job[lines].slot]));
+    if capture then
+      k := lines - 1;
+      t := s.job[k].slot;
       assert s.slot[t].valid "SRAM read of a released slot";
-      s.lineBuffer.word[reads] := slot[t].word[reads];
-      s.lineBuffer.reads := reads + 1;
-      if reads = 1 then
-        s.slot[t].reads := s.slot[t].reads - 1;
-        if job.pull then
-          s.slot[t].releasePending := true;
-        end;
+      forward := bufferCount > 0 & beat.slot = t & beat.chunk = rows;
+      if forward then
+        row.written := true;
+        row.data := beat;
+      else
+        row := s.ram[t][rows];
       end;
-    elsif bufferCount > 0 then
+      assert row.written & row.data.slot = t & row.data.chunk = rows
+        & row.data.epoch = s.job[k].epoch
+        "line read returns a row that is not the matched allocation's beat";
+      s.line[k].word[rows] := row;
+      s.rows := rows + 1;
+      if rows = 0 then
+        s.slot[t].reads := s.slot[t].reads - 1;
+      end;
+      cover "row 0 taken from the write buffer" forward & rows = 0;
+      cover "row 1 taken from the write buffer as its beat is written" forward & rows = 1;
+    end;
+    if start then
+      t := s.job[lines].slot;
+      assert s.slot[t].valid "SRAM read of a released slot";
+      s.lines := lines + 1;
+      s.rows := 0;
+      if s.job[lines].pull then
+        s.slot[t].releasePending := true;
+      end;
+      cover "pull and read take turns at the port"
+        capture & rows = 1 & s.job[lines].pull != s.job[lines - 1].pull;
+    elsif !(capture & rows = 0) & bufferCount > 0 then
       t := beat.slot;
       assert s.slot[t].valid "beat written to a free slot";
-      s.slot[t].word[beat.chunk].written := true;
-      s.slot[t].word[beat.chunk].line := beat.line;
-      s.slot[t].word[beat.chunk].value := beat.value;
+      s.slot[t].written[beat.chunk] := true;
+      s.ram[t][beat.chunk].written := true;
+      s.ram[t][beat.chunk].data := beat;
       for b: BufferIndex do
         if b + 1 < s.bufferCount then
           s.buffer[b] := s.buffer[b + 1];
@@ -1054,17 +1200,21 @@ ruleset newRequest: RequestChoice; grant: boolean do
       end;
       s.jobCount := s.jobCount - 1;
       undefine s.job[s.jobCount];
-      undefine s.lineBuffer;
-      s.lineBuffer.reads := 0;
+      s.line[0] := s.line[1];
+      undefine s.line[1];
+      s.lines := s.lines - 1;
+      if s.lines = 0 then
+        s.rows := 0;
+      end;
     end;
 
     -- pulls wait for both beats in the SRAM
     for u: Slot do
-      if slot[u].valid & slot[u].pullPending & !slot[u].pullQueued
-         & slot[u].word[0].written & slot[u].word[1].written then
+      if PullReady(slot[u]) then
         assert s.jobCount < JOB_COUNT "read job queue overflow";
         s.job[s.jobCount].pull := true;
         s.job[s.jobCount].slot := u;
+        s.job[s.jobCount].epoch := s.epoch[u];
         s.job[s.jobCount].bogus := slot[u].bogus;
         s.job[s.jobCount].writeback := slot[u].writeback;
         s.jobCount := s.jobCount + 1;
@@ -1075,10 +1225,8 @@ ruleset newRequest: RequestChoice; grant: boolean do
 
     -- release waits for both beats and every read of the slot
     for u: Slot do
-      if slot[u].valid & slot[u].releasePending & slot[u].reads = 0
-         & slot[u].word[0].written & slot[u].word[1].written then
-        undefine s.slot[u];
-        s.slot[u].valid := false;
+      if slot[u].valid & slot[u].releasePending & slot[u].reads = 0 & BothWritten(slot[u]) then
+        ReleaseSlot(u);
       end;
     end;
 
@@ -1187,7 +1335,7 @@ cover "release waits for a read"
   exists t: Slot do s.slot[t].valid & s.slot[t].releasePending & s.slot[t].reads > 0 end;
 cover "pull waits for a beat"
   exists t: Slot do
-    s.slot[t].valid & s.slot[t].pullPending & !(s.slot[t].word[0].written & s.slot[t].word[1].written)
+    s.slot[t].valid & s.slot[t].pullPending & !BothWritten(s.slot[t])
   end;
 cover "held snoop behind a request"
   s.heldCount > 0 & RequestHolds(snoop[s.held[0]].line);
@@ -1195,5 +1343,7 @@ cover "two snoops to one line in the pipeline"
   s.snoopIn.valid & s.match.valid & snoop[s.snoopIn.id].line = snoop[s.match.id].line;
 cover "completion and GO in one cycle"
   s.goIn.valid & s.requestIn.valid & s.requestIn.kind = Complete & s.goIn.entry = s.requestIn.entry;
-cover "write takes the port from a read"
-  s.jobCount > 0 & s.lineBuffer.reads < 2 & s.bufferCount >= WRITE_FIRST;
+cover "forward read waits behind a pull"
+  s.jobCount >= 2 & s.job[0].pull & !s.job[1].pull;
+cover "pull waits behind a forward read"
+  s.jobCount >= 2 & !s.job[0].pull & s.job[1].pull;

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Runs the protocol models; with --broken, shows that each patched model in tests/cases fails.
+# Runs the protocol models; --wide runs the pipeline model with a third snoop, --broken shows that
+# each patched model in tests/cases and each broken copy of the pipeline model below fails.
 
 set -u
 
@@ -12,13 +13,14 @@ models="messages pipeline"
 mode=check
 case "${1:-}" in
   "") ;;
+  --wide) mode=wide ;;
   --broken) mode=broken ;;
-  *) echo "usage: $0 [--broken]" >&2; exit 2 ;;
+  *) echo "usage: $0 [--wide | --broken]" >&2; exit 2 ;;
 esac
 
-for tool in rumur cc timeout patch awk; do
+for tool in rumur cc timeout patch awk sed diff; do
   if ! command -v "$tool" >/dev/null 2>&1; then
-    echo "model: $tool is not installed (apt package rumur, a C compiler, coreutils, patch, awk)" >&2
+    echo "model: $tool is not installed (apt package rumur, a C compiler, coreutils, patch, awk, sed, diffutils)" >&2
     exit 1
   fi
 done
@@ -91,6 +93,29 @@ check() {
   return 2
 }
 
+# derive NAME CHANGES SED-ARGS...: a copy of the pipeline model edited by sed, which must change
+# exactly CHANGES lines, so that an edit that no longer matches is not taken for a broken model
+derive() {
+  name=$1
+  changes=$2
+  shift 2
+  copy=$build/derived/$name.m
+  mkdir -p "$build/derived"
+  sed "$@" "$root/model/pipeline.m" >"$copy" || return 1
+  changed=$(diff "$root/model/pipeline.m" "$copy" | grep -c '^>')
+  if [ "$changed" -ne "$changes" ]; then
+    echo "$name: the edit changed $changed lines of model/pipeline.m, not $changes" >&2
+    return 1
+  fi
+}
+
+# A third snoop per busy period lets two beats of one line wait in the write buffer while the
+# port reads another line, which two snoops never reach.
+wide_budget='s/^  SNOOP_BUDGET: 2;$/  SNOOP_BUDGET: 3;/'
+two_beats='s/direct := portFree & jobCount = lines & bufferCount < WRITE_FIRST$/direct := portFree \& jobCount = lines \& bufferCount <= WRITE_FIRST/'
+no_forward='s/^\( *\)forward := bufferCount > 0 & beat.slot = t & beat.chunk = rows;$/\1forward := false;/'
+data_error="line read returns a row that is not the matched allocation's beat"
+
 failed=0
 
 if [ "$mode" = check ]; then
@@ -98,6 +123,50 @@ if [ "$mode" = check ]; then
     check "$name" "$root/model/$name.m" || failed=1
   done
   exit $failed
+fi
+
+if [ "$mode" = wide ]; then
+  limit=600
+  derive pipeline_wide 1 -e "$wide_budget" || exit 1
+  cat >>"$build/derived/pipeline_wide.m" <<'EOF'
+
+cover "snoop matches a line with both rows unwritten"
+  s.match.valid & s.match.decision = Forward
+  & !s.slot[s.match.slot].written[0] & !s.slot[s.match.slot].written[1];
+cover "matched read waits only for two buffered beats"
+  s.match.valid & s.match.decision = Forward & s.heldCount = 0 & s.bufferCount >= WRITE_FIRST
+  & s.jobCount = s.lines & s.lines < 2 & !(s.lines > 0 & s.rows = 0);
+EOF
+  check pipeline_wide "$build/derived/pipeline_wide.m"
+  exit $?
+fi
+
+# broken NAME SOURCE: the model must fail, and on the data check
+broken() {
+  check "$1" "$2"
+  case $? in
+    1)
+      if grep -q "$data_error" "$build/$1.log"; then
+        echo "$1: fails as it must"
+      else
+        echo "$1: fails, but not on the line read's data" >&2
+        failed=1
+      fi
+      ;;
+    0) echo "$1: passed, but this broken model must fail" >&2; failed=1 ;;
+    *) echo "$1: could not be checked" >&2; failed=1 ;;
+  esac
+}
+
+if derive pipeline_no_forward 1 -e "$no_forward"; then
+  broken pipeline_no_forward "$build/derived/pipeline_no_forward.m"
+else
+  failed=1
+fi
+if derive pipeline_two_beats 2 -e "$wide_budget" -e "$two_beats"; then
+  broken pipeline_two_beats "$build/derived/pipeline_two_beats.m"
+else
+  failed=1
 fi
 
 found=0
