@@ -41,7 +41,8 @@ run                             checks and figures
                                 ``snoop_rate_pct``, ``data_rate_pct`` (97 or more)
 ``+test=latency``               one plain snoop and one dirty hit per slice, each from a
                                 stopped clock; ``rsp_latency_cycles``, ``data_latency_cycles``
-                                (6 and 9 at most); then the wake-ups below
+                                (6 and 9 at most); then the wake-ups below, with
+                                ``last_beat_data_cycles``
 ``+test=quarter``               a snoop every fourth cycle, dirty hits and misses in turn,
                                 a write-back beat two cycles after each snoop;
                                 ``quarter_*_rate_pct`` (24% to 26% on the exact counts)
@@ -61,8 +62,10 @@ run                             checks and figures
 ``+test=wake``                  every slice woken from a stopped clock by each message that
                                 can reach it, with CTRL at its reset value;
                                 ``wake_rsp_latency_cycles``, ``wake_data_latency_cycles``
-                                (6 and 9 at most); a snoop with its line's last beat,
-                                11 and 9 cycles exactly, clock stopped and running
+                                (6 and 9 at most); a snoop in its line's last beat's cycle
+                                and a cycle after it, 9 cycles exactly, clock stopped and
+                                running, the worst same-cycle case as
+                                ``last_beat_data_cycles``; a beat after the snoop, held
 =============================== ===========================================================
 
 Every run prints ``FIGURE cycles`` and its cycle budget, and ends with ``BENCH PASS`` or
@@ -111,6 +114,17 @@ all_queues                       14 held snoops in every slice at once, then the
 R13                              every slice woken by each message that can reach it  wake, latency
                                  with ``HYSTERESIS`` 0, a snoop to the line in the
                                  same or the next cycle
+R16                              last beat and SnpInv in one cycle, the port taken by directed
+                                 a pull and a hit, the drop right after the response
+                                 and the slot allocated again, D2H Data flowing and
+                                 stopped
+R17                              R3's three orders with the last beat in the snoop's  directed
+                                 cycle
+R18                              last beat in the snoop's cycle and a cycle ahead, 9  wake, latency
+                                 cycles exactly; a beat after the snoop held
+read_behind_snoop                a read allocated on the edge of the GO of a slot     directed
+                                 that holds a snoop, in the match register and at
+                                 queue places 0 to 13
 ctrl_reset                       CTRL reads ``0x100`` after power-on and after a      registers,
                                  register reset                                       resets, wake
 hysteresis                       slice clock on for ``HYSTERESIS`` idle cycles and    idle
@@ -148,8 +162,8 @@ slice clock enable off. It then sends one message to one slice, and in most case
 message's line, in the same cycle in even slices and one cycle later in odd ones. That snoop
 must see the message, so a payload that the slice loses at its first edge shows up as a wrong
 response, a wrong line, a wrong release or a wrong error count, all of which the reference model
-checks. Each slice is woken by every message below, and by a last beat twice, so eleven
-wake-ups in all.
+checks. Each slice is woken by every message below, by a last beat twice and by a snoop whose
+line's last beat follows it, so twelve wake-ups in all.
 
 ================================ ============== ===================================================
 waking message                   snoop          outcome checked
@@ -163,8 +177,11 @@ allocation of a DirtyEvict       SnpData        snoop held until both beats, the
                                                 the line, and the entry's CQID and tag on release
 completion of a cached RdOwn     SnpInv         RspIHitI in 6 cycles, the entry's release
 last beat of a DirtyEvict        SnpData (even  RspIFwdM in 6 cycles, the line with both beats
-                                 slices) or     in exactly 11 cycles with the snoop in the beat's
-                                 SnpInv (odd)   cycle and 9 with it a cycle later, on two lines
+                                 slices) or     in exactly 9 cycles with the snoop in the beat's
+                                 SnpInv (odd)   cycle or a cycle later, on two lines
+snoop to a DirtyEvict missing    none           held until the last beat, one cycle later in even
+its last beat                                   slices and two in odd ones, then RspIFwdM and
+                                                the line
 GO for a free entry              none           ``ERR_GO`` counts it once
 completion of a free entry       none           ``ERR_CMP`` counts it once
 allocation of CleanEvict         none           ``ERR_ALLOC`` counts it once
@@ -172,13 +189,22 @@ beat for a free slot             none           ``ERR_WB`` counts it once
 ================================ ============== ===================================================
 
 The 6 and 9 cycles of the Latency and throughput section are stated with no earlier traffic. A
-snoop accepted in the same cycle as its line's last write-back beat waits for the beat's SRAM
-write and gets its first chunk after 11 cycles. With the beat one cycle ahead of the snoop, the
-line comes in 9. The interface gives no figure for a snoop this close behind a beat, so the bench
-states the two as constants and checks them exactly, counted as that section counts latency and
-with every output ready. Every slice is checked with both spacings twice: woken from a stopped
-clock by the beat, and with ``GATE_EN`` clear so that STATUS shows its clock running. The run
-prints the four figures of each slice, and the response must still come within 6 cycles.
+snoop accepted in the same cycle as its line's last write-back beat gets its first chunk after 9
+cycles, because the slice takes a beat that has not reached the SRAM yet from its write buffer.
+With the beat one cycle ahead of the snoop, the line comes in 9 as well. The bench states the two
+as constants and checks them exactly, counted as that section counts latency and with every
+output ready. Every slice is checked with both spacings twice: woken from a stopped clock by the
+beat, and with ``GATE_EN`` clear so that STATUS shows its clock running. Before each of these
+lines the slot holds a line of its own, written and then dropped or pulled, and the four beats
+all differ, so a stale row of the slot or a row of another slot fails the data check. The run
+prints the four figures of each slice and ``last_beat_data_cycles``, the worst of the
+same-cycle ones, and the response must still come within 6 cycles. Release 1.1 waits for the
+beat's SRAM write, and its bench expects 11 cycles in the same-cycle case.
+
+A beat accepted after the snoop carries data that did not exist when the snoop came. The snoop is
+then held until the beat and gets the whole line, outside the latency limit. The run checks this
+with the beat one and two cycles after the snoop, in every slice, woken and with the clock
+running, and prints the latencies.
 
 The run was seen to fail on a copy of the RTL with the case ``wake_beat_payload``, in which a
 slice's write-back payload register skips the edge that wakes the slice, as a clock gate near the
@@ -198,6 +224,54 @@ four or five cycles after the read starts. So with the response at the port in c
 started at a + ``HYSTERESIS`` - 4 must find the slice's clock on (for a ``HYSTERESIS`` of 4 or
 more), and one started at a + ``HYSTERESIS`` + 2 must find it off. With ``HYSTERESIS`` 0 the
 clock must therefore be off about seven cycles after the response.
+
+Functional ECO cases
+--------------------
+
+The functional ECO for a snoop in its line's last beat's cycle changes the bench by a patch,
+which is applied with the RTL's to a copy of the sources. Besides the wake-ups above, its
+directed run adds three cases after the queue cases.
+
+``order_last_beat`` runs R3's three orders of GO_WritePull and SnpInv with the line's last beat
+in the snoop's cycle, in slices 0 to 5 with either chunk last. A GO accepted in the snoop's cycle
+or before it is seen by the snoop, which gets RspIHitI, and the pull carries the line with
+``bogus`` low. With the GO a cycle after the snoop, the snoop forwards the line and the pull is
+bogus.
+
+``drop_after_forward`` sends the last beat and a SnpInv in one cycle, one cycle after a
+GO_WritePull of another slot and a dirty hit, so the pull and the hit take the SRAM port and the
+forward waits in the snoop queue. The host sends GO_WritePull_Drop at the edge after the
+response, and the controller allocates the slot to a new DirtyEvict with new beats as soon as the
+release is seen. The forward must carry exactly the two beats that the snoop matched, and the new
+line leaves with its own forward or pull. The case runs in every slice twice. With D2H Data
+flowing, the drop reached the slice in the forward's second SRAM read in the simulator. With D2H
+Data stopped behind four more forwards, which fill the line buffers of the slice and the top, the
+drop comes while the forward still waits in the queue.
+
+``read_behind_snoop`` allocates a RdOwn for the line of a snoop that a slot missing a beat
+holds, in the cycle in which that slot's GO_WritePull or GO_WritePull_Drop is accepted. The
+controller may do so, since it has then seen the GO. The snoop must resolve RspIHitI at once,
+before the read can get a GO of its own. In every slice this happens once with the snoop still
+in the match register, loaded into place 6, and then at each of the queue places 0 to 13.
+
+Each new check was seen to fail on a bad copy of the RTL. The patches of the copies are under
+``tests/cases/``, applied after the ECO's own.
+
+=================================== ============================================================
+bad copy                            result
+=================================== ============================================================
+release 1.1's RTL                   ``wake`` and ``latency`` fail, with the first chunk after 11
+                                    cycles in all 16 same-cycle cases
+``eco_forward_off``, the row always ``wake`` and ``latency`` fail on the data check, the first
+taken from the SRAM                 chunk carrying the slot's previous line; ``directed`` fails in
+                                    ``order_last_beat``
+``eco_release_unblocked``, a slot   ``directed`` fails already in R1. Run alone, the ECO's
+released while a queued forward     cases fail in ``drop_after_forward`` with D2H Data stopped,
+waits                               in every slice, the forward carrying the new line's beats.
+``eco_ready_one_beat``, a slot      ``wake`` and ``latency`` fail on the data check in four of
+answers with one beat written       their sixteen held cases, ``directed`` in its first case
+``survivor_read_behind_snoop``      ``read_behind_snoop`` reports at place 6 in every slice
+=================================== ============================================================
 
 Surviving mutants
 -----------------
@@ -245,8 +319,14 @@ every entry, slot or place rather than only the mutated one. ``release_credit_ou
 state that keeps its rule. From reset the step fails at the first edge that breaks the rule, and a
 netlist run from a random state is not stopped before its first reset. The assertions leave the
 netlist unchanged, so every bench run checks them at no cost to the layout. None of them reported in the
-thirteen runs of the bench. Note that the bench never allocates a read for the line of a queued
-snoop, so ``read_behind_snoop`` is only seen to hold vacuously there.
+thirteen runs of the bench. Release 1.1's bench never allocates a read for the line of a queued
+snoop, so ``read_behind_snoop`` is only seen to hold vacuously there. The functional ECO's case
+``read_behind_snoop`` does, on the edge of the slot's GO. In a copy with a print on the
+assertion's condition, the condition held 120 times in ``directed`` (15 times in each slice, at
+place 6 twice) and never in the other runs. Sign-off's mutants check of the ECO's slice caught 30
+of 30 and 18 of 20 and left the same two survivors. The one at place 6 still stands, because the
+snoop there resolves RspIHitI on the next cycle with or without the read's entry, the read having
+no GO yet.
 
 We then proved each assertion on the slice, from reset, with the cache controller's and the host's
 rules that its argument uses as assumptions, and with a budget of 15 minutes each:
