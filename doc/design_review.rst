@@ -310,3 +310,106 @@ were found.
      - the slice's hold buffers fell from 2,406 to 1,479, and the top's from 3,262 to 2,504,
        its worst hold rising from +5.6 to +12.6 ps (run record "Top scan chains stitched by
        gate"); the scan flush passes through all 156 chains
+
+Review of the functional ECO
+----------------------------
+
+The plan's section on the functional ECO after release 1.1 (Snoop responder design plan, section
+Functional ECO: a snoop in its line's last write-back beat's cycle) was reviewed in the same way,
+with the requirements and the rest of the plan, and six cases were found. Two of them (R16, R17)
+rest on plan text that had fallen behind the specified design, whose interface already held the
+rule. The plan now states both rules, and the ECO keeps them. The section was rewritten with each
+fix. The results below come from runs on the ECO's sources (``make eco-sources``) and layout.
+Where a result is given as pending, no run of the ECO was read for it, and that includes
+sign-off of the two ECO configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 28 25 22 12
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+     - result
+   * - R16
+     - high
+     - The last beat and a SnpInv to line A in cycle t, with the SRAM port busy with a pull and
+       another dirty hit, so the forward waits in the snoop queue. RspIFwdM leaves at t+6 and the
+       host sends GO_WritePull_Drop at t+7. A slot freed before the forward has read it gives the
+       host no data, a second response, or the next line's data under A's UQID. A check that no
+       row is older than the last beat misses a newer line.
+     - The release rule stands, and the plan states it. A slot is released only when both its
+       rows are written, no read of it is in its second cycle and no queued forward of it waits
+       (D2). The pipeline model checks that a line read returns exactly the two beats of the
+       allocation that its snoop matched.
+     - pipeline model (Drop while a forward of its slot is unread, then the slot allocated again
+       while the forwarded line waits for its grant), ``+test=directed`` (the same-cycle case
+       with the port held by a pull and another dirty hit, then the Drop right after the response
+       and the slot allocated again with new data)
+     - pending
+   * - R17
+     - high
+     - SnpData and GO_WritePull for A in one cycle. Had the snoop resolved from the state before
+       the GO, the line would leave both as forwarded data and as valid pull data.
+     - The order rule as specified replaces the plan's first draft. A GO accepted in the snoop's
+       cycle is seen by the snoop, which answers as for a pulled write-back, and the pull's bogus
+       bit is its slot's forwarded bit (D1, R3). The ECO leaves both as they are.
+     - the three orders of R3 in ``+test=directed`` (GO_WritePull and the snoop in one cycle,
+       snoop first, GO first), run again with the line's last beat in the snoop's cycle
+     - pending
+   * - R18
+     - medium
+     - The ECO's first reason ("nothing else waits for the port") also covers a beat accepted
+       after the snoop, whose row cannot be read before t+7, so the limit would be out of reach
+       whichever way the fix took.
+     - The limit holds for every snoop whose line's beats were all accepted no later than the
+       snoop, because the order rule makes the line complete for it. A beat after the snoop is
+       held data, outside the limit, and the Snoop responder interface says so (Latency and
+       throughput).
+     - the wake-ups of ``+test=latency`` and ``+test=wake``: the same-cycle case and the beat a
+       cycle ahead at exactly 9 cycles in every slice, clock running and stopped, and a beat
+       after the snoop checked as held
+     - ``+test=wake`` in the simulator on the ECO's sources with release 1.1's bench, whose
+       constant of 11 then fails: 9 cycles in both cases in all 8 slices, running and stopped,
+       response at most 6; the held case pending
+   * - R19
+     - medium
+     - Copying only the changed registers' cones brings in the new read condition but keeps the
+       SRAM port's old schedule, whose logic ends on the SRAM's pins, so the read returns a stale
+       row or equivalence fails. An added flop would be unscanned and off the tree.
+     - Changed logic is found at every endpoint (register data, clock-gate enables through the
+       registers' effective enables, SRAM inputs, output ports) by simulation and a SAT proof
+       against the patched synthesis. The ECO adds no flop, and the comparison fails on a
+       register that the release lacks. The final netlist is proved equal to the patched RTL's
+       synthesis.
+     - ``make eco-diff``; sign-off's ``equiv``, ``rtl`` and ``clocks`` checks of the ECO slice;
+       the scan flush through every chain of the ECO layout (``make check-scan-slice`` on its
+       DEF)
+     - 1,121 endpoints changed, among them 6 SRAM address pins, chip select and write enable, 89
+       found by the proof alone, none undecided, no register added (``make eco-diff``);
+       sign-off and the scan flush pending
+   * - R20
+     - medium
+     - The slice's frozen table keeps every start cell's placement, but the method removes the
+       old cones, so the first ECO sign-off fails, and keeping them leaves dead logic. The top's
+       frozen netlist must not take in the slices' insides.
+     - The ECO lists the cells it removes, the list is checked to equal the old cones, and it
+       stands under ``except`` in the slice's frozen table with its reason. The top freezes only
+       its own netlist, placement, base layers, pins, pin order, outline and clock tree.
+     - sign-off's ``frozen`` check of both ECO configurations; ``make eco-check-cones``, and
+       ``make eco-check-cones-bad``, which adds a cell that the ECO keeps to the list and must
+       fail; ``make eco-frozen`` (the committed table equals the list)
+     - the cone check passes on the ECO layout (217 cells, each in the fan-in of a changed
+       endpoint, no released cell left driving nothing) and fails on the bad list (one cell
+       listed but present); sign-off pending
+   * - R21
+     - low
+     - Read against the response's stages (e0 to e6), the first beat would leave one edge behind
+       the response, at 7 cycles, while release 1.1 measures 9. The ECO's aim and margin were not
+       derived from the built pipeline.
+     - The plan gives release 1.1's 6 and 9 cycles, puts the two extra cycles in the line buffer
+       and the data merge's grant registers, and derives the ECO's aim of 9 from the built stages.
+     - the latency figures of ``+test=latency`` and ``+test=wake``
+     - 6 and 9 cycles (``+test=wake`` on the ECO's sources, as for R18)

@@ -327,12 +327,14 @@ the response's, or the first chunk's, ``valid`` high, with every output ready an
 traffic. It is 6 cycles for a response and 9 for the first chunk, also when the snoop's slice has
 stopped its clock. The limits are 8 and 10.
 
-One case of two requests on one line takes longer. A snoop accepted in the same cycle as the last
-write-back beat of its line's DirtyEvict gets its first chunk after 11 cycles, because the beat's
-SRAM write goes ahead of the snoop's read of the line. With the last beat one cycle ahead of the
-snoop, the first chunk comes after 9 cycles. Both figures hold with the slice's clock running and
-stopped, and the response keeps its 6 cycles in both. The 11 cycles are a wait for the write
-buffer's port, which the 10-cycle limit, stated with no earlier traffic, does not cover.
+The same figures hold, with no other traffic, for a snoop to a dirty line whose write-back beats
+were all accepted no later than the snoop. A snoop accepted in the same cycle as the last
+write-back beat of its line's DirtyEvict sees that beat (see `Order`_), and gets its response after
+6 cycles and its first chunk after 9, as it does with the beat one cycle ahead, with the slice's
+clock running and stopped. A beat accepted after the snoop is not seen by it. The snoop is then
+held until both chunks are written, like any held snoop, and its latency is outside the limits.
+Release 1.1 gave the same-cycle case its first chunk after 11 cycles, because there the beat's SRAM
+write went ahead of the snoop's read of the line.
 
 The block accepts one snoop per cycle and sends one beat per cycle. ``h2d_req_ready`` falls when
 some slice has fewer free places for snoops than may still arrive, and ``cc_wb_ready`` falls when

@@ -233,7 +233,8 @@ D3   The cache controller completes a request only once the cache no longer hold
      slot was allocated no later than the completion. This is a rule on the controller,
      which the responder does not check.
 D4   A pending pull (after GO_WritePull) reads its slot only once both beats are in the
-     SRAM, like a snoop forward.
+     SRAM, like a snoop forward from the snoop queue. Since the functional ECO, a forward
+     that starts from the match stage may take one row from the write buffer instead.
 D5   Each request entry keeps a no-GO bit, set at allocation for RdCurr, for which
      CXL.cache sends no GO. Such an entry is freed at its completion and never holds a
      snoop, and a GO for it is an error.
@@ -637,3 +638,224 @@ Known risks
        slack check only.
      - Port registers held at their edges of the spine, late slice outputs at the end of their
        logic.
+
+Functional ECO: a snoop in its line's last write-back beat's cycle
+------------------------------------------------------------------
+
+Release 1.1 answers a snoop to a dirty line with its response after 6 cycles and its first chunk
+after 9, but a snoop accepted in the same cycle as the last write-back beat of its line's
+DirtyEvict gets its first chunk after 11. These are the figures of the bench's wake-ups
+(``+test=latency`` and ``+test=wake``) on release 1.1, the same in every slice with the clock
+running and stopped. The beat enters the write buffer at e3, on the edge at which the snoop enters
+the match register, and the buffer writes it to the SRAM at e4. The match finds the slot's rows
+not yet both written, so release 1.1 does not start the read from the match stage. The response
+leaves as usual, the read goes into the snoop queue, the queue marks it ready at e5 once the table
+has seen the write, and the read starts at e6, two edges late. With the beat one cycle ahead of
+the snoop, its write lands before the match and the snoop takes the direct path (9 cycles).
+
+Why the limit applies
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 took the 11 cycles as a wait for the write buffer's port, which the 10-cycle limit,
+stated with no earlier traffic, did not cover. By the order rule (D1), though, a beat accepted in
+the snoop's own cycle is seen by the snoop, so the snoop meets a complete dirty line, just as with
+the beat a cycle earlier. We therefore hold the 10-cycle limit for every snoop whose line's beats
+were all accepted no later than the snoop itself.
+
+A beat accepted after the snoop is data that did not exist when the snoop arrived. The snoop finds
+its slot missing a chunk and is held until the beat is written, like any snoop held for a missing
+chunk, and its latency is outside the limit. The interface gives this case as held (Design review,
+R18).
+
+The aim of 9 cycles
+~~~~~~~~~~~~~~~~~~~
+
+The stage table under `Pipeline`_ follows the built slice and the top's data merge. The SRAM takes
+chunk 0's address at e4, the edge at which the response enters the slice's egress register, and
+the word is on the SRAM's output in the next cycle. Loaded from there into the slice's egress
+register at e5, it would follow the response one edge behind and reach the link at e7. The built
+design takes two more edges. The word is caught in the line buffer at e5 and waits there for the
+data merge's grant, which the top registers at e5 from the slice's ``data_request`` flop and the
+slice registers again at e6. Chunk 0 enters the slice's egress register at e7 and the top's output
+register at e8, and the link samples it at e9. The line buffer and the two grant registers are
+where release 1.1's 9 cycles differ from the 7 of a direct path.
+
+Every stage after the read's start is fixed, because ``data_request`` is set on the start edge and
+the grant follows it. A later start therefore moves the first chunk by the same number of edges.
+Release 1.1 starts the same-cycle case's read at e6, from the queue, which gives 11. The ECO
+starts it at e4 from the match stage, as for every other dirty hit, and takes the unwritten row
+from the write buffer at its capture edge, so nothing after e4 changes and the case comes to 9:
+
+===== ====================================================== ======================================================
+edge  release 1.1                                            ECO
+===== ====================================================== ======================================================
+e3    last beat into the write buffer, snoop into the        the same
+      match register
+e4    beat written to the SRAM, response into the slice's    SRAM takes row 0's address, ``data_request`` set,
+      egress register, read queued                           response into the slice's egress register
+e5    read marked ready in the queue                         row 0 captured, from the buffer's head if the beat
+                                                             is chunk 0, top's grant register, SRAM takes row 1's
+                                                             address
+e6    SRAM takes row 0's address, ``data_request`` set       row 1 captured, from the buffer's head if the beat
+                                                             is chunk 1, grant sampled, head beat written
+e7    row 0 captured, top's grant register                   chunk 0 in the slice's egress register
+e8    row 1 captured, grant sampled                          chunk 0 in the top's output register
+e9    chunk 0 in the slice's egress register                 link samples ``d2h_data_valid`` high (9 cycles)
+e10   chunk 0 in the top's output register
+e11   link samples ``d2h_data_valid`` high (11 cycles)
+===== ====================================================== ======================================================
+
+The aim is 9, and the limit of 10 keeps the one cycle that a spare register in the spine may add
+to the data path.
+
+The way chosen
+~~~~~~~~~~~~~~
+
+Two ways were open, and the smaller one that can be shown correct is taken.
+
+Control only
+   The read would start from the match stage once the missing beat's SRAM write is certain to land
+   before the read of its row. That condition is never met in time. A line read holds the single
+   SRAM port on its start edge and the next one (the second read), and the write buffer writes only
+   in a cycle without a read. A beat that is still in the buffer when the match stage would start
+   the read cannot be written before both rows have been read. Control only therefore cannot give 9
+   cycles. It could give 10 only by starting the read a cycle later from the match stage, which
+   needs new pipeline state to carry the read across that cycle, and the queue path already gives
+   11.
+
+Forwarding
+   The line buffer's capture takes a row from the write buffer when that row's beat has not been
+   written yet. This gives 9 cycles with a 256-bit 2:1 selection after the SRAM's read data, on
+   the slice's SRAM read path. That path has room. A timing report on release 1.1's sign-off
+   database, with its extracted SS parasitics and the effective ``func`` constraints, gives the
+   worst path from the write-back SRAM's read data to the line buffer
+   (``u_data.u_sram.u_ram/rd_out[87]`` to ``u_data.line_second[0][87]``) +700 ps of setup slack
+   at SS, with 240 ps of clock-to-output and the data arriving 439 ps after the edge. The
+   selection costs tens of picoseconds there.
+
+Forwarding is taken. The change is ``eco/last_beat/10_forward.patch``, on ``slice_queue``,
+``slice_data`` and ``sram_wb``:
+
+* The match stage starts the read without waiting for the slot's SRAM writes (``match_written``
+  is gone). A read starts only while the write buffer holds at most one beat (``write_first``
+  low), so at most one row of the line can still be unwritten, and it is then the buffer's head
+  beat. With two or more beats buffered the read is not taken, and the snoop is queued as in
+  release 1.1.
+* No write takes the port in the read's two cycles, so the head beat stays at the head until
+  both rows are captured. A capture takes the head beat in place of the SRAM's row when the
+  buffer is not empty and the head's slot and chunk are the line's slot and the row being
+  captured (``forward_beat``). The two captures never fall in one cycle, so one selection serves
+  both.
+* The forwarded beat is the SRAM's write data, ``write_word``, a new output of ``sram_wb``.
+  Outside the memory test it is exactly the head beat, and the memory test holds the slice's
+  functional logic in reset. A first version of the patch read the buffer's head place a second
+  time, a 6:1 selection of 256 bits, and the netlist comparison below then found 1,864 new cells.
+  The SRAM's write data is already computed in the release's layout and carried by its nets,
+  which brought the count to 1,212.
+
+The rules that protect a line while its read waits stay as they are. A slot is released only when
+both its rows are written, no read of it is in its second cycle and no queued forward of it waits
+(``release_blocked``). A GO_WritePull_Drop that the host sends after a forwarded response, while
+the forward still waits for the port, therefore cannot free the slot or let a new allocation lend
+its data (D2, Design review, R16). A GO_WritePull accepted in the snoop's cycle is seen by the
+snoop, which answers as for a pulled write-back, and the pull's bogus bit is its slot's forwarded
+bit (D1, Design review, R3 and R17).
+
+The pipeline model holds the change, and checks at every capture that a line read returns the two
+beats of exactly the allocation that its snoop matched (Protocol models, section Last write-back
+beat). The bench checks the case's exact figure in every slice with the clock running and stopped,
+with the line's two beats and the slot's previous line all different, so that a stale or foreign
+row fails the run.
+
+The ECO on the layout
+~~~~~~~~~~~~~~~~~~~~~
+
+The change is made as a functional ECO on the signed-off release 1.1 databases. The release's
+RTL, now locked, and its layout scripts stay as they are and still rebuild release 1.1. The
+patches under ``eco/last_beat/`` (the RTL change, and the bench's cases) are applied by
+``make eco-sources`` in name order to a copy of the RTL, bench and models under
+``build/eco/last_beat/src``, with no offset or fuzz allowed. The slice is then changed on its
+routed release database:
+
+=============== ==============================================================================
+make target     step
+=============== ==============================================================================
+``eco-synth``   synthesis of the patched RTL with the release's operator choices
+``eco-diff``    comparison of every endpoint of the routed release netlist with the patched
+                synthesis, and the patch and the list of removed cells it gives
+``eco-route``   new cells in and old cones out, placement and repair of the new cells, fill,
+                and routing of the touched nets
+``eco-final``   the flow's final stage and the GDS
+``eco-views``   the slice's abstract and timing views from the ECO layout
+``eco-top``     the top's release layout with the ECO slice's GDS merged in
+=============== ==============================================================================
+
+The endpoints are the register data pins, the SRAMs' inputs, the clock-gate enables (through the
+registers' effective enables) and the output ports. Both netlists are simulated on the same
+random values of the registers, SRAM outputs and inputs, and an endpoint whose values agree is
+then compared by a SAT proof. An endpoint that differs, or whose proof is not decided, has
+changed. The comparison fails on a register, port or macro that the two netlists do not share, so
+a flop added by the patch would stop it. The patched cells behind each changed endpoint are
+copied in back to nets that are proved equal to nets of the layout, and the released cells that
+then drive nothing are removed and written to a list. ``make eco-diff`` gave:
+
+==================================================== ========
+changed endpoints in all                             1,121
+changed register data pins                           1,105
+changed clock-gate enables                           8
+changed SRAM address pins                            6
+changed SRAM chip select and write enable            2
+changed endpoints found only by the proof            89
+undecided proofs                                     0
+new cells                                            1,212
+released cells removed                               217
+==================================================== ========
+
+The SRAM pins are among the changed endpoints because the port's schedule changes with the read
+condition. A copy of the changed registers' cones alone would keep the old schedule on the SRAM's
+pins (Design review, R19).
+
+New cells are placed at the middle of their pins and legalized with every released cell locked.
+Released cells are ``dont_touch``, so repair can only buffer and size new cells. The touched nets
+lose their wires and are routed again, and then come fill, the flow's final stage, the GDS and the
+views. No flop is added, so the scan chains and the clock tree stay as they are and need no
+restitch or tree change. The slice's ports, pins and outline do not change, so the top's own
+layout is not rebuilt. Its GDS is merged again with the new slice GDS, and the top is signed off
+with the slice's new views, flat timing included.
+
+Targets and sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+Each level has its own sign-off configuration for the ECO, ``signoff/snoop_slice_eco.toml`` and
+``signoff/snoop_responder_eco.toml``, with the same locked limits as the release and these goals:
+
+============================================= ================================= =====================
+goal                                          figure                            bound
+============================================= ================================= =====================
+first chunk of the same-cycle case, worst     ``bench_last_beat_data_cycles``   at most 10, both
+over every slice, clock running and stopped                                     levels
+cells added to the slice                      ``cells_added``                   at most 1,454
+slice setup slack at SS                       ``setup_slack_ns``                at least 47.451 ps
+============================================= ================================= =====================
+
+The cell bound is the patched synthesis's 1,212 new cells plus 20% for repair. The slack bound is
+the release's 57.451 ps less 10 ps. Hold must be met at both levels as in the release.
+
+Both configurations freeze what the ECO must not touch, starting from the release 1.1 database.
+The slice keeps its ports, pins, pin order, outline, placement and clock tree, except the 217
+removed cells. ``make eco-frozen`` writes that list into the slice's frozen table and fails when
+the committed table differs from it. ``make eco-check-cones`` holds the list to the old cones.
+It passes only when the list names exactly the released cells that the final layout lacks, each
+in the fan-in of a changed endpoint, and no released logic cell is left driving nothing.
+``make eco-check-cones-bad`` adds a cell that the ECO keeps to the list and must see the check
+fail (Design review, R20). The top keeps its own netlist, placement, base layers, pins, pin order,
+outline and clock tree, and its frozen netlist leaves out the slices' insides.
+
+Power of the three workloads, IR drop and MBIST on the final netlists are measured again on the
+ECO layouts, and the hand-off views come from them.
+
+With the ECO's sources the bench's wake-ups in the simulator (``+test=wake``) give 9 cycles to
+the first chunk in the same-cycle case and with the beat a cycle ahead, in every slice with the
+clock running and stopped, and the response stays at 6. Release 1.1's bench still expects 11 in
+the same-cycle case, and in that run it fails those checks alone, which the ECO's bench cases
+replace.
