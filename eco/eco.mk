@@ -20,3 +20,24 @@ $(ECO_SRC)/.applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/files.f sim/*
 			|| { cat $(ECO_SRC)/patch.log; rm -rf $(ECO_SRC); exit 1; }; \
 	done
 	touch $@
+
+# The project's own checks on the ECO layouts: the ECO slice in the release top, with the
+# patched RTL for the four-state runs
+ECO_CHECKS = CHECK_OUT=build/eco/checks CHECK_POWER_OUT=build/eco/power MBIST_OUT=build/eco/mbist_netlist \
+	FLAT_DIR=build/eco/flat_timing \
+	CHECK_RTL="$(ECO_SRC)/rtl/snoop_pkg.sv $(filter-out %/snoop_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv))" \
+	CHECK_SLICE_NETLIST=build/eco/$(ECO_NAME)/pnr/results/6_final.v \
+	CHECK_SLICE_DEF=build/eco/$(ECO_NAME)/pnr/final.def \
+	CHECK_SLICE_SYNTH=build/eco/$(ECO_NAME)/synth/snoop_slice.v \
+	CHECK_SLICE_LEF=$(CURDIR)/build/eco/$(ECO_NAME)/pnr/views/snoop_slice.lef \
+	CHECK_TOP_NETLIST=build/eco/$(ECO_NAME)/top/results/asap7/snoop_responder/base/6_final.v \
+	CHECK_TOP_DEF=build/eco/$(ECO_NAME)/top/results/asap7/snoop_responder/base/6_final.def \
+	TOP_SLICE_VIEWS=$(CURDIR)/build/eco/$(ECO_NAME)/pnr/views \
+	FLAT_SLICE_RESULTS=build/eco/$(ECO_NAME)/pnr/results \
+	FLAT_TOP_RESULTS=build/eco/$(ECO_NAME)/top/results/asap7/snoop_responder/base \
+	CHECK_SLICE_CONFIG=signoff/snoop_slice_eco.toml CHECK_TOP_CONFIG=signoff/snoop_responder_eco.toml
+
+.PHONY: eco-checks
+
+eco-checks: eco-sources
+	$(MAKE) -j 4 checks eco-check-cones eco-check-cones-bad eco-frozen $(ECO_CHECKS)

@@ -11,6 +11,10 @@ CHECK_SRAM_MODELS := sim/fakeram7_64x256.v sim/fakeram_32x46.v
 CHECK_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 CHECK_SLICE_NETLIST ?= build/snoop_slice/pnr/results/6_final.v
 
+# Synthesized netlists of both levels
+CHECK_SLICE_SYNTH ?= build/snoop_slice/synth/snoop_slice.v
+CHECK_TOP_SYNTH ?= build/snoop_responder/synth/snoop_responder.v
+
 # Routed layouts: the slice's, then the top's with the slice's LEF and netlist
 CHECK_SLICE_DEF ?= build/snoop_slice/pnr/final.def
 CHECK_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
@@ -18,6 +22,8 @@ CHECK_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/snoop_slice.lef
 
 # Sign-off's power check on each workload, one folder a level and workload
 CHECK_POWER_OUT := build/signoff/power
+CHECK_SLICE_CONFIG ?= signoff/snoop_slice.toml
+CHECK_TOP_CONFIG ?= signoff/snoop_responder.toml
 POWER_WINDOW_full = -D power_run=test=workload -D power_from=workload_start_ns -D power_to=workload_end_ns
 POWER_WINDOW_quarter = -D power_run=test=quarter -D power_from=quarter_start_ns -D power_to=quarter_end_ns
 POWER_WINDOW_idle = -D power_run=test=idle -D power_from=idle_start_ns -D power_to=idle_end_ns
@@ -115,11 +121,11 @@ check-scan-bad:
 
 # Idle and quarter-load power against full load. The slice's figures come from one copy in
 # the top's bench, which spreads traffic evenly over the slices, and count eight times.
-$(CHECK_POWER_OUT)/slice_%/report.json: build/snoop_slice/pnr/final.def
-	$(SIGNOFF) run signoff/snoop_slice.toml --only power $(POWER_WINDOW_$*) --out $(CHECK_POWER_OUT)/slice_$*
+$(CHECK_POWER_OUT)/slice_%/report.json: $(CHECK_SLICE_DEF)
+	$(SIGNOFF) run $(CHECK_SLICE_CONFIG) --only power $(POWER_WINDOW_$*) --out $(CHECK_POWER_OUT)/slice_$*
 
 $(CHECK_POWER_OUT)/top_%/report.json: $(CHECK_TOP_DEF)
-	$(SIGNOFF) run signoff/snoop_responder.toml --only power $(POWER_WINDOW_$*) --out $(CHECK_POWER_OUT)/top_$*
+	$(SIGNOFF) run $(CHECK_TOP_CONFIG) --only power $(POWER_WINDOW_$*) --out $(CHECK_POWER_OUT)/top_$*
 
 check-power: $(foreach level,slice top,$(foreach load,full quarter idle,$(call power_report,$(level),$(load))))
 	mkdir -p $(CHECK_OUT)
@@ -151,8 +157,8 @@ check-bump-sources:
 cell-classes:
 	mkdir -p $(CHECK_OUT)
 	set -o pipefail; $(CHECK_PYTHON) scripts/cell_classes.py \
-		--level snoop_slice $(CHECK_SLICE_DEF) build/snoop_slice/synth/snoop_slice.v \
-		--level snoop_responder $(CHECK_TOP_DEF) build/snoop_responder/synth/snoop_responder.v \
+		--level snoop_slice $(CHECK_SLICE_DEF) $(CHECK_SLICE_SYNTH) \
+		--level snoop_responder $(CHECK_TOP_DEF) $(CHECK_TOP_SYNTH) \
 		| tee $(CHECK_OUT)/cell_classes.log
 
 # A layout whose component count disagrees with its section

@@ -27,6 +27,7 @@ from pysat.solvers import Solver
 VECTORS = 16384
 MASK = (1 << VECTORS) - 1
 BUFFERS = ("BUF", "HB1", "HB2", "HB3", "HB4")
+INVERTER = "INVx1_ASAP7_75t_R"
 HELD_LOW = ("test_mode", "scan_en")
 
 
@@ -414,10 +415,12 @@ class Prover:
             stack.pop()
         return memo[net]
 
-    def equal(self, first_simulator, first_net, second_simulator, second_net):
-        """True when proved equal; False when they differ or the solver gives up."""
+    def equal(self, first_simulator, first_net, second_simulator, second_net, inverted=False):
+        """True when proved equal (or opposite); False when not, or when the solver gives up."""
         first = self.literal(first_simulator, first_net)
         second = self.literal(second_simulator, second_net)
+        if inverted:
+            second = -second
         if first == second:
             return True
         if first == -second:
@@ -569,6 +572,14 @@ def main():
         for candidate in by_value.get(value, []):
             if prover.equal(old, candidate, new, net):
                 net_key[net] = f"net {candidate}"
+                return net_key[net]
+
+        # The complement of a layout net takes one inverter rather than a cone
+        for candidate in by_value.get(~value & MASK, []):
+            if prover.equal(old, candidate, new, net, inverted=True):
+                name = f"inverse_{len(new_cells)}"
+                new_cells.append((name, INVERTER, ["Y"], {"A": f"net {candidate}"}))
+                net_key[net] = f"new {name}/Y"
                 return net_key[net]
         if (value == 0 or value == MASK) and prover.equal(old, "1'b1" if value else "1'b0", new, net):
             net_key[net] = f"const {1 if value else 0}"

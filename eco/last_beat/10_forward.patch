@@ -1,4 +1,3 @@
-diff -ru a/rtl/slice_data.sv b2/rtl/slice_data.sv
 --- a/rtl/slice_data.sv
 +++ b/rtl/slice_data.sv
 @@ -2,7 +2,8 @@
@@ -60,7 +59,6 @@ diff -ru a/rtl/slice_data.sv b2/rtl/slice_data.sv
      end
    end
  
-diff -ru a/rtl/slice_queue.sv b2/rtl/slice_queue.sv
 --- a/rtl/slice_queue.sv
 +++ b/rtl/slice_queue.sv
 @@ -154,7 +154,6 @@
@@ -92,7 +90,6 @@ diff -ru a/rtl/slice_queue.sv b2/rtl/slice_queue.sv
    assign read_queued = read_pick_valid;
    assign read_slot = read_pick_valid ? queue_slot[read_pick] : match_forward_index;
    assign read_uqid = read_pick_valid ? queue_uqid[read_pick] : match_uqid;
-diff -ru a/rtl/sram_wb.sv b2/rtl/sram_wb.sv
 --- a/rtl/sram_wb.sv
 +++ b/rtl/sram_wb.sv
 @@ -8,6 +8,7 @@
@@ -111,5 +108,3 @@ diff -ru a/rtl/sram_wb.sv b2/rtl/sram_wb.sv
  
    fakeram7_64x256 u_ram (
      .clk(clk),
-Only in b2: sim
-Only in b2: tb

@@ -149,9 +149,11 @@ foreach inst $created {
 }
 
 # Placement of the new cells
-# Each goes to the middle of the pins that it connects to by nets of a few pins, since a select
-# of 256 loads would pull every cell of the word to one place. The legalizer then moves only the
-# new cells, with every released cell locked until the routing.
+# Each goes to the middle of its input nets, each net at the middle of its other pins. Nets of
+# more than 12 pins are left out, since a select of 256 loads would pull every cell of the word
+# to one place, and so is the cell's own output, which keeps a word's multiplexers beside the
+# SRAM's pins rather than among the registers they feed. The legalizer then moves only the new
+# cells, with every released cell locked until the routing.
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $released $inst] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -165,20 +167,29 @@ foreach inst $created {
     set count 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 12} {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$iterm isOutputSignal]
+            || [llength [$net getITerms]] > 12} {
             continue
         }
+        set net_x 0
+        set net_y 0
+        set pins 0
         foreach other [$net getITerms] {
             set neighbour [$other getInst]
-            if {[$neighbour getPlacementStatus] in {PLACED LOCKED FIRM FIXED}} {
-                lassign [$other getAvgXY] found nx ny
+            if {$neighbour ne $inst && [$neighbour getPlacementStatus] in {PLACED LOCKED FIRM FIXED}} {
+                lassign [$other getAvgXY] found pin_x pin_y
                 if {!$found} {
-                    lassign [$neighbour getLocation] nx ny
+                    lassign [$neighbour getLocation] pin_x pin_y
                 }
-                incr x $nx
-                incr y $ny
-                incr count
+                incr net_x $pin_x
+                incr net_y $pin_y
+                incr pins
             }
+        }
+        if {$pins > 0} {
+            incr x [expr {$net_x / $pins}]
+            incr y [expr {$net_y / $pins}]
+            incr count
         }
     }
     if {$count == 0} {
@@ -199,7 +210,11 @@ global_connect
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $::env(REPORTS_DIR)/eco_placed_setup.rpt
 repair_design -verbose
-set ::env(SETUP_SLACK_MARGIN) $::env(SLICE_SETUP_MARGIN)
+# The new cones are repaired to 50 ps in the functional mode that sign-off times (test pins held
+# low), since the release's slack less the 10 ps that the ECO may give up is about that, and these
+# cones were built by synthesis alone, not by the flow's repairs.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set ::env(SETUP_SLACK_MARGIN) 50
 set ::env(HOLD_SLACK_MARGIN) $::env(SLICE_HOLD_MARGIN)
 repair_timing_helper -setup
 repair_timing_helper -hold
@@ -246,6 +261,35 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 if {![design_is_routed]} {
     error "the ECO left unrouted nets"
 }
+
+# Repair on the routed wires
+# New loads on released nets slow some released paths, which the placement estimate missed by
+# about 25 ps. The routed wires are extracted and setup is repaired once more, in the functional
+# mode that sign-off times (test pins held low), to the release's slack less a few picoseconds.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $::env(REPORTS_DIR)/eco_routed_setup.rpt
+foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+}
+remove_fillers
+global_route -start_incremental
+set before [llength [$block getInsts]]
+set routed_setup_margin 45
+repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap -verbose
+note "routed_repair_cells [expr {[llength [$block getInsts]] - $before}]"
+detailed_placement
+filler_placement $::env(FILL_CELLS)
+check_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+if {![design_is_routed]} {
+    error "the ECO's second route left unrouted nets"
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
 global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
