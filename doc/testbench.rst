@@ -125,6 +125,10 @@ R18                              last beat in the snoop's cycle and a cycle ahea
 read_behind_snoop                a read allocated on the edge of the GO of a slot     directed
                                  that holds a snoop, in the match register and at
                                  queue places 0 to 13
+last_beat_chunk0                 chunk 1 then chunk 0 with a SnpInv, so the read      directed
+                                 takes row 0 from the write buffer
+last_beat_two_buffered           a SnpInv that finds both beats of its line buffered  directed
+                                 when the port and a line buffer come free
 ctrl_reset                       CTRL reads ``0x100`` after power-on and after a      registers,
                                  register reset                                       resets, wake
 hysteresis                       slice clock on for ``HYSTERESIS`` idle cycles and    idle
@@ -230,7 +234,7 @@ Functional ECO cases
 
 The functional ECO for a snoop in its line's last beat's cycle changes the bench by a patch,
 which is applied with the RTL's to a copy of the sources. Besides the wake-ups above, its
-directed run adds three cases after the queue cases.
+directed run adds five cases after the queue cases.
 
 ``order_last_beat`` runs R3's three orders of GO_WritePull and SnpInv with the line's last beat
 in the snoop's cycle, in slices 0 to 5 with either chunk last. A GO accepted in the snoop's cycle
@@ -254,8 +258,71 @@ controller may do so, since it has then seen the GO. The snoop must resolve RspI
 before the read can get a GO of its own. In every slice this happens once with the snoop still
 in the match register, loaded into place 6, and then at each of the queue places 0 to 13.
 
+The last two cases are the counterexamples that the pipeline model found against two broken
+copies of itself. They run in every slice, at the end of the run, because a case placed ahead of
+R1 would shift the random stream that R1's check depends on. Each message is sent in the cycle
+that the model's trace gives it, counted at the slice's inputs, where every channel arrives two
+cycles after the port. Before each case the slots of its lines are written with a line of their
+own and then dropped or pulled, and every beat of the case differs from the others. Besides the
+reference model's checks, the bench compares each forwarded line with the two beats of the
+allocation that its snoop matched, so a stale row shows up as a beat of another line.
+
+``last_beat_chunk0`` sends the beats in the order chunk 1, chunk 0, with the snoop in chunk 0's
+cycle. The read then starts with chunk 0 still at the head of the write buffer and row 0 of the
+slot holding the previous line.
+
+====== =========================== ====================== ==========================================
+cycle  H2D Req                     H2D Rsp                controller
+====== =========================== ====================== ==========================================
+t                                                         RdOwn A, entry 1
+t+1                                GO-E, entry 1
+t+2                                                       DirtyEvict A, entry 0, slot 0
+t+3                                                       chunk 1 of A
+t+4    SnpInv A                                           chunk 0 of A
+====== =========================== ====================== ==========================================
+
+The SnpInv gets RspIFwdM and A's two beats. The simulator gives the response after 6 cycles and
+the first chunk after 9 in every slice.
+
+``last_beat_two_buffered`` needs the SRAM port and both line buffers busy. Two lines of the next
+slice stop in the top's output stage with D2H Data stopped, so no line of this slice is granted.
+Line A then leaves two forwards and a bogus pull in the queue, and line B's SnpInv comes in the
+cycle of B's second beat.
+
+====== =========================== ====================== ==========================================
+cycle  H2D Req                     H2D Rsp                controller
+====== =========================== ====================== ==========================================
+t                                                         RdOwn A, entry 0
+t+1    SnpCur A                    GO-E, entry 0
+t+2    SnpInv A                                           DirtyEvict A, entry 1, slot 0
+t+3                                                       chunk 0 of A
+t+4                                                       chunk 1 of A
+t+6                                GO_WritePull, entry 1  completion, entry 0
+t+8                                                       RdOwn B, entry 2
+t+9                                GO-E, entry 2
+t+10                                                      DirtyEvict B, entry 3, slot 1
+t+11                                                      chunk 1 of B
+t+12   SnpInv B                                           chunk 0 of B
+====== =========================== ====================== ==========================================
+
+The model names the entries of B 0 and 1. The bench can't reuse them, because the releases of A's
+entries only reach the controller later. The model's trace also grants a line at t+11 and t+13.
+The slice registers its grant input as it does every other input, but the model takes the grant
+without that register, so the slice must see its grants at t+10 and t+12. D2H Data runs again
+from port cycle t+11 for that. The grant at t+10 lets A's last read take the port at t+12, as B's
+chunk 0 is buffered behind chunk 1, and the grant at t+12 frees a line buffer just as the SnpInv
+to B leaves the match register. A slice that reads at once there takes row 0 from the SRAM behind
+chunk 1. The SnpCur gets RspVFwdV and the SnpInv RspIFwdM, both with A's line, the pull of A is
+bogus, and B's SnpInv gets RspIFwdM and B's line. In the simulator that SnpInv is queued and gets
+its first chunk after 12 cycles.
+
 Each new check was seen to fail on a bad copy of the RTL. The patches of the copies are under
-``tests/cases/``, applied after the ECO's own.
+``tests/cases/``, applied after the ECO's own. ``make eco-bench-bad`` applies each of the three
+``eco_`` patches to a copy of the ECO's sources and passes only when ``latency`` fails on
+``eco_forward_off``, ``directed`` on ``eco_release_unblocked`` and ``wake`` on
+``eco_ready_one_beat``, each with a data error. ``last_beat_two_buffered`` was seen to fail in
+every slice, on row 0 of B's line, on a scratch copy whose match register reads at once with two
+beats buffered. That copy is not kept under ``tests/cases/``.
 
 =================================== ============================================================
 bad copy                            result
@@ -264,7 +331,7 @@ release 1.1's RTL                   ``wake`` and ``latency`` fail, with the firs
                                     cycles in all 16 same-cycle cases
 ``eco_forward_off``, the row always ``wake`` and ``latency`` fail on the data check, the first
 taken from the SRAM                 chunk carrying the slot's previous line; ``directed`` fails in
-                                    ``order_last_beat``
+                                    ``order_last_beat`` and in ``last_beat_chunk0`` in every slice
 ``eco_release_unblocked``, a slot   ``directed`` fails already in R1. Run alone, the ECO's
 released while a queued forward     cases fail in ``drop_after_forward`` with D2H Data stopped,
 waits                               in every slice, the forward carrying the new line's beats.

@@ -40,4 +40,13 @@ ECO_CHECKS = CHECK_OUT=build/eco/checks CHECK_POWER_OUT=build/eco/power MBIST_OU
 .PHONY: eco-checks
 
 eco-checks: eco-sources
-	$(MAKE) -j 4 checks eco-check-cones eco-check-cones-bad eco-frozen $(ECO_CHECKS)
+	$(MAKE) -j 4 checks eco-check-cones eco-check-cones-bad eco-frozen eco-top-unchanged eco-top-unchanged-bad \
+		$(ECO_CHECKS)
+
+# Hand-off views of both levels from the ECO layouts, in place of release 1.1's
+.PHONY: eco-handoff-views
+
+eco-handoff-views:
+	$(MAKE) views views_results_snoop_slice=build/eco/$(ECO_NAME)/pnr/results \
+		views_results_snoop_responder=$(CURDIR)/build/eco/$(ECO_NAME)/top/results/asap7/snoop_responder/base \
+		TOP_SLICE_VIEWS=$(CURDIR)/build/eco/$(ECO_NAME)/pnr/views

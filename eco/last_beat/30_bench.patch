@@ -1,6 +1,31 @@
 --- a/tb/snoop_tb.sv
 +++ b/tb/snoop_tb.sv
-@@ -1659,7 +1659,7 @@
+@@ -347,6 +347,7 @@
+   int uqid_accept [4096];
+   int uqid_rsp_at [4096];
+   int uqid_data_at [4096];
++  logic [BEAT_W-1:0] uqid_line [4096][2];
+ 
+   // Lines
+   logic [ADDR_W-1:0] pool_line [SLICES][POOL];
+@@ -450,6 +451,8 @@
+         uqid_accept[u] = -1;
+         uqid_rsp_at[u] = -1;
+         uqid_data_at[u] = -1;
++        uqid_line[u][0] = '0;
++        uqid_line[u][1] = '0;
+         return ID_W'(u);
+       end
+     end
+@@ -1036,6 +1039,7 @@
+       bit was_pull;
+       if (d2h_data_chunk == 1'b0 && uqid_data_at[d2h_data_uqid] < 0)
+         uqid_data_at[d2h_data_uqid] = cycle;
++      uqid_line[d2h_data_uqid][d2h_data_chunk] = d2h_data_data;
+       board.data(cycle, d2h_data_uqid, d2h_data_chunk, d2h_data_bogus, d2h_data_data, line_done, was_pull);
+       if (window_open)
+         window_beats++;
+@@ -1659,7 +1663,7 @@
    endtask
  
    task automatic test_latency();
@@ -9,7 +34,7 @@
      power_on();
      write_register(REG_CTRL, 32'h100);
      for (int s = 0; s < SLICES; s++) begin
-@@ -3068,8 +3068,271 @@
+@@ -3068,8 +3072,426 @@
      drain();
    endtask
  
@@ -33,8 +58,9 @@
 +
 +  // A line of its own through the slot, written and then dropped or pulled, so that a stale row
 +  // of the slot holds data that no beat of its next line has
-+  task automatic previous_line(int s, int entry, int slot, bit pull, string what);
-+    slot_history.delete();
++  task automatic previous_line(int s, int entry, int slot, bit pull, string what, bit fresh = 1'b1);
++    if (fresh)
++      slot_history.delete();
 +    void'(push_alloc(s, entry, dirty_line(s), REQ_DIRTY_EVICT, slot));
 +    wait_fire(what);
 +    push_beat(s, slot, 1'b0, new_beat());
@@ -276,13 +302,167 @@
 +    wait_quiet(100, name);
 +  endtask
 +
++  // Counterexamples of the pipeline model, each message in its trace's cycle
++  // The inputs of one cycle, every one accepted in it
++  task automatic case_cycle(string name, int offset);
++    tick();
++    if (!channels_quiet())
++      fail($sformatf("%s: the inputs of cycle t+%0d not accepted in their cycle", name, offset));
++  endtask
++
++  function automatic string beat_source(logic [BEAT_W-1:0] value, logic [BEAT_W-1:0] beat [2]);
++    if (value === beat[0])
++      return "its chunk 0";
++    if (value === beat[1])
++      return "its chunk 1";
++    foreach (slot_history[i])
++      if (slot_history[i] === value)
++        return "a beat of another line of the case";
++    return "no beat of the case";
++  endfunction
++
++  task automatic expect_line(logic [ID_W-1:0] uqid, logic [BEAT_W-1:0] beat [2], string what);
++    if (uqid_data_at[uqid] < 0)
++      fail($sformatf("%s: no line for UQID %03h", what, uqid));
++    else if (uqid_line[uqid][0] !== beat[0] || uqid_line[uqid][1] !== beat[1])
++      fail($sformatf("%s: UQID %03h's line is not the matched allocation's beats: chunk 0 is %s, chunk 1 is %s", what,
++                     uqid, beat_source(uqid_line[uqid][0], beat), beat_source(uqid_line[uqid][1], beat)));
++  endtask
++
++  // last_beat_chunk0: chunk 1 first, then chunk 0 with the SnpInv, so the read starts with chunk 0
++  // still in the write buffer and row 0 of the slot holding its previous line
++  task automatic case_last_beat_chunk0(int s);
++    logic [ADDR_W-1:0] line = line_of(s, 640, 7);
++    logic [BEAT_W-1:0] beat [2];
++    logic [ID_W-1:0] uqid;
++    string name = $sformatf("last_beat_chunk0 slice %0d", s);
++    previous_line(s, 0, 0, 1'(s % 2), name);
++    beat[0] = new_beat();
++    beat[1] = new_beat();
++
++    void'(push_alloc(s, 1, line, REQ_RD_OWN, 0));
++    case_cycle(name, 0);
++    push_entry_go(s, 1, H2D_GO, STATE_E);
++    case_cycle(name, 1);
++    void'(push_alloc(s, 0, line, REQ_DIRTY_EVICT, 0));
++    case_cycle(name, 2);
++    push_beat(s, 0, 1'b1, beat[1]);
++    case_cycle(name, 3);
++    push_beat(s, 0, 1'b0, beat[0]);
++    uqid = push_snoop(SNP_INV, line);
++    case_cycle(name, 4);
++    if (!response_is(uqid, RSP_I_FWD_M))
++      fail($sformatf("%s: the model's answer is not the case's", name));
++    wait_quiet(100, name);
++    expect_line(uqid, beat, name);
++    $display("BENCH %s: response after %0d cycles, first chunk after %0d", name, uqid_rsp_at[uqid] - uqid_accept[uqid],
++             uqid_data_at[uqid] - uqid_accept[uqid]);
++
++    push_entry_go(s, 0, H2D_GO_WRITE_PULL_DROP, STATE_I);
++    push_complete(s, 1);
++    wait_quiet(100, name);
++  endtask
++
++  // last_beat_two_buffered: line A leaves two forwards and a bogus pull queued, with D2H Data
++  // stopped behind two lines of the next slice, which fill the top's output stage. Two grants let
++  // A's last read take the port just as both beats of line B are buffered, and free a line buffer
++  // for the SnpInv to B, which must then not read at once. The model takes its grants at t+11
++  // and t+13 without the slice's input register, so the slice's grant input must be high at t+10
++  // and t+12. D2H Data runs again from t+11 for that, since the grant reaches the slice one
++  // register after the port's ready, and the messages two.
++  task automatic case_last_beat_two_buffered(int s);
++    int other = (s + 1) % SLICES;
++    logic [ADDR_W-1:0] line_a = line_of(s, 642, 7);
++    logic [ADDR_W-1:0] line_b = line_of(s, 644, 7);
++    logic [BEAT_W-1:0] beat_a [2];
++    logic [BEAT_W-1:0] beat_b [2];
++    logic [ID_W-1:0] cur_uqid;
++    logic [ID_W-1:0] inv_uqid;
++    logic [ID_W-1:0] pull_uqid;
++    logic [ID_W-1:0] uqid;
++    string name = $sformatf("last_beat_two_buffered slice %0d", s);
++
++    // Slots 0 (A) and 1 (B), each after a line of its own
++    previous_line(s, 1, 0, 1'b1, name);
++    previous_line(s, 3, 1, 1'b0, name, 1'b0);
++    beat_a[0] = new_beat();
++    beat_a[1] = new_beat();
++    beat_b[0] = new_beat();
++    beat_b[1] = new_beat();
++
++    // Output stage full
++    written_evict(other, 4, 4, line_of(other, 646, 7));
++    written_evict(other, 5, 5, line_of(other, 647, 7));
++    wait_quiet(100, name);
++    data_ready_pct = 0;
++    void'(push_snoop(SNP_DATA, line_of(other, 646, 7)));
++    void'(push_snoop(SNP_DATA, line_of(other, 647, 7)));
++    wait_fire(name);
++    tick(20);
++
++    // Line A
++    void'(push_alloc(s, 0, line_a, REQ_RD_OWN, 0));
++    case_cycle(name, 0);
++    cur_uqid = push_snoop(SNP_CUR, line_a);
++    push_entry_go(s, 0, H2D_GO, STATE_E);
++    case_cycle(name, 1);
++    inv_uqid = push_snoop(SNP_INV, line_a);
++    void'(push_alloc(s, 1, line_a, REQ_DIRTY_EVICT, 0));
++    case_cycle(name, 2);
++    push_beat(s, 0, 1'b0, beat_a[0]);
++    case_cycle(name, 3);
++    expect_held(cur_uqid, name);
++    expect_held(inv_uqid, name);
++    push_beat(s, 0, 1'b1, beat_a[1]);
++    case_cycle(name, 4);
++    if (!response_is(cur_uqid, RSP_V_FWD_V) || !response_is(inv_uqid, RSP_I_FWD_M))
++      fail($sformatf("%s: the model's answers for line A are not the case's", name));
++    case_cycle(name, 5);
++    pull_uqid = push_pull(s, 1);
++    push_complete(s, 0);
++    case_cycle(name, 6);
++    if (!pull_bogus_is(pull_uqid, 1'b1))
++      fail($sformatf("%s: the model's pull is not the case's", name));
++
++    // Line B, in entries 2 and 3 because the trace reuses A's before their releases can reach the
++    // controller
++    case_cycle(name, 7);
++    void'(push_alloc(s, 2, line_b, REQ_RD_OWN, 0));
++    case_cycle(name, 8);
++    push_entry_go(s, 2, H2D_GO, STATE_E);
++    case_cycle(name, 9);
++    void'(push_alloc(s, 3, line_b, REQ_DIRTY_EVICT, 1));
++    case_cycle(name, 10);
++    push_beat(s, 1, 1'b1, beat_b[1]);
++    data_ready_pct = 100;
++    case_cycle(name, 11);
++    uqid = push_snoop(SNP_INV, line_b);
++    push_beat(s, 1, 1'b0, beat_b[0]);
++    case_cycle(name, 12);
++    if (!response_is(uqid, RSP_I_FWD_M))
++      fail($sformatf("%s: the model's answer for line B is not the case's", name));
++
++    wait_quiet(200, name);
++    expect_line(cur_uqid, beat_a, $sformatf("%s, SnpCur to A", name));
++    expect_line(inv_uqid, beat_a, $sformatf("%s, SnpInv to A", name));
++    expect_line(uqid, beat_b, $sformatf("%s, SnpInv to B", name));
++    $display("BENCH %s: SnpInv to B, response after %0d cycles, first chunk after %0d", name,
++             uqid_rsp_at[uqid] - uqid_accept[uqid], uqid_data_at[uqid] - uqid_accept[uqid]);
++
++    push_entry_go(s, 3, H2D_GO_WRITE_PULL_DROP, STATE_I);
++    push_complete(s, 2);
++    push_entry_go(other, 4, H2D_GO_WRITE_PULL_DROP, STATE_I);
++    push_entry_go(other, 5, H2D_GO_WRITE_PULL_DROP, STATE_I);
++    wait_quiet(200, name);
++  endtask
++
    task automatic test_directed();
 -    budget_cycles = 16000;
 +    budget_cycles = 22000;
      power_on();
      directed_r2();
      directed_r3();
-@@ -3100,6 +3363,12 @@
+@@ -3100,6 +3522,16 @@
        case_pull_turns(s);
      end
      case_all_queues();
@@ -292,10 +472,14 @@
 +      case_drop_after_forward(s, 1'b1);
 +      case_read_behind_snoop(s);
 +    end
++    for (int s = 0; s < SLICES; s++) begin
++      case_last_beat_chunk0(s);
++      case_last_beat_two_buffered(s);
++    end
      check_counters("directed end");
    endtask
  
-@@ -3112,8 +3381,8 @@
+@@ -3112,8 +3544,8 @@
    localparam int WAKE_BEAT = 2;
  
    // First chunk after a line's last write-back beat, with the snoop in the beat's cycle and one
@@ -306,7 +490,7 @@
    localparam int BEAT_AHEAD_DATA = 9;
  
    int wake_count = 0;
-@@ -3149,7 +3418,7 @@
+@@ -3149,7 +3581,7 @@
                       what, data_latency, data_cycles));
      if (rsp_latency > wake_worst_rsp)
        wake_worst_rsp = rsp_latency;
@@ -315,7 +499,7 @@
        wake_worst_data = data_latency;
    endtask
  
-@@ -3178,11 +3447,13 @@
+@@ -3178,11 +3610,13 @@
      logic [ADDR_W-1:0] partial_line = line_of(s, 503, 6);
      logic [ADDR_W-1:0] read_line = line_of(s, 504, 6);
      logic [ADDR_W-1:0] second_line = line_of(s, 506, 6);
@@ -331,7 +515,7 @@
      void'(push_alloc(s, 0, written_line, REQ_DIRTY_EVICT, 0));
      void'(push_alloc(s, 2, cached_line, REQ_RD_OWN, 0));
      void'(push_alloc(s, 3, partial_line, REQ_DIRTY_EVICT, 3));
-@@ -3190,7 +3461,7 @@
+@@ -3190,7 +3624,7 @@
      wait_fire("wake setup");
      push_beat(s, 0, 1'b0, random_beat());
      push_beat(s, 0, 1'b1, random_beat());
@@ -340,7 +524,7 @@
      push_entry_go(s, 2, H2D_GO, STATE_E);
  
      // Snoop
-@@ -3235,10 +3506,13 @@
+@@ -3235,10 +3669,13 @@
      wake_snoop(WAKE_REQ, SNP_INV, cached_line, offset, name, uqid);
      wake_latency(uqid, 1'b0, name);
  
@@ -355,7 +539,7 @@
  
      // Malformed messages, each counted once
      name = $sformatf("wake slice %0d by a GO for a free entry", s);
-@@ -3257,11 +3531,13 @@
+@@ -3257,11 +3694,13 @@
      check_counters(name);
    endtask
  
@@ -371,7 +555,7 @@
      wait_quiet(200, "partial DirtyEvict");
    endtask
  
-@@ -3283,7 +3559,7 @@
+@@ -3283,7 +3722,7 @@
      end else begin
        wake_stopped(name);
      end
@@ -380,7 +564,7 @@
      wake_snoop(WAKE_BEAT, (s % 2) ? SNP_INV : SNP_DATA, line, offset, name, uqid);
      wake_latency(uqid, 1'b1, name, expected);
      if (uqid_data_at[uqid] >= 0)
-@@ -3292,7 +3568,40 @@
+@@ -3292,7 +3731,40 @@
      wait_quiet(200, name);
    endtask
  
@@ -421,7 +605,7 @@
      for (int s = 0; s < SLICES; s++)
        wake_slice(s);
  
-@@ -3304,21 +3613,31 @@
+@@ -3304,21 +3776,31 @@
          partial_evict(s, 7 + offset, line, 1'(offset));
          wake_beat(s, 7 + offset, line, offset, 1'b1, 1'(1 - offset));
        end
