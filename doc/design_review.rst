@@ -320,8 +320,9 @@ with the requirements and the rest of the plan, and six cases were found. Two of
 rest on plan text that had fallen behind the specified design, whose interface already held the
 rule. The plan now states both rules, and the ECO keeps them. The section was rewritten with each
 fix. The results below come from runs on the ECO's sources (``make eco-sources``) and layout.
-Where a result is given as pending, no run of the ECO was read for it, and that includes
-sign-off of the two ECO configurations.
+The results come from the whole sign-off runs of both ECO configurations in the clean checkout
+of release 1.2 (README, section Release 1.2), whose bench holds every case named here, and from
+the make targets named.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +349,9 @@ sign-off of the two ECO configurations.
        while the forwarded line waits for its grant), ``+test=directed`` (the same-cycle case
        with the port held by a pull and another dirty hit, then the Drop right after the response
        and the slot allocated again with new data)
-     - pending
+     - passes in the model and in sign-off's bench and netlist runs of both ECO levels; with
+       ``release_blocked`` forced off (``tests/cases/eco_release_unblocked.patch``) the case
+       fails, carrying the new line's beats (``make eco-bench-bad``)
    * - R17
      - high
      - SnpData and GO_WritePull for A in one cycle. Had the snoop resolved from the state before
@@ -358,7 +361,8 @@ sign-off of the two ECO configurations.
        bit is its slot's forwarded bit (D1, R3). The ECO leaves both as they are.
      - the three orders of R3 in ``+test=directed`` (GO_WritePull and the snoop in one cycle,
        snoop first, GO first), run again with the line's last beat in the snoop's cycle
-     - pending
+     - passes in sign-off's bench and netlist runs of both ECO levels; with the forwarding
+       select off the second order fails
    * - R18
      - medium
      - The ECO's first reason ("nothing else waits for the port") also covers a beat accepted
@@ -371,9 +375,10 @@ sign-off of the two ECO configurations.
      - the wake-ups of ``+test=latency`` and ``+test=wake``: the same-cycle case and the beat a
        cycle ahead at exactly 9 cycles in every slice, clock running and stopped, and a beat
        after the snoop checked as held
-     - ``+test=wake`` in the simulator on the ECO's sources with release 1.1's bench, whose
-       constant of 11 then fails: 9 cycles in both cases in all 8 slices, running and stopped,
-       response at most 6; the held case pending
+     - 9 cycles in both cases in all 8 slices, running and stopped, response at most 6
+       (``bench_last_beat_data_cycles`` 9 in both ECO runs); the held case gives 8 to 9 cycles
+       to the response and 12 to 13 to the first chunk, outside the limit; release 1.1's RTL
+       fails the bench at 11
    * - R19
      - medium
      - Copying only the changed registers' cones brings in the new read condition but keeps the
@@ -389,7 +394,8 @@ sign-off of the two ECO configurations.
        DEF)
      - 1,121 endpoints changed, among them 6 SRAM address pins, chip select and write enable, 89
        found by the proof alone, none undecided, no register added (``make eco-diff``);
-       sign-off and the scan flush pending
+       sign-off's ``equiv``, ``rtl`` and ``clocks`` pass on the ECO slice; the scan flush passes
+       through every chain of the ECO layouts (``make eco-checks``)
    * - R20
      - medium
      - The slice's frozen table keeps every start cell's placement, but the method removes the
@@ -401,9 +407,10 @@ sign-off of the two ECO configurations.
      - sign-off's ``frozen`` check of both ECO configurations; ``make eco-check-cones``, and
        ``make eco-check-cones-bad``, which adds a cell that the ECO keeps to the list and must
        fail; ``make eco-frozen`` (the committed table equals the list)
-     - the cone check passes on the ECO layout (217 cells, each in the fan-in of a changed
+     - the cone check passes on the ECO layout (215 cells, each in the fan-in of a changed
        endpoint, no released cell left driving nothing) and fails on the bad list (one cell
-       listed but present); sign-off pending
+       listed but present); sign-off's frozen check of the slice passes; the top's stops on a
+       start equal to its final layout, and ``make eco-top-unchanged`` stands in (pending row)
    * - R21
      - low
      - Read against the response's stages (e0 to e6), the first beat would leave one edge behind
@@ -412,4 +419,5 @@ sign-off of the two ECO configurations.
      - The plan gives release 1.1's 6 and 9 cycles, puts the two extra cycles in the line buffer
        and the data merge's grant registers, and derives the ECO's aim of 9 from the built stages.
      - the latency figures of ``+test=latency`` and ``+test=wake``
-     - 6 and 9 cycles (``+test=wake`` on the ECO's sources, as for R18)
+     - 6 and 9 cycles in both ECO runs (``bench_rsp_latency_cycles``,
+       ``bench_data_latency_cycles``, ``bench_last_beat_data_cycles``)

@@ -7,15 +7,24 @@ memory of its own. The chip places the block once for each x16 CXL port, between
 layer on its west side and the accelerator's cache controller on its east side. Ports, messages
 and registers are specified in the Snoop responder interface, which these notes do not repeat.
 
-The figures below that describe the delivered layout are those of release 1.1. Both levels were
-built by ``make signoff`` in a clean checkout of commit b4adc1b, and its ``make views`` wrote the
-views on 2026-12-21 at 00:14 to 00:15 UTC from the slice's final database of 23:31 and the top's
-of 23:34 (20 December). The checkout's only change was ``runs/signoff.csv``, which the sign-off
-runs record into and which no view reads. The slice's layout is that of release 1.0, down to the
-same DEF. The top was laid out again with its scan chains stitched by clock gate after the clock
-tree, as the slice's already were. These are the layouts of the release 1.1 whole sign-off runs.
-Every rebuilt layout needs a new ``make views``, and its ``MANIFEST.txt`` names the database and
-the time.
+The delivered layout is release 1.2: the slice after the functional ECO for a snoop in its line's
+last write-back beat's cycle, placed eight times in release 1.1's top. The ECO changed the slice's
+logic and its cells alone. Its ports, pins, pin order, outline, placement of every other cell and
+clock tree are release 1.1's, as sign-off's frozen check of the ECO holds, so everything these
+notes say about the outline, the pins, the clocks, the power grid and the scan chains is unchanged.
+The top's own layout is release 1.1's, DEF and netlist byte for byte (``make eco-top-unchanged``),
+with the ECO slice's GDS merged in. ``make signoff`` builds release 1.1, runs the ECO, and writes
+the hand-off views from the ECO layouts (``make eco-handoff-views``), the top's Liberty views
+reading the ECO slice's. The figures below were measured on release 1.1 unless they say otherwise.
+They hold for release 1.2 except where they come from the slice's timing views or its cells, which
+the ECO replaced.
+
+The figures of release 1.1 were built by ``make signoff`` in a clean checkout of commit b4adc1b,
+and its ``make views`` wrote the views on 2026-12-21 at 00:14 to 00:15 UTC from the slice's final
+database of 23:31 and the top's of 23:34 (20 December). The slice's layout is that of release
+1.0, down to the same DEF. The top was laid out again with its scan chains stitched by clock gate
+after the clock tree, as the slice's already were. Every rebuilt layout needs a new ``make views``,
+and its ``MANIFEST.txt`` names the database and the time.
 
 Outline and pins
 ----------------

@@ -751,7 +751,8 @@ Forwarding is taken. The change is ``eco/last_beat/10_forward.patch``, on ``slic
   functional logic in reset. A first version of the patch read the buffer's head place a second
   time, a 6:1 selection of 256 bits, and the netlist comparison below then found 1,864 new cells.
   The SRAM's write data is already computed in the release's layout and carried by its nets,
-  which brought the count to 1,212.
+  which brought the count to 1,212, and reusing complements of the layout's nets through one
+  inverter brought it to 1,026.
 
 The rules that protect a line while its read waits stay as they are. A slot is released only when
 both its rows are written, no read of it is in its second cycle and no queued forward of it waits
@@ -797,7 +798,8 @@ then compared by a SAT proof. An endpoint that differs, or whose proof is not de
 changed. The comparison fails on a register, port or macro that the two netlists do not share, so
 a flop added by the patch would stop it. The patched cells behind each changed endpoint are
 copied in back to nets that are proved equal to nets of the layout, and the released cells that
-then drive nothing are removed and written to a list. ``make eco-diff`` gave:
+then drive nothing are removed and written to a list. Where a needed function is the complement
+of a layout net, one inverter is copied in instead of its cone. ``make eco-diff`` gave:
 
 ==================================================== ========
 changed endpoints in all                             1,121
@@ -807,16 +809,18 @@ changed SRAM address pins                            6
 changed SRAM chip select and write enable            2
 changed endpoints found only by the proof            89
 undecided proofs                                     0
-new cells                                            1,212
-released cells removed                               217
+new cells                                            1,026
+released cells removed                               215
 ==================================================== ========
 
 The SRAM pins are among the changed endpoints because the port's schedule changes with the read
 condition. A copy of the changed registers' cones alone would keep the old schedule on the SRAM's
 pins (Design review, R19).
 
-New cells are placed at the middle of their pins and legalized with every released cell locked.
-Released cells are ``dont_touch``, so repair can only buffer and size new cells. The touched nets
+New cells are placed at the middle of their input nets and legalized with every released cell
+locked. Released cells are ``dont_touch``, so repair can only buffer nets and size new cells. The
+new cones are repaired to 50 ps in the functional mode, since they were built by synthesis alone
+and the slice may give up only 10 ps of its release slack. The touched nets
 lose their wires and are routed again, and then come fill, the flow's final stage, the GDS and the
 views. No flop is added, so the scan chains and the clock tree stay as they are and need no
 restitch or tree change. The slice's ports, pins and outline do not change, so the top's own
@@ -834,28 +838,33 @@ goal                                          figure                            
 ============================================= ================================= =====================
 first chunk of the same-cycle case, worst     ``bench_last_beat_data_cycles``   at most 10, both
 over every slice, clock running and stopped                                     levels
-cells added to the slice                      ``cells_added``                   at most 1,454
+cells added to the slice                      ``cells_added``                   at most 1,231
 slice setup slack at SS                       ``setup_slack_ns``                at least 47.451 ps
 ============================================= ================================= =====================
 
-The cell bound is the patched synthesis's 1,212 new cells plus 20% for repair. The slack bound is
+The cell bound is the patched synthesis's 1,026 new cells plus 20% for repair. The ECO misses
+it with 1,615 added cells, because repair buffers about 520 released nets that now also feed the
+new cones (run record "Functional ECO for the last-beat case"), and the miss stands in the
+pending list. The slack bound is
 the release's 57.451 ps less 10 ps. Hold must be met at both levels as in the release.
 
 Both configurations freeze what the ECO must not touch, starting from the release 1.1 database.
-The slice keeps its ports, pins, pin order, outline, placement and clock tree, except the 217
+The slice keeps its ports, pins, pin order, outline, placement and clock tree, except the 215
 removed cells. ``make eco-frozen`` writes that list into the slice's frozen table and fails when
 the committed table differs from it. ``make eco-check-cones`` holds the list to the old cones.
 It passes only when the list names exactly the released cells that the final layout lacks, each
 in the fan-in of a changed endpoint, and no released logic cell is left driving nothing.
 ``make eco-check-cones-bad`` adds a cell that the ECO keeps to the list and must see the check
 fail (Design review, R20). The top keeps its own netlist, placement, base layers, pins, pin order,
-outline and clock tree, and its frozen netlist leaves out the slices' insides.
+outline and clock tree, and its frozen netlist leaves out the slices' insides. Since the ECO leaves
+the top's DEF unchanged, byte for byte, sign-off's frozen check refuses to compare it with itself,
+so ``make eco-top-unchanged`` compares the top's DEF and netlist with release 1.1's in its place
+(and ``make eco-top-unchanged-bad`` sees a copy with one cell moved fail).
 
 Power of the three workloads, IR drop and MBIST on the final netlists are measured again on the
 ECO layouts, and the hand-off views come from them.
 
-With the ECO's sources the bench's wake-ups in the simulator (``+test=wake``) give 9 cycles to
-the first chunk in the same-cycle case and with the beat a cycle ahead, in every slice with the
-clock running and stopped, and the response stays at 6. Release 1.1's bench still expects 11 in
-the same-cycle case, and in that run it fails those checks alone, which the ECO's bench cases
-replace.
+With the ECO's sources the bench's wake-ups give 9 cycles to the first chunk in the same-cycle
+case and with the beat a cycle ahead, in every slice with the clock running and stopped, and the
+response stays at 6 (``bench_last_beat_data_cycles`` of 9 in the whole sign-off runs of both ECO
+levels). The bench of the ECO fails release 1.1's RTL on these cases, at 11 cycles.
