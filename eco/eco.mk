@@ -50,3 +50,7 @@ eco-handoff-views:
 	$(MAKE) views views_results_snoop_slice=build/eco/$(ECO_NAME)/pnr/results \
 		views_results_snoop_responder=$(CURDIR)/build/eco/$(ECO_NAME)/top/results/asap7/snoop_responder/base \
 		TOP_SLICE_VIEWS=$(CURDIR)/build/eco/$(ECO_NAME)/pnr/views
+
+# The ECO slice's picture for the repository, made from the flow's own
+runs/snoop_slice_eco.png: build/eco/$(ECO_NAME)/pnr/final.png
+	convert $< -resize 500x -colors 32 PNG8:$@

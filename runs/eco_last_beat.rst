@@ -50,7 +50,7 @@ one place, 902 cells moved over 12 rows, and the incremental route was left with
 cell at the middle of its input nets, leaving out nets of more than 12 pins, put the multiplexers
 beside the SRAM's pins and routed clean.
 
-Repair to the flow's 10 ps gave sign-off setup slack of 32.1 ps (trial whole run, 04:09 to 04:31)
+Repair to the flow's 10 ps gave sign-off setup slack of 32.1 ps (trial whole run, 04:09 to 04:33)
 against the goal of 47.451 ps. The worst path lay in released logic, ``u_table.slot_received0[9]``
 to the enable of ``clockgate$_1266``, slowed by new loads on its nets. With the new cones repaired
 to 50 ps in the functional mode (test pins held low), sign-off's slack is 51.2 ps. An added round
@@ -94,9 +94,13 @@ wire length                         217,530 um         242,491 um
 first chunk, same-cycle case        11 cycles          9 cycles
 =================================== ================== ==================
 
-The ECO figures are from the whole sign-off run of the ECO slice (05:01 to 05:16 on 21
-December), every check of which passed but the cell goal and the record, which has no row until a
-run with ``--record``. The frozen check held ports, pins, pin order, outline, placement and clock
+The ECO figures are from the whole sign-off runs of release 1.2 (``make signoff`` in a clean
+checkout of commit cc2c5b4, whose ECO layout is slice-eco-4's DEF byte for byte): the slice's
+(about 05:32 to 05:52 on 21 December) ended SIGNOFF OPEN, every check passing but the cell goal,
+and the top's (about 05:52 to 06:19) ended SIGNOFF OPEN on its frozen check, which stops on a top
+whose layout the ECO left unchanged, and on its level check, which follows the slice's. The top's
+own figures are release 1.1's (setup +35.7 ps, hold +12.6 ps, both unchanged); its full-load
+power rose from 145.6 to 146.6 mW and its static drop is 0.97%, with the ECO slices. The frozen check held ports, pins, pin order, outline, placement and clock
 tree to release 1.1 but for the 215 listed cells, and ``make eco-check-cones`` matched the list
 to the old cones. Sign-off's mutants on the ECO sources caught 30 of 30 and 18 of 20 control
 mutants, with the same two survivors as release 1.1.

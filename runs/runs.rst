@@ -33,6 +33,10 @@ slice-route-7 (17:36)     slice        GDS            +57.5 (4)  0          +5.6
 top-route-10 (17:38)      top          GDS            +30.0 (4)  0          +5.6 (4)  --         0         3,861
 top-route-11 (22:13)      top          GDS            +40.8 (4)  0          +11.6 (4) --         0         3,733 (6)
 top-route-12 (22:47)      top          GDS            +35.7 (4)  0          +12.6 (4) --         0         3,721
+slice-eco-1 (03:57)       slice (7)    routing        --         --         --        7,582      10,038    --
+slice-eco-2 (04:06)       slice (7)    GDS            +32.1 (4)  0          +5.5 (4)  --         0         5,533
+slice-eco-3 (04:52)       slice (7)    GDS            +19.0 (4)  0          +5.4 (4)  --         0         --
+slice-eco-4 (05:00)       slice (7)    GDS            +51.2 (4)  0          +5.7 (4)  --         0         5,520
 ========================= ============ ============== ========== ========== ========= ========== ========= ==========
 
 Notes on the table:
@@ -56,6 +60,15 @@ Notes on the table:
   functional loads onto a chain's end. top-route-12 is the same run with the script mended
   (run record "Top scan chains stitched by gate").
 
+* (7) The functional ECO on the routed release 1.1 slice (run record "Functional ECO for the
+  last-beat case"). slice-eco-1 placed the 1,864 new cells of the first patch at the middle of
+  every cell they touch, and its detailed route did not close. slice-eco-2 took the beat from the
+  SRAM's write data (1,212 new cells) and repaired to the flow's 10 ps. slice-eco-3 reused
+  complements of layout nets (1,026 new cells) and repaired again after extracting the routed
+  wires. slice-eco-4 repaired the new cones to 50 ps in the functional mode and is release 1.2's
+  slice; ``make signoff`` in a clean checkout of commit cc2c5b4 built it again with the same DEF
+  byte for byte.
+
 Release 1.1: ``make signoff`` in a clean checkout of commit b4adc1b (23:30) rebuilt both levels
 with DEFs equal byte for byte to slice-route-7's and top-route-12's, and its whole runs gave
 SIGNOFF PASS at both levels (slice 23:35 to 23:48, top 23:48 to 00:14). The release runs on commit
@@ -76,3 +89,6 @@ Records:
 * `Sequential proofs of the surviving mutants <mutant_proofs.rst>`_
 * `Top scan chains stitched by gate <top_scan_restitch.rst>`_
 * `Quarter load at its definition <power_quarter.rst>`_
+* `Bench build with assertions <bench_assertions.rst>`_
+* `Pipeline model with the last-beat forwarding <model_last_beat.rst>`_
+* `Functional ECO for the last-beat case <eco_last_beat.rst>`_
