@@ -7,17 +7,25 @@ RELEASED.txt is the layout's netlist as flow/scripts/eco_netlist.tcl writes it. 
 netlists is simulated on the same random values of the registers, SRAM outputs and input ports
 (test_mode and scan_en low). An endpoint (register data, clock enable of a register or SRAM, SRAM
 input, output port) has changed when its value differs, or else when a SAT solver finds inputs on
-which the two cones differ; one that the solver leaves undecided counts as changed. The patch takes
-the patched cells behind each changed endpoint back to nets that the solver proves equal to nets
-of the layout, reuses those nets, and lists the layout's cells that then drive nothing as the old
-cones.
+which the two cones differ; one that the solver leaves undecided counts as changed.
+
+Before any cone is copied, a layout net whose loads, tied to a constant, give the patch's values
+at every endpoint that it reaches is looked for among the fan-in of the changed endpoints (on the
+random values and on the solver's counterexamples), and the comparison is run again with those
+loads tied. A net is kept only when the proof then leaves a strict subset of the changed endpoints
+and decides every point. For what is still changed, the patch takes the patched cells behind each
+endpoint back to nets that the solver proves equal to nets of the layout, reuses those nets, and
+lists the layout's cells that then drive nothing as the old cones.
 
 Writes OUT_DIR/patch.tcl (data for flow/scripts/eco_apply.tcl), OUT_DIR/changed_endpoints.txt,
 OUT_DIR/removed_cells.txt and OUT_DIR/summary.txt. Exits 1 on anything the layout step can't
-take: a register, port or macro that differs, a changed clock enable, an undriven net.
+take: a register, port or macro that differs, a changed clock enable, an undriven net. With
+ECO_TIE=NET:VALUE in the environment only that net is tried, and the script exits 1 when the proof
+turns it down.
 """
 import collections
 import gzip
+import os
 import random
 import re
 import sys
@@ -162,10 +170,11 @@ def kind(master):
 class Simulator:
     """Values of nets on the shared random start, logic and clocks apart."""
 
-    def __init__(self, netlist, library, leaves):
+    def __init__(self, netlist, library, leaves, width=VECTORS):
         self.netlist = netlist
         self.library = library
         self.leaves = leaves
+        self.mask = (1 << width) - 1
         self.values = {}
         self.clock = {}
         self.functions = {}
@@ -186,12 +195,12 @@ class Simulator:
             if current in ("1'h0", "1'b0"):
                 self.values[current] = 0
             elif current in ("1'h1", "1'b1"):
-                self.values[current] = MASK
+                self.values[current] = self.mask
             elif current not in self.netlist.driver:
                 port = self.port_of(current)
                 if port is None:
                     raise KeyError(f"net {current} has no driver")
-                self.values[current] = 0 if port in HELD_LOW else (MASK if port == "clk" else self.leaf("port:" + port))
+                self.values[current] = 0 if port in HELD_LOW else (self.mask if port == "clk" else self.leaf("port:" + port))
             else:
                 name, pin = self.netlist.driver[current]
                 master, pins = self.netlist.instances[name]
@@ -211,7 +220,7 @@ class Simulator:
                     else:
                         names, code = self.function(master, pin)
                         scope = {input_pin: self.values[inputs[input_pin]] for input_pin in names}
-                        scope["MASK"] = MASK
+                        scope["MASK"] = self.mask
                         self.values[current] = eval(code, {}, scope)
                         if base_type(master) in BUFFERS + ("INV",) and self.clock.get(inputs.get("A")):
                             self.clock[current] = True
@@ -281,6 +290,8 @@ class Prover:
         self.forms = {}
         self.budget = budget
         self.undecided = 0
+        self.recording = False
+        self.counterexamples = []
 
     def new(self):
         self.count += 1
@@ -415,6 +426,20 @@ class Prover:
             stack.pop()
         return memo[net]
 
+    def samples(self, first_simulator, first_net, second_simulator, second_net, count, generator):
+        """Up to count assignments of the leaves on which two nets differ, at random phases."""
+        difference = self.gate_xor(self.literal(first_simulator, first_net),
+                                   self.literal(second_simulator, second_net))
+        found = []
+        for _ in range(count):
+            self.solver.set_phases([var if generator.random() < 0.5 else -var for var in self.leaves.values()])
+            self.solver.conf_budget(self.budget)
+            if not self.solver.solve_limited(assumptions=[difference]):
+                break
+            model = self.solver.get_model()
+            found.append({key: model[var - 1] > 0 for key, var in self.leaves.items()})
+        return found
+
     def equal(self, first_simulator, first_net, second_simulator, second_net, inverted=False):
         """True when proved equal (or opposite); False when not, or when the solver gives up."""
         first = self.literal(first_simulator, first_net)
@@ -433,6 +458,9 @@ class Prover:
             return False
         if verdict is False:
             self.solver.add_clause([-difference])
+        elif self.recording:
+            model = self.solver.get_model()
+            self.counterexamples.append({key: model[var - 1] > 0 for key, var in self.leaves.items()})
         return not verdict
 
 
@@ -477,33 +505,12 @@ def gate_groups(netlist):
     return groups
 
 
-def main():
-    if len(sys.argv) < 5:
-        sys.exit(__doc__)
-    released_path, patched_path, out = sys.argv[1:4]
-    library = read_liberty(sys.argv[4:])
-    released = read_layout(released_path, library)
-    patched = read_verilog(patched_path, library)
-    leaves = make_leaves(1)
-    old = Simulator(released, library, leaves)
-    new = Simulator(patched, library, leaves)
-    problems = []
-
-    def registers(netlist):
-        return {n for n, (m, p) in netlist.instances.items() if kind(m) in ("flop", "macro")}
-    for label, before, after in (("register or macro", registers(released), registers(patched)),
-                                 ("port", set(released.ports), set(patched.ports))):
-        for name in sorted(before - after):
-            problems.append(f"{label} only in the release: {name}")
-        for name in sorted(after - before):
-            problems.append(f"{label} only in the patch: {name}")
-
-    # Endpoints whose value moved
+def compare(released, old, patched, new, prover, problems):
+    """Changed endpoints of the layout against the patch, and how many only the proof found."""
     old_ends = endpoints(released)
     new_ends = endpoints(patched)
-    prover = Prover(budget=20000)
     changed = []
-    proved = 0
+    proved = []
     for end, net in sorted(new_ends.items()):
         if end not in old_ends:
             continue
@@ -511,7 +518,7 @@ def main():
             changed.append(end)
         elif not prover.equal(old, old_ends[end], new, net):
             changed.append(end)
-            proved += 1
+            proved.append(end)
 
     # A register whose effective clock enable moved: its released gate takes the new enable,
     # which must then be the same for every register and SRAM of that gate
@@ -537,7 +544,183 @@ def main():
         changed.append(end)
         old_ends[end] = released.instances[gate][1]["ENA"]
         new_ends[end] = patched.instances[sorted(partners)[0]][1]["ENA"]
+    return changed, proved, old_ends, new_ends
 
+
+# Rectification
+def sample_leaves(samples, seed):
+    """Leaf values taken from the solver's counterexamples, one vector each."""
+    generator = random.Random(seed)
+    cache = {}
+
+    def leaf(key):
+        if key not in cache:
+            bits = 0
+            for index, sample in enumerate(samples):
+                value = sample.get(key)
+                if value is None:
+                    value = generator.random() < 0.5
+                if value:
+                    bits |= 1 << index
+            cache[key] = bits
+        return cache[key]
+    return leaf
+
+
+def copy_netlist(netlist):
+    copy = Netlist()
+    copy.ports = dict(netlist.ports)
+    copy.instances = {name: (master, dict(pins)) for name, (master, pins) in netlist.instances.items()}
+    copy.driver = dict(netlist.driver)
+    copy.loads = collections.defaultdict(list, {net: list(pins) for net, pins in netlist.loads.items()})
+    copy.raw = dict(netlist.raw)
+    return copy
+
+
+def tie_net(netlist, net, value):
+    """The netlist with every load of net moved onto a constant; returns the moved pins."""
+    constant = "1'b1" if value else "1'b0"
+    moved = list(netlist.loads.get(net, []))
+    for name, pin in moved:
+        netlist.instances[name][1][pin] = constant
+        netlist.loads[constant].append((name, pin))
+    netlist.loads[net] = []
+    return moved
+
+
+class Fanout:
+    """Endpoint values of a layout with one net held at a constant, on one simulator."""
+
+    def __init__(self, netlist, simulator, ends):
+        self.netlist = netlist
+        self.simulator = simulator
+        self.ends = ends
+        self.end_of_pin = {}
+        self.port_ends = collections.defaultdict(list)
+        for end, net in ends.items():
+            if end.startswith("port:"):
+                self.port_ends[net].append(end)
+            else:
+                instance, _, pin = end.rpartition("/")
+                self.end_of_pin[(instance, pin)] = end
+
+    def cone(self, net):
+        """Logic cells and endpoints in the fan-out of net."""
+        cells = set()
+        reached = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            reached.update(self.port_ends.get(current, []))
+            for name, pin in self.netlist.loads.get(current, []):
+                if (name, pin) in self.end_of_pin:
+                    reached.add(self.end_of_pin[(name, pin)])
+                master, pins = self.netlist.instances[name]
+                if kind(master) == "logic" and name not in cells:
+                    cells.add(name)
+                    stack.extend(n for p, n in pins.items() if self.simulator.is_output(master, p))
+        return cells, reached
+
+    def holds(self, net, value, cells, reached, target):
+        """True when every reached endpoint equals target(end) with net held at value."""
+        simulator = self.simulator
+        memo = {net: simulator.mask if value else 0}
+        for end in sorted(reached):
+            stack = [self.ends[end]]
+            while stack:
+                current = stack[-1]
+                if current in memo:
+                    stack.pop()
+                    continue
+                driver = self.netlist.driver.get(current)
+                if driver is None or driver[0] not in cells:
+                    memo[current] = simulator.value(current)
+                    stack.pop()
+                    continue
+                name, pin = driver
+                master, pins = self.netlist.instances[name]
+                inputs = {p: n for p, n in pins.items() if p != pin and not simulator.is_output(master, p)}
+                missing = [n for n in inputs.values() if n not in memo]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                names, code = simulator.function(master, pin)
+                scope = {input_pin: memo[inputs[input_pin]] for input_pin in names}
+                scope["MASK"] = simulator.mask
+                memo[current] = eval(code, {}, scope)
+                stack.pop()
+            if memo[self.ends[end]] != target(end):
+                return False
+        return True
+
+
+def dead_cells(netlist, simulator, net):
+    """Logic cells that drive nothing once the loads of net are gone."""
+    dead = set()
+    stack = [netlist.driver[net][0]] if net in netlist.driver else []
+    ports = {port_net for direction, port_net in netlist.ports.values()}
+    while stack:
+        name = stack.pop()
+        if name in dead:
+            continue
+        master, pins = netlist.instances[name]
+        if kind(master) != "logic":
+            continue
+        outputs = [n for p, n in pins.items() if simulator.is_output(master, p)]
+        if any(n in ports for n in outputs):
+            continue
+        if any(load not in dead for n in outputs if n != net for load, _ in netlist.loads.get(n, [])):
+            continue
+        dead.add(name)
+        for p, n in pins.items():
+            if not simulator.is_output(master, p) and n in netlist.driver:
+                stack.append(netlist.driver[n][0])
+    return dead
+
+
+def rectification_points(released, old, patched, new, changed, old_ends, new_ends, samples):
+    """Nets of the layout that, held at a constant, fix changed endpoints and break none.
+
+    Each candidate lies in the fan-in of a changed endpoint. It is tried on the random values
+    and on the solver's counterexamples, and ranked by the changed endpoints that it fixes, then
+    by the cells that it leaves dead. The caller proves the best one.
+    """
+    width = len(samples)
+    sampled = sample_leaves(samples, 2)
+    old_sampled = Simulator(released, old.library, sampled, width)
+    new_sampled = Simulator(patched, new.library, sampled, width)
+    changed_set = set(changed)
+    views = [(Fanout(released, old_sampled, old_ends), lambda end: new_sampled.value(new_ends[end])),
+             (Fanout(released, old, old_ends), lambda end: new.value(new_ends[end]))]
+
+    candidates = set()
+    stack = [old_ends[end] for end in changed]
+    while stack:
+        net = stack.pop()
+        if net in candidates or net not in released.driver:
+            continue
+        name, pin = released.driver[net]
+        master, pins = released.instances[name]
+        if kind(master) != "logic" or old.clock.get(net):
+            continue
+        candidates.add(net)
+        stack.extend(n for p, n in pins.items() if not old.is_output(master, p))
+
+    ranked = []
+    for net in sorted(candidates):
+        cells, reached = views[0][0].cone(net)
+        fixed = reached & changed_set
+        if not fixed or any(end not in new_ends for end in reached):
+            continue
+        for value in (0, 1):
+            if all(view.holds(net, value, cells, reached, target) for view, target in views):
+                ranked.append((len(fixed), len(dead_cells(released, old, net)), -len(released.loads[net]),
+                               net, value))
+    return sorted(ranked, reverse=True)
+
+
+def copy_cones(released, old, patched, new, prover, changed, new_ends, problems):
+    """Patched cells behind the changed endpoints, and the layout net or new cell of each net."""
     # Logic nets of the layout by value, never a clock net. A value's candidates are tried in
     # order until one is proved equal: register and SRAM outputs, then cells, then input ports,
     # whose own nets would load the port ahead of its buffer.
@@ -608,6 +791,93 @@ def main():
 
     for end in changed:
         resolve(new_ends[end])
+    return new_cells, net_key
+
+
+def main():
+    if len(sys.argv) < 5:
+        sys.exit(__doc__)
+    released_path, patched_path, out = sys.argv[1:4]
+    library = read_liberty(sys.argv[4:])
+    released = read_layout(released_path, library)
+    patched = read_verilog(patched_path, library)
+    leaves = make_leaves(1)
+    old = Simulator(released, library, leaves)
+    new = Simulator(patched, library, leaves)
+    problems = []
+
+    def registers(netlist):
+        return {n for n, (m, p) in netlist.instances.items() if kind(m) in ("flop", "macro")}
+    for label, before, after in (("register or macro", registers(released), registers(patched)),
+                                 ("port", set(released.ports), set(patched.ports))):
+        for name in sorted(before - after):
+            problems.append(f"{label} only in the release: {name}")
+        for name in sorted(after - before):
+            problems.append(f"{label} only in the patch: {name}")
+
+    # Endpoints whose value moved, with counterexamples of those that only the proof separates
+    prover = Prover(budget=20000)
+    prover.recording = True
+    changed, proved, old_ends, new_ends = compare(released, old, patched, new, prover, problems)
+    prover.recording = False
+    first_changed = list(changed)
+    first_proved = len(proved)
+    first_released, first_old, first_new_ends = released, old, dict(new_ends)
+    first_prover = prover
+    generator = random.Random(3)
+    samples = list(prover.counterexamples)
+    for end in proved:
+        samples += prover.samples(old, old_ends[end], new, new_ends[end], 5, generator)
+
+    # Rectification before copying cones
+    # A removed condition of the RTL shows in the layout as a net that the patch holds at a
+    # constant. Tying such a net's loads changes a few pins where a copied cone would rebuild
+    # every function behind it, so the best proved net is tied first, up to four rounds.
+    # ECO_TIE=NET:VALUE tries that net alone and fails when the proof turns it down.
+    tied = []
+    rectified = []
+    undecided = 0
+    forced = os.environ.get("ECO_TIE")
+    for _ in range(1 if forced else 4):
+        if not samples:
+            break
+        accepted = False
+        if forced:
+            name, value = forced.rsplit(":", 1)
+            points = [(0, 0, 0, name, int(value))]
+        else:
+            points = rectification_points(released, old, patched, new, changed, old_ends, new_ends, samples)[:8]
+        for fixed, dead, _, net, value in points:
+            trial = copy_netlist(released)
+            moved = tie_net(trial, net, value)
+            trial_old = Simulator(trial, library, leaves)
+            trial_prover = Prover(budget=20000)
+            trial_problems = []
+            trial_changed, _, trial_old_ends, trial_new_ends = compare(trial, trial_old, patched, new,
+                                                                       trial_prover, trial_problems)
+            if trial_problems or not set(trial_changed) < set(changed) or trial_prover.undecided:
+                print(f"rectification: {net} held at {value} turned down: "
+                      f"{len(set(trial_changed) - set(changed))} endpoints changed anew, "
+                      f"{len(set(changed) - set(trial_changed))} fixed, {trial_prover.undecided} undecided")
+                continue
+            print(f"rectification: {net} held at {value} fixes {len(changed) - len(trial_changed)} "
+                  f"endpoints, leaves {dead} cells dead and moves {len(moved)} pins")
+            tied += [(pin, value) for pin in moved]
+            rectified.append((net, value))
+            undecided += prover.undecided
+            released, old, prover = trial, trial_old, trial_prover
+            changed, old_ends, new_ends = trial_changed, trial_old_ends, trial_new_ends
+            accepted = True
+            break
+        if not accepted:
+            if forced:
+                sys.exit(f"ECO_TIE={forced}: not a rectification point")
+            break
+
+    # The cones, copied from the patch back to nets that the layout has
+    first_cells = copy_cones(first_released, first_old, patched, new, first_prover, first_changed,
+                             first_new_ends, [])[0]
+    new_cells, net_key = copy_cones(released, old, patched, new, prover, changed, new_ends, problems)
 
     # Layout cells that then drive nothing: the old cones
     moved = {}
@@ -648,6 +918,12 @@ def main():
         if outputs and not any(n in live_nets for n in outputs):
             removed.append(name)
 
+    # One tie cell for each constant that rectification uses
+    ties = {1: ("tie_high", "TIEHIx1_ASAP7_75t_R", "H"), 0: ("tie_low", "TIELOx1_ASAP7_75t_R", "L")}
+    for value in sorted({value for _, value in tied}):
+        name, master, pin = ties[value]
+        new_cells.append((name, master, [pin], {}))
+
     with open(f"{out}/patch.tcl", "w") as patch:
         patch.write("# Generated by scripts/eco_diff.py from the released layout and the patched netlist\n")
         patch.write("set eco_new_cells {\n")
@@ -660,14 +936,17 @@ def main():
             instance, _, pin = end.rpartition("/")
             place = f"port {end[5:]}" if end.startswith("port:") else f"{released.raw[instance]} {pin}"
             patch.write("  {{%s} {%s}}\n" % (place, moved[end]))
+        for (instance, pin), value in tied:
+            name, _, output = ties[value]
+            patch.write("  {{%s %s} {new %s/%s}}\n" % (released.raw[instance], pin, name, output))
         patch.write("}\n")
     with open(f"{out}/changed_endpoints.txt", "w") as listing:
-        listing.writelines(end + "\n" for end in changed)
+        listing.writelines(end + "\n" for end in first_changed)
     with open(f"{out}/removed_cells.txt", "w") as listing:
         listing.writelines(released.raw[name] + "\n" for name in sorted(removed))
 
     kinds = collections.Counter()
-    for end in changed:
+    for end in first_changed:
         if end.startswith("port:"):
             kinds["output_port"] += 1
         else:
@@ -676,11 +955,15 @@ def main():
     with open(f"{out}/summary.txt", "w") as summary:
         summary.write(f"released_cells {len(released.instances)}\n")
         summary.write(f"patched_cells {len(patched.instances)}\n")
-        summary.write(f"changed_endpoints {len(changed)}\n")
-        summary.write(f"changed_endpoints_found_by_proof {proved}\n")
-        summary.write(f"undecided_proofs {prover.undecided}\n")
+        summary.write(f"changed_endpoints {len(first_changed)}\n")
+        summary.write(f"changed_endpoints_found_by_proof {first_proved}\n")
+        summary.write(f"undecided_proofs {undecided + prover.undecided}\n")
         for label, count in sorted(kinds.items()):
             summary.write(f"changed_endpoints_{label} {count}\n")
+        summary.write(f"cone_cells_without_rectification {len(first_cells)}\n")
+        summary.write(f"rectified_nets {len(rectified)}\n")
+        summary.write(f"tied_pins {len(tied)}\n")
+        summary.write(f"changed_endpoints_after_rectification {len(changed)}\n")
         summary.write(f"new_cells {len(new_cells)}\n")
         summary.write(f"removed_cells {len(removed)}\n")
         for problem in problems:
