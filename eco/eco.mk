@@ -40,7 +40,7 @@ ECO_CHECKS = CHECK_OUT=build/eco/checks CHECK_POWER_OUT=build/eco/power MBIST_OU
 .PHONY: eco-checks
 
 eco-checks: eco-sources
-	$(MAKE) -j 4 checks eco-check-cones eco-check-cones-bad eco-frozen eco-top-unchanged eco-top-unchanged-bad \
+	$(MAKE) -j 4 checks eco-check-cones eco-check-cones-bad eco-diff-bad eco-frozen eco-top-unchanged eco-top-unchanged-bad \
 		$(ECO_CHECKS)
 
 # Hand-off views of both levels from the ECO layouts, in place of release 1.1's

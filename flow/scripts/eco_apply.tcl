@@ -2,6 +2,7 @@
 # the new cells alone, repair on their nets, incremental routing and fill
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_release.odb 5_release.sdc
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(ECO_PATCH)
 
 set db [ord::get_db]
@@ -148,6 +149,28 @@ foreach inst $created {
     unset_dont_touch [get_cells [$inst getName]]
 }
 
+# Released nets without a pin on a new cell are held too. Repair then works on the new cones and
+# on the released nets that feed them, and leaves alone the paths that the ECO did not touch, whose
+# slack by estimate lies below the routed figure that sign-off read.
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+        continue
+    }
+    set near 0
+    foreach iterm [$net getITerms] {
+        if {![dict exists $released [$iterm getInst]]} {
+            set near 1
+            break
+        }
+    }
+    if {!$near} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+note "held_nets [llength $held_nets]"
+
 # Placement of the new cells
 # Each goes to the middle of its input nets, each net at the middle of its other pins. Nets of
 # more than 12 pins are left out, since a select of 256 loads would pull every cell of the word
@@ -190,6 +213,24 @@ foreach inst $created {
             incr x [expr {$net_x / $pins}]
             incr y [expr {$net_y / $pins}]
             incr count
+        }
+    }
+    # A tie cell has no inputs and goes to the middle of its loads
+    if {$count == 0} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour ne $inst && [$neighbour getPlacementStatus] in {PLACED LOCKED FIRM FIXED}} {
+                    lassign [$neighbour getLocation] pin_x pin_y
+                    incr x $pin_x
+                    incr y $pin_y
+                    incr count
+                }
+            }
         }
     }
     if {$count == 0} {
@@ -276,7 +317,7 @@ remove_fillers
 global_route -start_incremental
 set before [llength [$block getInsts]]
 set routed_setup_margin 45
-repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap -verbose
+repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_pin_swap -verbose
 note "routed_repair_cells [expr {[llength [$block getInsts]] - $before}]"
 detailed_placement
 filler_placement $::env(FILL_CELLS)
@@ -290,6 +331,9 @@ if {![design_is_routed]} {
     error "the ECO's second route left unrouted nets"
 }
 unset_case_analysis [get_ports {test_mode scan_en}]
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
