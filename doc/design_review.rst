@@ -389,11 +389,14 @@ the make targets named.
        against the patched synthesis. The ECO adds no flop, and the comparison fails on a
        register that the release lacks. The final netlist is proved equal to the patched RTL's
        synthesis.
-     - ``make eco-diff``; sign-off's ``equiv``, ``rtl`` and ``clocks`` checks of the ECO slice;
+     - ``make eco-diff`` and ``make eco-diff-bad``; sign-off's ``equiv``, ``rtl`` and ``clocks``
+       checks of the ECO slice;
        the scan flush through every chain of the ECO layout (``make check-scan-slice`` on its
        DEF)
      - 1,121 endpoints changed, among them 6 SRAM address pins, chip select and write enable, 89
-       found by the proof alone, none undecided, no register added (``make eco-diff``);
+       found by the proof alone, none undecided, no register added; the 97 control endpoints,
+       the SRAM's pins among them, are proved fixed by tying the removed condition's net
+       (``make eco-diff``), and the same net tied low is turned down (``make eco-diff-bad``);
        sign-off's ``equiv``, ``rtl`` and ``clocks`` pass on the ECO slice; the scan flush passes
        through every chain of the ECO layouts (``make eco-checks``)
    * - R20
@@ -407,7 +410,7 @@ the make targets named.
      - sign-off's ``frozen`` check of both ECO configurations; ``make eco-check-cones``, and
        ``make eco-check-cones-bad``, which adds a cell that the ECO keeps to the list and must
        fail; ``make eco-frozen`` (the committed table equals the list)
-     - the cone check passes on the ECO layout (215 cells, each in the fan-in of a changed
+     - the cone check passes on the ECO layout (8 cells, each in the fan-in of a changed
        endpoint, no released cell left driving nothing) and fails on the bad list (one cell
        listed but present); sign-off's frozen check of the slice passes; the top's stops on a
        start equal to its final layout, and ``make eco-top-unchanged`` stands in (pending row)

@@ -796,10 +796,24 @@ registers' effective enables) and the output ports. Both netlists are simulated 
 random values of the registers, SRAM outputs and inputs, and an endpoint whose values agree is
 then compared by a SAT proof. An endpoint that differs, or whose proof is not decided, has
 changed. The comparison fails on a register, port or macro that the two netlists do not share, so
-a flop added by the patch would stop it. The patched cells behind each changed endpoint are
-copied in back to nets that are proved equal to nets of the layout, and the released cells that
-then drive nothing are removed and written to a list. Where a needed function is the complement
-of a layout net, one inverter is copied in instead of its cone. ``make eco-diff`` gave:
+a flop added by the patch would stop it.
+
+Copying the patched cones behind every changed endpoint would rebuild each function that the read
+condition reaches, because synthesis restructures the logic around a changed condition and little
+of it then matches the layout's nets. The comparison therefore first looks for a rectification
+point: a layout net which, with its loads tied to a constant, gives the patch's value at every
+endpoint that it reaches. Candidates are the nets in the fan-in of the changed endpoints. Each is
+tried on the random values and on counterexamples that the solver gives for the endpoints found
+only by the proof, since random values do not reach the case. The best candidate is tied and the
+whole comparison is run again, and the tie is kept only when the proof then leaves a strict
+subset of the changed endpoints, with nothing undecided. The removed ``match_written`` term is
+such a net, the OR of the slots' written bits, and tying its two loads high fixes all 97 control
+endpoints, the SRAM's pins and the clock-gate enables among them.
+
+What is still changed, the 1,024 line buffer registers, takes the patched cells behind it, copied
+in back to nets that are proved equal to nets of the layout. Where a needed function is the
+complement of a layout net, one inverter is copied in instead of its cone. The released cells that
+then drive nothing are removed and written to a list. ``make eco-diff`` gave:
 
 ==================================================== ========
 changed endpoints in all                             1,121
@@ -809,23 +823,34 @@ changed SRAM address pins                            6
 changed SRAM chip select and write enable            2
 changed endpoints found only by the proof            89
 undecided proofs                                     0
-new cells                                            1,026
-released cells removed                               215
+cells that copying every changed cone would take     1,026
+nets tied (pins moved onto one tie cell)             1 (2)
+changed endpoints left after the tie                 1,024
+new cells                                            268
+released cells removed                               8
 ==================================================== ========
+
+The new cells are the 256 two-input multiplexers of the line word, the forwarding select's
+comparison (nine cells), its two inverters and the tie cell. ``make eco-diff-bad`` ties the same
+net low and must see the proof turn it down.
 
 The SRAM pins are among the changed endpoints because the port's schedule changes with the read
 condition. A copy of the changed registers' cones alone would keep the old schedule on the SRAM's
-pins (Design review, R19).
+pins (Design review, R19). The tie changes the condition where the schedule's logic reads it, so
+the pins follow.
 
-New cells are placed at the middle of their input nets and legalized with every released cell
-locked. Released cells are ``dont_touch``, so repair can only buffer nets and size new cells. The
-new cones are repaired to 50 ps in the functional mode, since they were built by synthesis alone
-and the slice may give up only 10 ps of its release slack. The touched nets
-lose their wires and are routed again, and then come fill, the flow's final stage, the GDS and the
-views. No flop is added, so the scan chains and the clock tree stay as they are and need no
-restitch or tree change. The slice's ports, pins and outline do not change, so the top's own
-layout is not rebuilt. Its GDS is merged again with the new slice GDS, and the top is signed off
-with the slice's new views, flat timing included.
+New cells are placed at the middle of their input nets, the tie cell at the middle of its loads,
+and legalized with every released cell locked. Released cells are ``dont_touch`` during repair,
+and so is every released net without a pin on a new cell. Repair can then buffer only the new
+nets and the released nets that now also feed new cells, and size only new cells, and it leaves
+alone the paths that the ECO did not touch, whose slack by estimate lies below the routed figure
+that sign-off read. The new cones are repaired to 50 ps in the functional mode, since they were
+built by synthesis alone and the slice may give up only 10 ps of its release slack, and again to
+45 ps on the extracted routes. The touched nets lose their wires and are routed again, and then
+come fill, the flow's final stage, the GDS and the views. No flop is added, so the scan chains and
+the clock tree stay as they are and need no restitch or tree change. The slice's ports, pins and
+outline do not change, so the top's own layout is not rebuilt. Its GDS is merged again with the
+new slice GDS, and the top is signed off with the slice's new views, flat timing included.
 
 Targets and sign-off
 ~~~~~~~~~~~~~~~~~~~~
@@ -842,14 +867,13 @@ cells added to the slice                      ``cells_added``                   
 slice setup slack at SS                       ``setup_slack_ns``                at least 47.451 ps
 ============================================= ================================= =====================
 
-The cell bound is the patched synthesis's 1,026 new cells plus 20% for repair. The ECO misses
-it with 1,615 added cells, because repair buffers about 520 released nets that now also feed the
-new cones (run record "Functional ECO for the last-beat case"), and the miss stands in the
-pending list. The slack bound is
-the release's 57.451 ps less 10 ps. Hold must be met at both levels as in the release.
+The cell bound is what the patched synthesis gives for the changed cones, the 1,026 cells that
+copying every changed cone would take, plus 20% for repair. The tie leaves 268 of them to copy,
+so repair has the rest of the bound. The slack bound is the release's 57.451 ps less 10 ps. Hold
+must be met at both levels as in the release.
 
 Both configurations freeze what the ECO must not touch, starting from the release 1.1 database.
-The slice keeps its ports, pins, pin order, outline, placement and clock tree, except the 215
+The slice keeps its ports, pins, pin order, outline, placement and clock tree, except the 8
 removed cells. ``make eco-frozen`` writes that list into the slice's frozen table and fails when
 the committed table differs from it. ``make eco-check-cones`` holds the list to the old cones.
 It passes only when the list names exactly the released cells that the final layout lacks, each

@@ -5,8 +5,11 @@ Release 1.1 gave a snoop accepted in the same cycle as its line's last write-bac
 chunk after 11 cycles. The ECO starts that snoop's read from the match stage and takes the row
 that is still in the write buffer from the SRAM's write data, which gives 9 cycles, and it was
 made on the routed release 1.1 slice by ``make eco`` (Snoop responder design plan, section
-Functional ECO). This record covers the trials that set the ECO's placement and repair, and the
-figures of the ECO layout against release 1.1.
+Functional ECO). Its first layout, at commit cc2c5b4, copied the patch's cones behind every
+changed endpoint and missed the goal on added cells (1,615 against 1,231). The layout shipped as
+release 1.2 ties one net of the release in their place. This record covers the trials that set
+the comparison, the placement and the repair, and the figures of the ECO layout against release
+1.1.
 
 Netlist comparison
 ------------------
@@ -24,21 +27,34 @@ and address and eight clock-gate enables, whose difference needs a snoop that is
 behind another and not written, in a cycle with no queued read and no pull, which random values
 did not reach. No proof was left undecided.
 
-=============================================== ========= ========= =========
-``make eco-diff``                               forward   write     write data
-                                                from the  data, no  and
-                                                buffer    inverters inverters
-=============================================== ========= ========= =========
-changed endpoints                               1,121     1,121     1,121
-new cells                                       1,864     1,212     1,026
-released cells removed                          220       217       215
-=============================================== ========= ========= =========
+=============================================== ========= ========= ========= =========
+``make eco-diff``                               forward   write     write data tie of the
+                                                from the  data, no  and       read
+                                                buffer    inverters inverters condition
+=============================================== ========= ========= ========= =========
+changed endpoints                               1,121     1,121     1,121     1,121
+new cells                                       1,864     1,212     1,026     268
+released cells removed                          220       217       215       8
+=============================================== ========= ========= ========= =========
 
 The first RTL patch read the write buffer's head place a second time, and the copied cones then
 held a new 256-bit 6:1 selection. Taking the beat from the SRAM's write data, which the release's
 layout already carries, cut the new cells to 1,212. Letting the comparison reuse the complement
 of a layout net through one inverter, where 462 of the new cells' outputs were such complements,
 cut them to 1,026.
+
+Most of those 1,026 cells were the control logic behind the 97 changed control endpoints, rebuilt
+because synthesis restructures everything that a changed condition reaches. The RTL change only
+drops a term (``match_written``) from the read's condition, so the comparison now first looks for
+a net of the layout that, tied to a constant, gives the patch's values at every endpoint that it
+reaches. Random values never reach the case, so candidates were also tried on 582 counterexamples
+that the solver gave for the endpoints found by the proof alone. Eight nets passed, all in the OR
+tree of the slots' written bits. The tree's last gate, ``_27342_`` (OR4, net ``_11336_``), leaves
+the most cells dead, and with its two loads tied high the proof leaves only the 1,024 line buffer
+registers changed, with none undecided. The same net tied low is turned down
+(``make eco-diff-bad``). The patch then copies the 256 multiplexers of the line word, the
+forwarding select's comparison and its two inverters, and one tie cell, and removes the OR4 and
+the seven cells behind it.
 
 Placement and repair
 --------------------
@@ -56,14 +72,14 @@ to the enable of ``clockgate$_1266``, slowed by new loads on its nets. With the 
 to 50 ps in the functional mode (test pins held low), sign-off's slack is 51.2 ps. An added round
 of repair after extraction of the routed wires found nothing below 45 ps.
 
-Every way of repair tried added more cells than the goal allows:
+On the 1,026-cell patch, every way of repair tried added more cells than the goal allows:
 
 ============================================================= ======== ========== ===========
 trial (on the 1,026-cell patch unless noted)                  added    sign-off   note
                                                               cells    setup
 ============================================================= ======== ========== ===========
 repair to 10 ps, then to 45 ps on the extracted routes        1,518    19.0 ps    slack missed
-repair to 50 ps in the functional mode (shipped)              1,615    51.2 ps    cells missed
+repair to 50 ps in the functional mode (cc2c5b4)              1,615    51.2 ps    cells missed
 repair with global-route parasitics (1,212-cell patch)        about    not run    754 buffers
                                                               1,960
 repair with released nets held                                about    not run    -125 ps left
@@ -73,34 +89,68 @@ released drivers sized in place, same footprint               about    not run  
                                                                                   ones removed
 ============================================================= ======== ========== ===========
 
-The buffers sit on about 520 released nets that now also feed the new cones, one or two a net,
-92 of them on the SRAM's write data. The goal of 1,231 added cells (the 1,026 new cells plus 20%)
-is missed and stands in ``signoff/pending``.
+The buffers sat on about 520 released nets that now also fed the new cones, one or two a net,
+92 of them on the SRAM's write data.
+
+With the tie, the patch leaves 268 cells to copy, and four trials set its repair:
+
+============================================================= ======== ========== ===========
+trial (on the 268-cell patch)                                 added    sign-off   note
+                                                              cells    setup
+============================================================= ======== ========== ===========
+slice-eco-5: repair as at cc2c5b4                             703      not run    445 buffers
+slice-eco-6: released nets without a new pin held             501      45.5 ps    slack missed
+slice-eco-7: as 6, with a fanout limit of 16 on new nets      535      not run    more buffers
+slice-eco-8: as 6, with the dont-use list and a routed        576      53.8 ps    shipped
+repair on every violating endpoint
+============================================================= ======== ========== ===========
+
+In slice-eco-5 most of the 445 buffers sat on released paths that the ECO had not touched, whose
+slack by the placement estimate lay under 50 ps (the output port ``data_uqid[7]``, for one, got
+a buffer after its flop). Holding every released net without a pin on a new cell kept repair on
+the new cones and on the released nets that feed them. slice-eco-6's sign-off slack (the slack
+and frozen checks only) was 45.5 ps, and its worst path ran from the buffer's head pointer
+through the write data of bit 27 to ``u_data.line_first[0][27]``, where repair had put an
+``HB1xp67`` hold buffer (122 ps) between the release's ``INVxp67`` driver and the new
+multiplexer. The ECO script had not applied the flow's dont-use list, which bars those cells, and
+the flow's stages each apply it themselves. A fanout limit of 16 on the new nets (slice-eco-7)
+built a tree on the select but added buffers elsewhere. slice-eco-8 applies the list and repairs
+every violating endpoint on the extracted routes, not only the worst, and its trial sign-off
+gave setup +53.8 ps and hold +5.0 ps. Of its 308 repair cells, 258 carry the write data from
+the release's small drivers to the new multiplexers, about one a bit, 28 form the select's tree,
+and the rest sit on the SRAM's write data pins and a few other released nets that feed new cells.
 
 Results
 -------
 
-=================================== ================== ==================
-slice                               release 1.1        ECO
-=================================== ================== ==================
-synthesized cells                   25,172             25,416
-cells added / removed               --                 1,615 / 215
-released cells moved or resized     --                 0 / 0
-nets routed again                   --                 3,991
-setup slack, sign-off               +57.5 ps           +51.2 ps
-hold slack, sign-off                +5.6 ps            +5.7 ps
-full-load power                     16.27 mW           16.39 mW
-wire length                         217,530 um         242,491 um
-first chunk, same-cycle case        11 cycles          9 cycles
-=================================== ================== ==================
+=================================== ============= ============= =============
+slice                               release 1.1   first ECO     ECO, release
+                                                  (cc2c5b4)     1.2
+=================================== ============= ============= =============
+synthesized cells                   25,172        25,416        25,416
+cells copied in by the patch        --            1,026         268
+cells added / removed               --            1,615 / 215   576 / 8
+released cells moved or resized     --            0 / 0         0 / 0
+nets routed again                   --            3,991         1,453
+cell area                           5,401 um2     5,520 um2     5,454 um2
+setup slack, sign-off               +57.5 ps      +51.2 ps      +53.8 ps
+hold slack, sign-off                +5.6 ps       +5.7 ps       +5.0 ps
+full-load power                     16.27 mW      16.39 mW      16.38 mW
+wire length                         217,530 um    242,491 um    233,720 um
+first chunk, same-cycle case        11 cycles     9 cycles      9 cycles
+=================================== ============= ============= =============
 
-The ECO figures are from the whole sign-off runs of release 1.2 (``make signoff`` in a clean
-checkout of commit cc2c5b4, whose ECO layout is slice-eco-4's DEF byte for byte): the slice's
-(about 05:32 to 05:52 on 21 December) ended SIGNOFF OPEN, every check passing but the cell goal,
-and the top's (about 05:52 to 06:19) ended SIGNOFF OPEN on its frozen check, which stops on a top
-whose layout the ECO left unchanged, and on its level check, which follows the slice's. The top's
-own figures are release 1.1's (setup +35.7 ps, hold +12.6 ps, both unchanged); its full-load
-power rose from 145.6 to 146.6 mW and its static drop is 0.97%, with the ECO slices. The frozen check held ports, pins, pin order, outline, placement and clock
-tree to release 1.1 but for the 215 listed cells, and ``make eco-check-cones`` matched the list
-to the old cones. Sign-off's mutants on the ECO sources caught 30 of 30 and 18 of 20 control
-mutants, with the same two survivors as release 1.1.
+The figures of release 1.2 are from its whole sign-off runs (``make signoff`` in a clean checkout
+of commit d339b0b, whose ECO layout is slice-eco-8's DEF byte for byte, and whose release 1.1
+layouts equal release 1.1's byte for byte). The slice's run (08:43 to 08:56 on 21 December) gave
+SIGNOFF PASS with every goal met: 576 added cells against 1,231, setup 53.8 ps against 47.451 ps,
+and 9 cycles against 10. The frozen check held ports, pins, pin order, outline, placement and
+clock tree to release 1.1 but for the 8 listed cells, and ``make eco-check-cones`` matched the
+list to the old cones. Equivalence with the patched synthesis and the RTL check passed.
+The top's run (08:55 to 09:28) passed 29 checks, its level check among them now that the slice
+passes, and ended SIGNOFF OPEN on its frozen check alone, which stops on a top whose own layout
+the ECO left unchanged (``make eco-top-unchanged`` compares the DEF and netlist with release
+1.1's in its place). The top's own figures are release 1.1's (setup +35.7 ps, hold +12.6 ps); its
+full-load power is 146.5 mW with the ECO slices (release 1.1: 145.6 mW, first ECO 146.6 mW), and
+its static drop 0.97%. Sign-off's mutants on the ECO sources caught 30 of 30 and 18 of 20 control
+mutants in the slice, with the same two survivors as release 1.1.

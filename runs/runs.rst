@@ -37,6 +37,10 @@ slice-eco-1 (03:57)       slice (7)    routing        --         --         --  
 slice-eco-2 (04:06)       slice (7)    GDS            +32.1 (4)  0          +5.5 (4)  --         0         5,533
 slice-eco-3 (04:52)       slice (7)    GDS            +19.0 (4)  0          +5.4 (4)  --         0         --
 slice-eco-4 (05:00)       slice (7)    GDS            +51.2 (4)  0          +5.7 (4)  --         0         5,520
+slice-eco-5 (08:08)       slice (7)    GDS            --         --         --        --         --        --
+slice-eco-6 (08:18)       slice (7)    GDS            +45.5 (4)  0          +5.8 (4)  --         --        --
+slice-eco-7 (08:20)       slice (7)    routing        --         --         --        --         --        --
+slice-eco-8 (08:30)       slice (7)    GDS            +53.8 (4)  0          +5.0 (4)  --         0         5,454
 ========================= ============ ============== ========== ========== ========= ========== ========= ==========
 
 Notes on the table:
@@ -65,9 +69,14 @@ Notes on the table:
   every cell they touch, and its detailed route did not close. slice-eco-2 took the beat from the
   SRAM's write data (1,212 new cells) and repaired to the flow's 10 ps. slice-eco-3 reused
   complements of layout nets (1,026 new cells) and repaired again after extracting the routed
-  wires. slice-eco-4 repaired the new cones to 50 ps in the functional mode and is release 1.2's
-  slice; ``make signoff`` in a clean checkout of commit cc2c5b4 built it again with the same DEF
-  byte for byte.
+  wires. slice-eco-4 repaired the new cones to 50 ps in the functional mode and was the first
+  layout of release 1.2 (commit cc2c5b4), which added 1,615 cells against the goal of 1,231.
+  slice-eco-5 to slice-eco-8 ran on the patch that ties the read condition's net (268 new cells):
+  slice-eco-5 repaired as slice-eco-4 did, slice-eco-6 held the released nets without a pin on a
+  new cell, slice-eco-7 added a fanout limit, and slice-eco-8 applied the flow's dont-use list and
+  a routed repair on every violating endpoint. Their setup and hold are from sign-off's slack
+  check alone. slice-eco-8 is release 1.2's slice; ``make signoff`` in a clean checkout of commit
+  d339b0b built it again with the same DEF byte for byte, and its whole run gave SIGNOFF PASS.
 
 Release 1.1: ``make signoff`` in a clean checkout of commit b4adc1b (23:30) rebuilt both levels
 with DEFs equal byte for byte to slice-route-7's and top-route-12's, and its whole runs gave

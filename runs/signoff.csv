@@ -61,7 +61,7 @@ snoop_responder_eco,excepted_endpoints,0
 snoop_responder_eco,exceptions,9
 snoop_responder_eco,hold_slack_ns,0.012603
 snoop_responder_eco,period_ns,1
-snoop_responder_eco,power_mw,146.555
+snoop_responder_eco,power_mw,146.49
 snoop_responder_eco,setup_slack_ns,0.035723
 snoop_responder_eco,synth_cells,13712
 snoop_responder_eco,timed_endpoints,45660
@@ -121,15 +121,15 @@ snoop_slice_eco,bench_wake_data_latency_cycles,9
 snoop_slice_eco,bench_wake_rsp_latency_cycles,6
 snoop_slice_eco,bench_workload_end_ns,2715
 snoop_slice_eco,bench_workload_start_ns,315
-snoop_slice_eco,cell_area_um2,5520.5
+snoop_slice_eco,cell_area_um2,5453.53
 snoop_slice_eco,core_area_um2,12011.9
 snoop_slice_eco,die_area_um2,12493.7
 snoop_slice_eco,excepted_endpoints,0
 snoop_slice_eco,exceptions,9
-snoop_slice_eco,hold_slack_ns,0.00572
+snoop_slice_eco,hold_slack_ns,0.004989
 snoop_slice_eco,period_ns,1
-snoop_slice_eco,power_mw,16.3873
-snoop_slice_eco,setup_slack_ns,0.051167
+snoop_slice_eco,power_mw,16.3793
+snoop_slice_eco,setup_slack_ns,0.053827
 snoop_slice_eco,synth_cells,25416
 snoop_slice_eco,timed_endpoints,53105
-snoop_slice_eco,wire_length_um,242491
+snoop_slice_eco,wire_length_um,233722

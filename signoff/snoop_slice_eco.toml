@@ -76,7 +76,8 @@ reason = "scan flops, the chains and the inferred clock gates' test enables are 
 figure = "bench_last_beat_data_cycles"
 max = 10
 
-# The patched synthesis gives 1,026 cells for the changed cones (make eco-diff), with 20% for repair
+# The patched synthesis gives 1,026 cells for the changed cones (make eco-diff, copying every changed
+# cone), with 20% for repair
 [[goal]]
 figure = "cells_added"
 max = 1231
