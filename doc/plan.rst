@@ -752,7 +752,7 @@ Forwarding is taken. The change is ``eco/last_beat/10_forward.patch``, on ``slic
   time, a 6:1 selection of 256 bits, and the netlist comparison below then found 1,864 new cells.
   The SRAM's write data is already computed in the release's layout and carried by its nets,
   which brought the count to 1,212, and reusing complements of the layout's nets through one
-  inverter brought it to 1,026.
+  inverter brought it to 1,026. Tying the net of the removed read condition, below, left 268.
 
 The rules that protect a line while its read waits stay as they are. A slot is released only when
 both its rows are written, no read of it is in its second cycle and no queued forward of it waits
@@ -807,8 +807,9 @@ tried on the random values and on counterexamples that the solver gives for the 
 only by the proof, since random values do not reach the case. The best candidate is tied and the
 whole comparison is run again, and the tie is kept only when the proof then leaves a strict
 subset of the changed endpoints, with nothing undecided. The removed ``match_written`` term is
-such a net, the OR of the slots' written bits, and tying its two loads high fixes all 97 control
-endpoints, the SRAM's pins and the clock-gate enables among them.
+such a net, the output of the OR gate that ends ``|(match_forward_slots & slot_written)``, and
+tying its two loads high fixes all 97 control endpoints, the SRAM's pins and the clock-gate
+enables among them.
 
 What is still changed, the 1,024 line buffer registers, takes the patched cells behind it, copied
 in back to nets that are proved equal to nets of the layout. Where a needed function is the

@@ -49,7 +49,7 @@ drops a term (``match_written``) from the read's condition, so the comparison no
 a net of the layout that, tied to a constant, gives the patch's values at every endpoint that it
 reaches. Random values never reach the case, so candidates were also tried on 582 counterexamples
 that the solver gave for the endpoints found by the proof alone. Eight nets passed, all in the OR
-tree of the slots' written bits. The tree's last gate, ``_27342_`` (OR4, net ``_11336_``), leaves
+tree of ``match_forward_slots & slot_written``. The tree's last gate, ``_27342_`` (OR4, net ``_11336_``), leaves
 the most cells dead, and with its two loads tied high the proof leaves only the 1,024 line buffer
 registers changed, with none undecided. The same net tied low is turned down
 (``make eco-diff-bad``). The patch then copies the 256 multiplexers of the line word, the
