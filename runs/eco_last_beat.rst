@@ -154,3 +154,12 @@ the ECO left unchanged (``make eco-top-unchanged`` compares the DEF and netlist 
 full-load power is 146.5 mW with the ECO slices (release 1.1: 145.6 mW, first ECO 146.6 mW), and
 its static drop 0.97%. Sign-off's mutants on the ECO sources caught 30 of 30 and 18 of 20 control
 mutants in the slice, with the same two survivors as release 1.1.
+
+Sign-off's release runs on the same build, at commit 5737d70 with the record, gave SIGNOFF PASS
+for the slice (09:47 to 10:03) and SIGNOFF FAIL for the top (10:03 to 10:35) on its frozen check
+alone, and both agreed with the record.
+
+Left open or unchecked: sign-off's frozen check of the top, which ``make eco-top-unchanged``
+stands in for (pending row with 'tool:'); paths through the SRAMs, which rest on typical-only
+timing views; and the mutant at place 6 of the slice's queue, which still survives. The cell
+figures count every repair buffer as an added cell, since sign-off's frozen check does so.

@@ -11,46 +11,46 @@ and MBIST.
 
 ![The top, routed: eight slices in two mirrored rows about the spine](runs/snoop_responder.png)
 
-**Status: release 1.2, open on one goal.** Release 1.2 is release 1.1 with a functional ECO on the
-slice, made on its routed database, that gives a snoop accepted in its line's last write-back
-beat's cycle its first chunk after 9 cycles instead of 11. Both ECO levels pass every check of
-their whole sign-off runs from a clean checkout but three items on the pending list
-(`signoff/pending`): the slice's goal of at most 1,231 added cells, missed at 1,615, and two items
-of the top that follow from it or that sign-off cannot judge, so both runs end SIGNOFF OPEN and
-release 1.2 is not signed off.
+**Status: release 1.2, the slice signed off, the top open on one item that sign-off cannot judge.**
+Release 1.2 is release 1.1 with a functional ECO on the slice, made on its routed database, that
+gives a snoop accepted in its line's last write-back beat's cycle its first chunk after 9 cycles
+instead of 11. The slice's whole ECO run gives SIGNOFF PASS from a clean checkout, with every goal
+met. The top's passes every check but `frozen`, which stops on a top whose own layout the ECO
+leaves as it was (`signoff/pending`, a 'tool:' row; `make eco-top-unchanged` stands in), so it
+ends SIGNOFF OPEN and its release run fails on that item alone.
 Release 1.1 (commit 2e6e3f5, tag `v1.1`) stays signed off and still rebuilds from the locked RTL.
 
 ## Targets and results
 
 Figures of release 1.2 come from the whole sign-off runs of both ECO configurations in a clean
-checkout of commit cc2c5b4 (`make signoff`: slice about 05:32 to 05:52, top about 05:52 to 06:19 on 21 December), recorded in
-`runs/signoff.csv`, and from the project's own checks on the same layouts (`make eco-checks`,
-06:19 to 06:33, with the hand-off views). Paths through the SRAMs rest on their typical-only timing views, and SRAM power on
+checkout of commit d339b0b (`make signoff`: slice 08:43 to 08:56, top 08:55 to 09:28 on 21
+December), recorded in `runs/signoff.csv`, and from the project's own checks on the same layouts
+(`make eco-checks`, 09:28 to 09:46, with the hand-off views). Paths through the SRAMs rest on their typical-only timing views, and SRAM power on
 their Liberty, so both are estimates, as sign-off notes. Figures marked 1.1 are release 1.1's and
 hold for 1.2, since the ECO leaves them as they were.
 
 | target | limit | slice | top | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +51.2 ps (1.1: +57.5) | +35.7 ps (as 1.1) | sign-off `slack`, every mode |
-| hold at FF (8 ps uncertainty), every clock gate's check included | >= 0 | +5.7 ps | +12.6 ps (as 1.1) | sign-off `slack` |
-| setup and hold flat across the hierarchy | >= 0 | -- | +28.3 ps / +13.2 ps (1.1: +31.3 / +13.2) | `make flat-timing`, every mode |
-| `clk_en` at each slice's root gate | top side <= 250 ps | -- | 161.3 ps at most, gate check +463.9 ps | `make flat-timing` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +53.8 ps (1.1: +57.5) | +35.7 ps (as 1.1) | sign-off `slack`, every mode |
+| hold at FF (8 ps uncertainty), every clock gate's check included | >= 0 | +5.0 ps (1.1: +5.6) | +12.6 ps (as 1.1) | sign-off `slack` |
+| setup and hold flat across the hierarchy | >= 0 | -- | +29.2 ps / +13.1 ps (1.1: +31.3 / +13.2) | `make flat-timing`, every mode |
+| `clk_en` at each slice's root gate | top side <= 250 ps | -- | 161.5 ps at most, gate check +463.9 ps | `make flat-timing` |
 | snoop to response | <= 8 cycles | -- | 6 | bench `+test=latency` |
 | snoop to first data beat | <= 10 cycles | -- | 9 | bench `+test=latency` |
 | first chunk, snoop in its line's last beat's cycle (ECO goal) | <= 10 cycles | 9 | 9 | bench `last_beat_data_cycles`, every slice, clock running and stopped |
 | snoop rate, full load | >= 97% | -- | 100% | bench `+test=workload` |
 | data rate, full load | >= 97% | -- | 100% | bench `+test=workload` |
 | cells (synthesized; limit is twice the estimate) | 46,000 / 26,000 | 25,416 (23,000 planned) | 13,712 own (13,000 planned) | sign-off `size` |
-| cells added by the ECO (goal: patch's 1,026 plus 20%) | <= 1,231 | 1,615, 215 removed, none moved | -- | sign-off `frozen`, `goals` (open) |
-| placed cells, whole block | about 197,000 estimated | 31,665 each | 25,423 own, 278,743 in all | sign-off `placement`, `make cell-classes` |
+| cells added by the ECO (goal: the patch's 1,026 plus 20%) | <= 1,231 | 576 (268 copied in, 308 by repair), 8 removed, none moved or resized | -- | sign-off `frozen`, `goals` |
+| placed cells, whole block | about 197,000 estimated | 30,833 each | 25,423 own, 272,087 in all | sign-off `placement`, `make cell-classes` |
 | die area (frozen outline) | 12,494 / 145,536 um2 | 98.874 x 126.360 um | 451.44 x 322.38 um, 1.400 | sign-off `goals` |
 | starting utilization after the scan swap | 54% | 54.44% (1.1) | -- | `make check-floorplan` |
 | channels between slices | <= 12 um | -- | 11.718 um (spine 49.14 um) | top outline script |
 | static IR drop at full load | 0.6% / 1.8% | 0.33% | 0.97%, fed at the 63 bumps | sign-off `ir` |
-| full-load power | -- | 16.4 mW (10.9 in SRAMs) | 15.5 mW in the top's own cells, 146.6 mW with the slices (1.1: 145.6) | sign-off `power` |
-| idle power, standard cells | <= 15% of full | -- | 5.1% of 59.4 mW | `make check-power` |
-| quarter-load power, standard cells | <= 40% of full | -- | 37.4% (plan's aim 37%), at 25.00% snoops and data beats | `make check-power` |
-| SLVT share | <= 35% | 12.7% (1.1: 10.7%) | 9.0% | `make check-gating` |
+| full-load power | -- | 16.4 mW (10.9 in SRAMs) | 15.5 mW in the top's own cells, 146.5 mW with the slices (1.1: 145.6) | sign-off `power` |
+| idle power, standard cells | <= 15% of full | -- | 5.0% of 59.4 mW | `make check-power` |
+| quarter-load power, standard cells | <= 40% of full | -- | 37.3% (plan's aim 37%), at 25.00% snoops and data beats | `make check-power` |
+| SLVT share | <= 35% | 12.0% (1.1: 10.7%) | 9.0% | `make check-gating` |
 | flops behind clock gates, whole block | >= 92% | 100% (root gate) | 99.2% of the block's 68,360 flops | `make check-gating` |
 | scan chains | <= 600 flops | 18 of 437-438 | 12 of 448, 156 in all | `make check-scan` (flush through every chain) |
 | no unknown control output after reset | every output | pass | pass | `make check-reset` (patched RTL and final netlists) |
@@ -66,24 +66,32 @@ the slice by the patches under `eco/last_beat/`, which `make eco-sources` applie
 match stage starts a line's read without waiting for the SRAM write of its last beat, and the line
 buffer takes a row that is still at the write buffer's head from the SRAM's write data. The bench's
 changes are a patch there too. The ECO (`make eco`) compares the routed release netlist with the
-patched synthesis at every endpoint, by simulation and a SAT proof, copies 1,026 cells in, removes
-the 215 cells of the old cones, places and repairs only new cells and nets, and routes the touched
-nets again; the top keeps its own layout and takes the new slice's GDS and views (Snoop responder
-design plan, section Functional ECO; run record "Functional ECO for the last-beat case").
+patched synthesis at every endpoint, by simulation and a SAT proof. It ties the one net of the
+release that carried the removed read condition, which the proof shows fixes all 97 changed
+control endpoints, copies in the 268 cells of the line word's multiplexers and their select,
+removes the 8 cells left dead, places and repairs only new cells and the nets that touch them, and
+routes the touched nets again; the top keeps its own layout and takes the new slice's GDS and
+views (Snoop responder design plan, section Functional ECO; run record "Functional ECO for the
+last-beat case").
 
 Closed:
 - The last-beat case: 9 cycles to the first chunk in every slice, clock running and stopped, on
   the RTL and on the final netlists (sign-off's `bench` and `gatesim`), with the response at 6.
   The interface (section Latency and throughput) states it, and a beat after the snoop as held.
+- The slice's ECO: SIGNOFF PASS in its whole run from a clean checkout, every goal met (576 added
+  cells against 1,231, setup +53.8 ps against 47.451 ps, 9 cycles against 10). Its frozen check
+  holds ports, pins, pin order, outline, placement and clock tree of release 1.1 but for the 8
+  listed cells, with no cell moved or resized; equivalence with the patched synthesis and the RTL
+  check pass.
+- The top's ECO: every check of its whole run passes but `frozen` (below), its level check
+  included.
+- The list of removed cells equals the old cones (`make eco-check-cones`, and its bad case), and
+  the comparison's proof turns down the read condition's net tied the wrong way
+  (`make eco-diff-bad`).
 - Plan, review table with R16 to R21 and their tests, interface, integration notes and the
   pipeline model, which checks that every line read returns exactly the matched allocation's two
   beats (`make model`, under five minutes on a quiet machine). Its two counterexamples on broken
   copies run as bench cases.
-- Both ECO levels: every check of both whole sign-off runs passes but the items on the pending
-  list, among them the frozen check of the slice (ports, pins, pin order, outline, placement and
-  clock tree of release 1.1 but for the 215 listed cells), equivalence with the patched
-  synthesis and the RTL check, and the slice's setup slack goal (+51.2 ps against 47.5 ps).
-- The list of removed cells equals the old cones (`make eco-check-cones`, and its bad case).
 - The project's own checks on the ECO layouts (`make eco-checks`): scan flush through all 156
   chains, four-state reset, flat timing with the ECO slice's netlist and parasitics, gating and
   SLVT shares, power of the three workloads, MBIST on the final netlists, placed cells by class.
@@ -95,13 +103,11 @@ Closed:
 - Release 1.1 rebuilds from the locked RTL byte for byte (its slice and top DEFs in the clean run).
 
 Open, and weaknesses:
-- The slice's ECO adds 1,615 cells against its goal of 1,231. Repair buffered about 520 released
-  nets that now also feed the new cones to bring them to 50 ps, and every other way of repair tried
-  either added more or missed the setup goal (run record "Functional ECO for the last-beat case").
-  It stands in `signoff/pending`, so the slice's ECO run is open, and with it the top's `levels`.
 - Sign-off's frozen check of the top stops on a start equal to the final layout, since the ECO
-  leaves the top's DEF unchanged; `make eco-top-unchanged` compares the top's DEF and netlist with
-  release 1.1's in its place (pending row with 'tool:').
+  leaves the top's DEF unchanged; signoff 1.6d still does. `make eco-top-unchanged` compares the
+  top's DEF and netlist with release 1.1's in its place, and its bad case fails on a copy with one
+  cell moved (pending row with 'tool:'). The top's ECO run therefore ends SIGNOFF OPEN, and its
+  release run fails on that item.
 - Place 6 of the slice's queue still survives as a control mutant: the read behind a held snoop
   now reaches it, but the snoop resolves RspIHitI on the next cycle with or without the read's
   entry, since the read has no GO yet (`doc/testbench.rst`, section Surviving mutants).
@@ -110,22 +116,25 @@ Open, and weaknesses:
   register; the bench case follows the slice.
 - `make model` runs past five minutes on a loaded machine (5 min 13 s at a load of 11 to 18); its
   wider run with three snoops (`model/run.sh --wide`) is a separate option.
-- The slice's SLVT share rose from 10.7% to 12.7% with the ECO's repair, which swapped new cells'
-  thresholds to reach 50 ps, well under the limit of 35%.
+- The ECO's repair put one buffer on about every bit of the SRAM's write data, between the
+  release's small drivers and the new multiplexers (258 of its 308 cells), and the slice's SLVT
+  share rose from 10.7% to 12.0%, well under the limit of 35%.
 - From release 1.1, and unchanged by the ECO: quarter-load power misses the plan's aim of 37% by
-  0.4 points (37.4%), 544 slice flag flops have no clock gate, and the top's worst hold, +12.6 ps,
-  is a scan link between two gate groups.
+  0.3 points (37.3%), 544 slice flag flops have no clock gate, and the top's worst hold,
+  +12.6 ps, is a scan link between two gate groups.
 
 ## Release 1.2
 
-Release 1.2 is commit c26f31d, tagged `v1.2`. `make signoff` ran in a clean checkout of
-commit cc2c5b4 with a fresh `build/`: it rebuilt release 1.1's layouts, ran the ECO and the whole
-sign-off of both ECO levels with `--record`, wrote the hand-off views from the ECO layouts and ran
-the project's own checks on them. Sign-off's release runs on that build, which allow nothing open, gave SIGNOFF FAIL
-for `snoop_slice_eco` (06:39 to 06:47, 29 checks passed, failed only `goals`, the open cell goal)
-and for `snoop_responder_eco` (07:10 to 07:34, 29 checks passed, failed only `frozen` and
-`levels`, its two open items); the figures agreed with the record in both.
-Excerpts are in `runs/signoff/`.
+Release 1.2 is commit 5737d70, tagged `v1.2`. `make signoff` ran in a clean checkout of commit
+d339b0b with a fresh `build/`: it rebuilt release 1.1's layouts, ran the ECO and the whole sign-off
+of both ECO levels with `--record`, wrote the hand-off views from the ECO layouts and ran the
+project's own checks on them. Sign-off's release runs on that build, which allow nothing open,
+gave SIGNOFF PASS for `snoop_slice_eco` (09:47 to 10:03, 30 checks passed, the record among them)
+and SIGNOFF FAIL for `snoop_responder_eco` (10:03 to 10:35, 30 checks passed, failed only `frozen`,
+its 'tool:' item); the figures agreed with the record in both. Excerpts are in `runs/signoff/`.
+An earlier candidate, commit c26f31d with the first ECO layout (1,615 added cells), failed its
+release runs on the cell goal and is superseded. CI (`.ci/run` on a clean clone of 5737d70 with an
+empty `HOME`) gave 12 passed, 0 failed, in 26 minutes beside the release runs.
 
 Release 1.1 is commit 2e6e3f5, tagged `v1.1`, signed off at both levels; `make release-1.1` runs
 its release checks. Release 1.0 was commit aee2b93, tagged `v1.0`.
