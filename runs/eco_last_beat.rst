@@ -47,7 +47,7 @@ Most of those 1,026 cells were the control logic behind the 97 changed control e
 because synthesis restructures everything that a changed condition reaches. The RTL change only
 drops a term (``match_written``) from the read's condition, so the comparison now first looks for
 a net of the layout that, tied to a constant, gives the patch's values at every endpoint that it
-reaches. Random values never reach the case, so candidates were also tried on 582 counterexamples
+reaches. Random values never reach the case, so candidates were also tried on 568 counterexamples
 that the solver gave for the endpoints found by the proof alone. Eight nets passed, all in the OR
 tree of ``match_forward_slots & slot_written``. The tree's last gate, ``_27342_`` (OR4, net ``_11336_``), leaves
 the most cells dead, and with its two loads tied high the proof leaves only the 1,024 line buffer
