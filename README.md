@@ -173,7 +173,7 @@ the project's sign-off. `make model` also needs the `rumur` package, which it in
 | `make views` | the hand-off views of both levels under `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC per mode |
 | `make eco-sources` | release 1.1's RTL, bench and models with the ECO's patches, under `build/eco/last_beat/src` |
 | `make eco` | the ECO on release 1.1's routed slice, its views, and the top's GDS with the new slice |
-| `make eco-checks` | the project's own checks on the ECO layouts, with the ECO's cone, frozen-list and top checks |
+| `make eco-checks` | the project's own checks on the ECO layouts, with the ECO's cone, frozen-list and top checks and the comparison's bad tie (`make eco-diff-bad`) |
 | `make signoff` | release 1.1's layouts, the ECO, the whole sign-off of both ECO levels with `--record`, the hand-off views from the ECO layouts, then `make eco-checks` |
 | `make release` | sign-off's release runs of both ECO levels, which compare their figures with `runs/signoff.csv`; `make release-1.1` runs release 1.1's |
 
