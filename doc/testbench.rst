@@ -409,7 +409,10 @@ Three proofs closed, so the mutants on ``busy``, on entry 23's ``go_set`` and on
 ``slot_free_ready`` cannot be killed by any test within those rules. ``slot_pull_release_apart``
 was undecided in 15 minutes as a rule on every state and was proved in its form as a step. The
 proof for ``read_behind_snoop`` was not decided, and the mutant at place 6 of the queue stays
-listed as a weakness of the bench for the reason given in the table. An earlier run had asked the
+listed as a weakness of the bench for the reason given in the table. On the ECO's sources, with its
+RTL patch applied and a budget of 90 minutes (``SURVIVOR_BUDGET_S=5400 tools/survivor_proofs.sh
+read_behind_snoop eco/last_beat/10_forward.patch``, 10:16 to 11:45 on 21 December), the proof
+again ended without an answer. An earlier run had asked the
 equivalence checker to tell each mutant from the original slice with every input free, and none of
 those four proofs was decided either. The run record "Sequential proofs of the surviving mutants"
 has the settings, the verdicts and the checks on broken copies.
