@@ -100,11 +100,11 @@ signoff-top:
 signoff-eco-slice:
 	$(SIGNOFF) run signoff/snoop_slice_eco.toml $(SIGNOFF_RECORD)
 
-signoff-eco-top:
+signoff-eco-top: eco-top-start
 	$(SIGNOFF) run signoff/snoop_responder_eco.toml $(SIGNOFF_RECORD)
 
 # Release 1.2 is the ECO; release 1.1's runs stay as signoff-slice, signoff-top and release-1.1
-release:
+release: eco-top-start
 	$(SIGNOFF) run signoff/snoop_slice_eco.toml --release
 	$(SIGNOFF) run signoff/snoop_responder_eco.toml --release
 

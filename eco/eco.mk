@@ -40,7 +40,7 @@ ECO_CHECKS = CHECK_OUT=build/eco/checks CHECK_POWER_OUT=build/eco/power MBIST_OU
 .PHONY: eco-checks
 
 eco-checks: eco-sources
-	$(MAKE) -j 4 checks eco-check-cones eco-check-cones-bad eco-diff-bad eco-frozen eco-top-unchanged eco-top-unchanged-bad \
+	$(MAKE) -j 4 checks eco-check-cones eco-check-cones-bad eco-diff-bad eco-frozen \
 		$(ECO_CHECKS)
 
 # Hand-off views of both levels from the ECO layouts, in place of release 1.1's
@@ -54,3 +54,20 @@ eco-handoff-views:
 # The ECO slice's picture for the repository, made from the flow's own
 runs/snoop_slice_eco.png: build/eco/$(ECO_NAME)/pnr/final.png
 	convert $< -resize 500x -colors 32 PNG8:$@
+
+# Start of the top ECO's frozen table: release 1.1's routed top as a database. The router's
+# final .odb has a newer schema than sign-off's OpenROAD reads, so the open OpenROAD saves the
+# DEF that the router wrote from that database, with release 1.1's slice abstract
+ECO_TOP_START := $(ECO_BUILD)/top_start/snoop_responder.odb
+
+.PHONY: eco-top-start
+
+eco-top-start: $(ECO_TOP_START)
+
+$(ECO_TOP_START): $(TOP_RESULTS)/6_final.def build/snoop_slice/pnr/views/snoop_slice.lef scripts/frozen_start.tcl
+	mkdir -p $(dir $@)
+	START_DEF=$(TOP_RESULTS)/6_final.def START_LEFS=$(CURDIR)/build/snoop_slice/pnr/views/snoop_slice.lef \
+		START_DB=$@.part openroad -no_init -exit scripts/frozen_start.tcl > $(dir $@)start.log 2>&1 \
+		|| { tail -20 $(dir $@)start.log; rm -f $@.part; exit 1; }
+	grep "^start: " $(dir $@)start.log
+	mv $@.part $@

@@ -124,8 +124,11 @@ names = [
 reason = "CQID bits 11 to 8 are ignored on a GO, and no register has a writable bit above bit 8, so the upper write data and its byte strobes are read by nothing"
 
 # The top's own layout is the release's: only the slices inside it change
+# The start is release 1.1's routed top database, not its DEF: the ECO top's DEF is a copy of that
+# DEF, and a start equal to the final layout is no start. Sign-off's OpenROAD reads no database of
+# the router's newer schema, so make eco-top-start saves release 1.1's routed DEF as this database
 [frozen]
-start = "build/snoop_responder/pnr/results/asap7/snoop_responder/base/6_final.def"
+start = "build/eco/last_beat/top_start/snoop_responder.odb"
 keep = ["netlist", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the top takes the ECO slice's GDS, views and netlist and keeps its own cells and wires"
 
