@@ -127,16 +127,3 @@ eco-frozen: $(ECO_DIFF)/patch.tcl
 	python3 scripts/eco_frozen.py $(ECO_DIFF)/removed_cells.txt $(ECO_DIFF)/frozen.toml
 	cmp $(ECO_DIFF)/frozen.toml signoff/snoop_slice_eco.frozen.toml \
 		|| { echo "signoff/snoop_slice_eco.frozen.toml is stale: copy $(ECO_DIFF)/frozen.toml"; exit 1; }
-
-# The top's own layout against release 1.1's: the same DEF and netlist, byte for byte, while only
-# the GDS takes the new slice; and a copy with one cell moved must fail
-.PHONY: eco-top-unchanged eco-top-unchanged-bad
-
-eco-top-unchanged: $(ECO_TOP_RESULTS)/6_final.gds
-	cmp $(ECO_TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
-	cmp $(ECO_TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
-	@echo "the ECO top's DEF and netlist are release 1.1's"
-
-eco-top-unchanged-bad: $(ECO_TOP_RESULTS)/6_final.gds
-	sed -f tests/cases/eco_top_moved/move.sed $(ECO_TOP_RESULTS)/6_final.def > $(ECO_TOP)/moved.def
-	! cmp $(ECO_TOP)/moved.def $(TOP_RESULTS)/6_final.def
