@@ -412,8 +412,8 @@ the make targets named.
        fail; ``make eco-frozen`` (the committed table equals the list)
      - the cone check passes on the ECO layout (8 cells, each in the fan-in of a changed
        endpoint, no released cell left driving nothing) and fails on the bad list (one cell
-       listed but present); sign-off's frozen check of the slice passes; the top's stops on a
-       start equal to its final layout, and ``make eco-top-unchanged`` stands in (pending row)
+       listed but present); sign-off's frozen check passes at both levels, the top's against
+       release 1.1's routed top database (``make eco-top-start``) with no item changed
    * - R21
      - low
      - Read against the response's stages (e0 to e6), the first beat would leave one edge behind

@@ -12,8 +12,8 @@ last write-back beat's cycle, placed eight times in release 1.1's top. The ECO c
 logic and its cells alone. Its ports, pins, pin order, outline, placement of every other cell and
 clock tree are release 1.1's, as sign-off's frozen check of the ECO holds, so everything these
 notes say about the outline, the pins, the clocks, the power grid and the scan chains is unchanged.
-The top's own layout is release 1.1's, DEF and netlist byte for byte (``make eco-top-unchanged``),
-with the ECO slice's GDS merged in. ``make signoff`` builds release 1.1, runs the ECO, and writes
+The top's own layout is release 1.1's, as sign-off's frozen check of the top holds against release
+1.1's routed top database, with the ECO slice's GDS merged in. ``make signoff`` builds release 1.1, runs the ECO, and writes
 the hand-off views from the ECO layouts (``make eco-handoff-views``), the top's Liberty views
 reading the ECO slice's. The figures below were measured on release 1.1 unless they say otherwise.
 They hold for release 1.2 except where they come from the slice's timing views or its cells, which

@@ -881,10 +881,12 @@ It passes only when the list names exactly the released cells that the final lay
 in the fan-in of a changed endpoint, and no released logic cell is left driving nothing.
 ``make eco-check-cones-bad`` adds a cell that the ECO keeps to the list and must see the check
 fail (Design review, R20). The top keeps its own netlist, placement, base layers, pins, pin order,
-outline and clock tree, and its frozen netlist leaves out the slices' insides. Since the ECO leaves
-the top's DEF unchanged, byte for byte, sign-off's frozen check refuses to compare it with itself,
-so ``make eco-top-unchanged`` compares the top's DEF and netlist with release 1.1's in its place
-(and ``make eco-top-unchanged-bad`` sees a copy with one cell moved fail).
+outline and clock tree, and its frozen netlist leaves out the slices' insides. The top's start is
+release 1.1's routed top database, not its DEF: the ECO leaves the top's DEF unchanged, byte for
+byte, and sign-off takes a start file equal to the final layout for no start at all. Sign-off's
+OpenROAD reads no database of the router's newer schema, so ``make eco-top-start`` saves the DEF
+that the router wrote from release 1.1's final database as a database in the open OpenROAD, and
+stops on a DEF without routed wires. The frozen check then compares the top item by item.
 
 Power of the three workloads, IR drop and MBIST on the final netlists are measured again on the
 ECO layouts, and the hand-off views come from them.

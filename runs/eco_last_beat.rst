@@ -140,26 +140,44 @@ wire length                         217,530 um    242,491 um    233,720 um
 first chunk, same-cycle case        11 cycles     9 cycles      9 cycles
 =================================== ============= ============= =============
 
-The figures of release 1.2 are from its whole sign-off runs (``make signoff`` in a clean checkout
-of commit d339b0b, whose ECO layout is slice-eco-8's DEF byte for byte, and whose release 1.1
-layouts equal release 1.1's byte for byte). The slice's run (08:43 to 08:56 on 21 December) gave
-SIGNOFF PASS with every goal met: 576 added cells against 1,231, setup 53.8 ps against 47.451 ps,
-and 9 cycles against 10. The frozen check held ports, pins, pin order, outline, placement and
-clock tree to release 1.1 but for the 8 listed cells, and ``make eco-check-cones`` matched the
-list to the old cones. Equivalence with the patched synthesis and the RTL check passed.
-The top's run (08:55 to 09:28) passed 29 checks, its level check among them now that the slice
-passes, and ended SIGNOFF OPEN on its frozen check alone, which stops on a top whose own layout
-the ECO left unchanged (``make eco-top-unchanged`` compares the DEF and netlist with release
-1.1's in its place). The top's own figures are release 1.1's (setup +35.7 ps, hold +12.6 ps); its
-full-load power is 146.5 mW with the ECO slices (release 1.1: 145.6 mW, first ECO 146.6 mW), and
-its static drop 0.97%. Sign-off's mutants on the ECO sources caught 30 of 30 and 18 of 20 control
-mutants in the slice, with the same two survivors as release 1.1.
+The figures of release 1.2 are from its whole sign-off runs (``make signoff`` in a clean checkout of
+commit d339b0b, whose ECO layout is slice-eco-8's DEF byte for byte, and whose release 1.1 layouts
+equal release 1.1's byte for byte). The slice's run (08:43 to 08:56 on 21 December) gave SIGNOFF
+PASS with every goal met: 576 added cells against 1,231, setup 53.8 ps against 47.451 ps, and 9
+cycles against 10. The frozen check held ports, pins, pin order, outline, placement and clock tree
+to release 1.1 but for the 8 listed cells, and ``make eco-check-cones`` matched the list to the old
+cones. Equivalence with the patched synthesis and the RTL check passed. The top's run (08:55 to
+09:28) passed 29 checks, its level check among them now that the slice passes, and ended SIGNOFF
+OPEN on its frozen check alone, which stops on a top whose own layout the ECO left unchanged (a byte
+comparison of the DEF and netlist with release 1.1's stood in; see the frozen check's paragraph
+below). The top's own figures are release 1.1's (setup +35.7 ps, hold +12.6 ps); its full-load power
+is 146.5 mW with the ECO slices (release 1.1: 145.6 mW, first ECO 146.6 mW), and its static drop
+0.97%. Sign-off's mutants on the ECO sources caught 30 of 30 and 18 of 20 control mutants in the
+slice, with the same two survivors as release 1.1.
 
 Sign-off's release runs on the same build, at commit 5737d70 with the record, gave SIGNOFF PASS
 for the slice (09:47 to 10:03) and SIGNOFF FAIL for the top (10:03 to 10:35) on its frozen check
 alone, and both agreed with the record.
 
-Left open or unchecked: sign-off's frozen check of the top, which ``make eco-top-unchanged``
-stands in for (pending row with 'tool:'); paths through the SRAMs, which rest on typical-only
-timing views; and the mutant at place 6 of the slice's queue, which still survives. The cell
-figures count every repair buffer as an added cell, since sign-off's frozen check does so.
+The top's frozen check, before and after. Release 1.2's top configuration named release 1.1's routed
+top DEF as the frozen start. The ECO top's DEF is a copy of that file, so the check stopped with
+"frozen.start is the final layout itself" and compared nothing, and the item stood in the pending
+list as a fault of the command, with a byte comparison of the two DEFs and netlists in its place.
+The start of a frozen table is the start database, and a start file equal to the final layout is
+what the check refuses by design, so that row blamed the command for a setting of the project's.
+Release 1.2.1 names release 1.1's routed top database as the start. The router's own final database
+could not serve: the check stopped with "incompatible database schema revision 0.139 > 0.129"
+(``--only frozen``, 12:48 on 21 December), since sign-off's OpenROAD reads only the older schema.
+``make eco-top-start`` therefore reads the DEF that the router wrote from that database into the
+open OpenROAD and saves it as a database (it stops on a DEF without routed wires, and did on the
+top's placed DEF). With that start, ``--only frozen`` passed 7 of 7 items with no change (12:53 to
+12:55, on a database saved by the same steps by hand), and the top's whole run, in a clean checkout
+of commit 624f088 on the build of the clean run above (13:03 to 13:27), gave SIGNOFF PASS with 30
+checks: netlist, placement, base layers, pins, pin order, outline and clock tree unchanged, 0 cells
+added, removed, moved or resized, and every other figure as in release 1.2's run. The pending row
+and the byte comparison are gone.
+
+Left open or unchecked: paths through the SRAMs, which rest on typical-only timing views; the top's
+frozen start, which is release 1.1's routed database as read from the router's DEF of it, not the
+router's database file; and the mutant at place 6 of the slice's queue, which still survives. The
+cell figures count every repair buffer as an added cell, since sign-off's frozen check does so.

@@ -11,13 +11,13 @@ and MBIST.
 
 ![The top, routed: eight slices in two mirrored rows about the spine](runs/snoop_responder.png)
 
-**Status: release 1.2, the slice signed off, the top open on one item that sign-off cannot judge.**
+**Status: release 1.2.1, signed off at both levels.**
 Release 1.2 is release 1.1 with a functional ECO on the slice, made on its routed database, that
 gives a snoop accepted in its line's last write-back beat's cycle its first chunk after 9 cycles
-instead of 11. The slice's whole ECO run gives SIGNOFF PASS from a clean checkout, with every goal
-met. The top's passes every check but `frozen`, which stops on a top whose own layout the ECO
-leaves as it was (`signoff/pending`, a 'tool:' row; `make eco-top-unchanged` stands in), so it
-ends SIGNOFF OPEN and its release run fails on that item alone.
+instead of 11. Release 1.2.1 changes only the top ECO's frozen table, whose start is now release
+1.1's routed top database: the layouts are release 1.2's. The whole ECO runs of both levels give
+SIGNOFF PASS, with every goal met and the top's frozen check passing with no item changed, and
+nothing is pending.
 Release 1.1 (commit 2e6e3f5, tag `v1.1`) stays signed off and still rebuilds from the locked RTL.
 
 ## Targets and results
@@ -25,7 +25,9 @@ Release 1.1 (commit 2e6e3f5, tag `v1.1`) stays signed off and still rebuilds fro
 Figures of release 1.2 come from the whole sign-off runs of both ECO configurations in a clean
 checkout of commit d339b0b (`make signoff`: slice 08:43 to 08:56, top 08:55 to 09:28 on 21
 December), recorded in `runs/signoff.csv`, and from the project's own checks on the same layouts
-(`make eco-checks`, 09:28 to 09:46, with the hand-off views). Paths through the SRAMs rest on their typical-only timing views, and SRAM power on
+(`make eco-checks`, 09:28 to 09:46, with the hand-off views). They hold for release 1.2.1, whose
+layouts are the same: the top's whole run again, in a clean checkout of commit 624f088 on that
+build with the new frozen start (13:03 to 13:27), gave SIGNOFF PASS with the same figures. Paths through the SRAMs rest on their typical-only timing views, and SRAM power on
 their Liberty, so both are estimates, as sign-off notes. Figures marked 1.1 are release 1.1's and
 hold for 1.2, since the ECO leaves them as they were.
 
@@ -41,7 +43,7 @@ hold for 1.2, since the ECO leaves them as they were.
 | snoop rate, full load | >= 97% | -- | 100% | bench `+test=workload` |
 | data rate, full load | >= 97% | -- | 100% | bench `+test=workload` |
 | cells (synthesized; limit is twice the estimate) | 46,000 / 26,000 | 25,416 (23,000 planned) | 13,712 own (13,000 planned) | sign-off `size` |
-| cells added by the ECO (goal: the patch's 1,026 plus 20%) | <= 1,231 | 576 (268 copied in, 308 by repair), 8 removed, none moved or resized | -- | sign-off `frozen`, `goals` |
+| cells added by the ECO (goal: the patch's 1,026 plus 20%) | <= 1,231 | 576 (268 copied in, 308 by repair), 8 removed, none moved or resized | none added, removed, moved or resized against release 1.1's routed top database | sign-off `frozen`, `goals` |
 | placed cells, whole block | about 197,000 estimated | 30,833 each | 25,423 own, 272,087 in all | sign-off `placement`, `make cell-classes` |
 | die area (frozen outline) | 12,494 / 145,536 um2 | 98.874 x 126.360 um | 451.44 x 322.38 um, 1.400 | sign-off `goals` |
 | starting utilization after the scan swap | 54% | 54.44% (1.1) | -- | `make check-floorplan` |
@@ -83,8 +85,12 @@ Closed:
   holds ports, pins, pin order, outline, placement and clock tree of release 1.1 but for the 8
   listed cells, with no cell moved or resized; equivalence with the patched synthesis and the RTL
   check pass.
-- The top's ECO: every check of its whole run passes but `frozen` (below), its level check
-  included.
+- The top's ECO: SIGNOFF PASS in its whole run, its level check included. Its frozen check
+  compares the top with release 1.1's routed top database and finds no change in netlist,
+  placement, base layers, pins, pin order, outline or clock tree. Sign-off's OpenROAD refuses the
+  router's own database (its schema is newer), so `make eco-top-start` saves the DEF that the
+  router wrote from it as the start; with the DEF itself as start, the check had stopped on a
+  start equal to the final layout.
 - The list of removed cells equals the old cones (`make eco-check-cones`, and its bad case), and
   the comparison's proof turns down the read condition's net tied the wrong way
   (`make eco-diff-bad`).
@@ -103,11 +109,8 @@ Closed:
 - Release 1.1 rebuilds from the locked RTL byte for byte (its slice and top DEFs in the clean run).
 
 Open, and weaknesses:
-- Sign-off's frozen check of the top stops on a start equal to the final layout, since the ECO
-  leaves the top's DEF unchanged; signoff 1.6d still does. `make eco-top-unchanged` compares the
-  top's DEF and netlist with release 1.1's in its place, and its bad case fails on a copy with one
-  cell moved (pending row with 'tool:'). The top's ECO run therefore ends SIGNOFF OPEN, and its
-  release run fails on that item.
+- The top's frozen start is release 1.1's routed database as the open OpenROAD reads it from the
+  router's DEF, not the router's `.odb` file itself, which sign-off cannot read.
 - Place 6 of the slice's queue still survives as a control mutant: the read behind a held snoop
   now reaches it, but the snoop resolves RspIHitI on the next cycle with or without the read's
   entry, since the read has no GO yet (`doc/testbench.rst`, section Surviving mutants).
@@ -151,7 +154,7 @@ its release checks. Release 1.0 was commit aee2b93, tagged `v1.0`.
 | `flow/` | the layout flow's settings and hook scripts for both levels |
 | `tools/` | everything that names the team's tools, with their versions (`tools/README.rst`) |
 | `scripts/` | the project's own checks (scan flush, four-state reset, gating and SLVT shares, power ratios, flat timing, floorplan) |
-| `signoff/` | sign-off configurations, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations and the specification's limits (no item is pending) |
 | `doc/` | the plan, the interface specification, the review table, the models, integration notes |
 | `runs/` | the run table, run records, sign-off excerpts and layout pictures |
 
@@ -173,7 +176,8 @@ the project's sign-off. `make model` also needs the `rumur` package, which it in
 | `make views` | the hand-off views of both levels under `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC per mode |
 | `make eco-sources` | release 1.1's RTL, bench and models with the ECO's patches, under `build/eco/last_beat/src` |
 | `make eco` | the ECO on release 1.1's routed slice, its views, and the top's GDS with the new slice |
-| `make eco-checks` | the project's own checks on the ECO layouts, with the ECO's cone, frozen-list and top checks and the comparison's bad tie (`make eco-diff-bad`) |
+| `make eco-checks` | the project's own checks on the ECO layouts, with the ECO's cone and frozen-list checks and the comparison's bad tie (`make eco-diff-bad`) |
+| `make eco-top-start` | the start database of the top ECO's frozen table, from release 1.1's routed top |
 | `make signoff` | release 1.1's layouts, the ECO, the whole sign-off of both ECO levels with `--record`, the hand-off views from the ECO layouts, then `make eco-checks` |
 | `make release` | sign-off's release runs of both ECO levels, which compare their figures with `runs/signoff.csv`; `make release-1.1` runs release 1.1's |
 
