@@ -5,6 +5,15 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
 
+# Sources whose content the build folder has seen get back the dates it saw them with, so that a
+# checkout laid anew redoes only the stages whose inputs' content changed (scripts/source_times.py)
+ifeq ($(MAKELEVEL),0)
+SOURCE_TIMES := $(shell python3 -B scripts/source_times.py build/source_times.tsv 2>&1)
+ifneq ($(.SHELLSTATUS),0)
+$(error $(SOURCE_TIMES))
+endif
+endif
+
 # Tool rules: synthesis, layout, equivalence
 include tools/synth.mk
 include tools/pnr.mk
