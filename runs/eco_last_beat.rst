@@ -175,7 +175,12 @@ top's placed DEF). With that start, ``--only frozen`` passed 7 of 7 items with n
 of commit 624f088 on the build of the clean run above (13:03 to 13:27), gave SIGNOFF PASS with 30
 checks: netlist, placement, base layers, pins, pin order, outline and clock tree unchanged, 0 cells
 added, removed, moved or resized, and every other figure as in release 1.2's run. The pending row
-and the byte comparison are gone.
+and the byte comparison are gone. Sign-off's release runs on commit 9882c5d (release 1.2.1), on
+the same build, gave SIGNOFF PASS for the slice (13:29 to 13:45) and for the top (13:45 to 14:12),
+both agreeing with the record. The project's own checks, started in the same build during the
+top's run from a checkout whose file dates were newer than the build, wrote the patched sources
+and synthesis again with the same content while the run read them, so the top's release run was
+repeated alone: SIGNOFF PASS (14:16 to 14:45), 31 checks, the record 36 of 36.
 
 Left open or unchecked: paths through the SRAMs, which rest on typical-only timing views; the top's
 frozen start, which is release 1.1's routed database as read from the router's DEF of it, not the

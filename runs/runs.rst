@@ -85,8 +85,9 @@ SIGNOFF PASS at both levels (slice 23:35 to 23:48, top 23:48 to 00:14). The rele
 
 Release 1.2.1 made no layout run: the top ECO's frozen table takes release 1.1's routed top
 database as its start, and the top's whole run on the build of commit d339b0b, in a clean checkout
-of commit 624f088 (13:03 to 13:27 on 21 December), gave SIGNOFF PASS with release 1.2's figures
-(run record "Functional ECO for the last-beat case").
+of commit 624f088 (13:03 to 13:27 on 21 December), gave SIGNOFF PASS with release 1.2's figures,
+and the release runs of both ECO levels on commit 9882c5d passed (run record "Functional ECO for
+the last-beat case").
 
 Records:
 

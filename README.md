@@ -126,6 +126,29 @@ Open, and weaknesses:
   0.3 points (37.3%), 544 slice flag flops have no clock gate, and the top's worst hold,
   +12.6 ps, is a scan link between two gate groups.
 
+## Release 1.2.1
+
+Release 1.2.1 is commit 9882c5d, tagged `v1.2.1`. It changes only the top ECO's frozen table, whose
+start is now release 1.1's routed top database (`make eco-top-start`), and what follows from it:
+the pending row and the byte comparison that stood in for the check are gone. Every layout is
+release 1.2's. On the build of `make signoff` at commit d339b0b, in a clean checkout:
+- the top's whole run with `--record` (commit 624f088, 13:03 to 13:27 on 21 December) gave
+  SIGNOFF PASS, 30 checks passed, `frozen` 7 of 7 items with no change, and a record equal to
+  release 1.2's;
+- `make release` on commit 9882c5d gave SIGNOFF PASS for `snoop_slice_eco` (13:29 to 13:45, 30
+  checks passed, the record among them) and for `snoop_responder_eco` (13:45 to 14:12, 31 checks
+  passed, the record 36 of 36). The project's own checks ran in the same build during that top
+  run and wrote its patched sources and synthesis again, with the same content, so the top's
+  release run was repeated alone (14:16 to 14:45): SIGNOFF PASS, 31 checks passed, the record 36
+  of 36. Excerpts are in `runs/signoff/`.
+- `make eco-checks` without the byte comparison, at commit be96551 in the same build (14:47 to
+  14:49, reusing the power runs and other results that were up to date), passed with the figures
+  of the table (flat +29.2 / +13.1 ps, quarter 37.3%, idle 5.0%, SLVT 12.0% and 9.0%, 99.17% gated,
+  156 chains, reset, MBIST and its stuck bit, cones, bad tie).
+
+CI (`.ci/run` on a clean clone of 9882c5d with an empty `HOME`) gave 12 passed, 0 failed, in 24
+minutes (13:29 to 13:53).
+
 ## Release 1.2
 
 Release 1.2 is commit 5737d70, tagged `v1.2`. `make signoff` ran in a clean checkout of commit
@@ -181,4 +204,7 @@ the project's sign-off. `make model` also needs the `rumur` package, which it in
 | `make signoff` | release 1.1's layouts, the ECO, the whole sign-off of both ECO levels with `--record`, the hand-off views from the ECO layouts, then `make eco-checks` |
 | `make release` | sign-off's release runs of both ECO levels, which compare their figures with `runs/signoff.csv`; `make release-1.1` runs release 1.1's |
 
-`build/` holds every result; nothing in it is committed.
+`build/` holds every result; nothing in it is committed. At its top level, make gives each tracked
+source whose content `build/source_times.tsv` has seen the date it was first seen with
+(`scripts/source_times.py`), so a checkout laid anew on a build folder redoes only the stages whose
+inputs' content changed.
