@@ -146,8 +146,8 @@ release 1.2's. On the build of `make signoff` at commit d339b0b, in a clean chec
   of the table (flat +29.2 / +13.1 ps, quarter 37.3%, idle 5.0%, SLVT 12.0% and 9.0%, 99.17% gated,
   156 chains, reset, MBIST and its stuck bit, cones, bad tie).
 
-CI (`.ci/run` on a clean clone of 9882c5d with an empty `HOME`) gave 12 passed, 0 failed, in 24
-minutes (13:29 to 13:53).
+CI (`.ci/run` on a clean clone with an empty `HOME`) gave 12 passed, 0 failed, on 9882c5d in 24
+minutes (13:29 to 13:53) and on be96551, with the source dates, in 22 minutes (14:47 to 15:10).
 
 ## Release 1.2
 
