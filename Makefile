@@ -39,14 +39,26 @@ slice: synth-slice
 	$(MAKE) final-slice
 	$(MAKE) views-slice
 
-# The top, stage by stage, on the slice's views
+# The top, stage by stage, on the slice's views. Its stages start afresh from the netlist, so a
+# stamp written after the last one keeps a call whose inputs are unchanged from running them all
+# again; the inputs are taken wide: every flow, layout and check script, not only the top's
+TOP_STAMP := build/snoop_responder/pnr/top.done
+TOP_INPUTS = $(TOP_NETLIST) $(wildcard constraints/snoop_responder*.sdc) \
+	$(addprefix $(TOP_SLICE_VIEWS)/,snoop_slice_ss.lib snoop_slice_tt.lib snoop_slice_ff.lib snoop_slice.lef) \
+	$(TOP_SLICE_GDS) $(wildcard flow/snoop_responder/* flow/scripts/*.tcl tools/*.tcl tools/pnr_top.mk scripts/*.tcl)
+
 top: synth-top
+	$(MAKE) $(TOP_STAMP)
+
+$(TOP_STAMP): $(TOP_INPUTS)
+	rm -f $@
 	$(MAKE) top-place
 	$(MAKE) top-cts
 	$(MAKE) top-grt
 	$(MAKE) top-route
 	$(MAKE) top-finish
 	$(MAKE) top-ir
+	touch $@
 
 # Testbench, every run, in the same simulator that sign-off uses
 bench:

@@ -207,4 +207,6 @@ the project's sign-off. `make model` also needs the `rumur` package, which it in
 `build/` holds every result; nothing in it is committed. At its top level, make gives each tracked
 source whose content `build/source_times.tsv` has seen the date it was first seen with
 (`scripts/source_times.py`), so a checkout laid anew on a build folder redoes only the stages whose
-inputs' content changed.
+inputs' content changed. The top's stages always start afresh from its netlist, so `make top` runs
+them only when `build/snoop_responder/pnr/top.done` is older than one of its inputs, taken wide
+(every flow, layout and check script). The hand-off views are written anew on every call.
