@@ -26,10 +26,11 @@ Figures of release 1.2 come from the whole sign-off runs of both ECO configurati
 checkout of commit d339b0b (`make signoff`: slice 08:43 to 08:56, top 08:55 to 09:28 on 21
 December), recorded in `runs/signoff.csv`, and from the project's own checks on the same layouts
 (`make eco-checks`, 09:28 to 09:46, with the hand-off views). They hold for release 1.2.1, whose
-layouts are the same: the top's whole run again, in a clean checkout of commit 624f088 on that
-build with the new frozen start (13:03 to 13:27), gave SIGNOFF PASS with the same figures. Paths through the SRAMs rest on their typical-only timing views, and SRAM power on
-their Liberty, so both are estimates, as sign-off notes. Figures marked 1.1 are release 1.1's and
-hold for 1.2, since the ECO leaves them as they were.
+layouts are the same: the top's whole run again, in a clean checkout of commit 624f088 on that build
+with the new frozen start (13:03 to 13:27), gave SIGNOFF PASS with the same figures. Paths through
+the SRAMs rest on their typical-only timing views, and SRAM power on their Liberty, so both are
+estimates, as sign-off notes. Figures marked 1.1 are release 1.1's and hold for 1.2, since the ECO
+leaves them as they were.
 
 | target | limit | slice | top | source |
 |---|---|---|---|---|
@@ -125,6 +126,8 @@ Open, and weaknesses:
 - From release 1.1, and unchanged by the ECO: quarter-load power misses the plan's aim of 37% by
   0.3 points (37.3%), 544 slice flag flops have no clock gate, and the top's worst hold,
   +12.6 ps, is a scan link between two gate groups.
+- A build folder made before `build/source_times.tsv` existed, or without `top.done`, gets the
+  checkout's dates on its first use and redoes its stages once.
 
 ## Release 1.2.1
 
