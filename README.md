@@ -150,7 +150,8 @@ release 1.2's. On the build of `make signoff` at commit d339b0b, in a clean chec
   156 chains, reset, MBIST and its stuck bit, cones, bad tie).
 
 CI (`.ci/run` on a clean clone with an empty `HOME`) gave 12 passed, 0 failed, on 9882c5d in 24
-minutes (13:29 to 13:53) and on be96551, with the source dates, in 22 minutes (14:47 to 15:10).
+minutes (13:29 to 13:53), on be96551, with the source dates, in 22 minutes (14:47 to 15:10), and
+on 48eae04, with the top's stamp, in 26 minutes (15:15 to 15:41); later commits change only text.
 
 ## Release 1.2
 
