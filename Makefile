@@ -26,11 +26,11 @@ include scripts/mbist_netlist.mk
 include scripts/power_groups.mk
 include eco/eco.mk
 include tools/eco.mk
-include eco/bench_bad.mk
+include tests/bench_bad.mk
 -include model/model.mk
 
-.PHONY: all slice top pictures bench early check-floorplan ci ci-steps ci-lock ci-slice ci-top ci-eco-slice ci-eco-top \
-	release release-1.1 signoff-slice signoff-top signoff-eco-slice signoff-eco-top signoff
+.PHONY: all slice top pictures bench early check-floorplan ci ci-steps ci-lock ci-slice ci-top \
+	release signoff-slice signoff-top signoff-eco-slice signoff-eco-top signoff
 
 all: slice top
 
@@ -75,8 +75,8 @@ check-floorplan: check-floorplan-slice check-floorplan-bad
 # Continuous integration: sources, bench and mutants, the slice through placement,
 # equivalence of its last netlist, constraints of both levels, floorplan targets
 # The steps run in this order, one make call each, so that CI can count the ones that ran
-CI_STEPS := ci-lock ci-slice ci-top ci-eco-slice ci-eco-top place-slice check-supply-bad equiv-slice-placed early \
-	check-floorplan checks-bad eco-bench-bad
+CI_STEPS := ci-lock ci-slice ci-top place-slice check-supply-bad equiv-slice-placed early \
+	check-floorplan checks-bad bench-bad
 
 ci:
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
@@ -87,18 +87,11 @@ ci-steps:
 ci-lock:
 	$(SIGNOFF) lock
 
-# Release 1.1's sources, then the ECO's, on which mutants run since they are what is shipped
 ci-slice:
-	$(SIGNOFF) run signoff/snoop_slice.toml --only lock,design,bench,coverage --out build/signoff/ci_slice
+	$(SIGNOFF) run signoff/snoop_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_slice
 
 ci-top:
-	$(SIGNOFF) run signoff/snoop_responder.toml --only lock,design,bench,coverage --out build/signoff/ci_top
-
-ci-eco-slice: eco-sources
-	$(SIGNOFF) run signoff/snoop_slice_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco_slice
-
-ci-eco-top: eco-sources
-	$(SIGNOFF) run signoff/snoop_responder_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco_top
+	$(SIGNOFF) run signoff/snoop_responder.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
 
 # Small pictures of both routed levels for the repository, made from the flow's own
 runs/snoop_slice.png: build/snoop_slice/pnr/final.png
@@ -118,29 +111,22 @@ signoff-slice:
 signoff-top:
 	$(SIGNOFF) run signoff/snoop_responder.toml $(SIGNOFF_RECORD)
 
+# A functional ECO on this release's layouts, with its own configurations (make eco ECO_DIR=...)
 signoff-eco-slice:
-	$(SIGNOFF) run signoff/snoop_slice_eco.toml $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/snoop_slice_$(ECO_NAME).toml $(SIGNOFF_RECORD)
 
 signoff-eco-top: eco-top-start
-	$(SIGNOFF) run signoff/snoop_responder_eco.toml $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/snoop_responder_$(ECO_NAME).toml $(SIGNOFF_RECORD)
 
-# Release 1.2 is the ECO; release 1.1's runs stay as signoff-slice, signoff-top and release-1.1
-release: eco-top-start
-	$(SIGNOFF) run signoff/snoop_slice_eco.toml --release
-	$(SIGNOFF) run signoff/snoop_responder_eco.toml --release
-
-release-1.1:
+release:
 	$(SIGNOFF) run signoff/snoop_slice.toml --release
 	$(SIGNOFF) run signoff/snoop_responder.toml --release
 
-# From a clean checkout: release 1.1's layouts of both levels, the ECO on the slice's database and
-# the top's GDS with the new slice, the whole sign-off of both ECO levels, the hand-off views of the
-# ECO layouts, then the project's own checks on them
+# From a clean checkout: both levels to GDS, the whole sign-off of both, the hand-off views, then
+# the project's own checks on the layouts
 signoff:
 	$(MAKE) all
-	$(MAKE) eco
-	$(MAKE) eco-frozen
-	$(MAKE) signoff-eco-slice
-	$(MAKE) signoff-eco-top
-	$(MAKE) eco-handoff-views
-	$(MAKE) eco-checks
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) views
+	$(MAKE) checks

@@ -1,6 +1,9 @@
-# Functional ECO sources: the locked RTL and the bench with the ECO's patches, in a copy
-ECO_NAME ?= last_beat
-ECO_DIR := eco/$(ECO_NAME)
+# Functional ECO sources: the released RTL and bench with the patches of one folder, in a copy.
+# An ECO names its folder (make eco ECO_DIR=eco/NAME), which holds its patches, applied in name
+# order, and the inputs of its bad cases: a cell that the ECO keeps (cones_bad.txt) and a tie
+# that the comparison's proof must turn down (tie_bad.txt).
+ECO_DIR ?=
+ECO_NAME := $(notdir $(patsubst %/,%,$(ECO_DIR)))
 ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_BUILD := build/eco/$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
@@ -11,6 +14,7 @@ eco-sources: $(ECO_SRC)/.applied
 
 # Every patch applies in name order, with no offset or fuzz, or the copy is not made
 $(ECO_SRC)/.applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/files.f sim/*.v)
+	test -n "$(ECO_PATCHES)" || { echo "no ECO patches: give ECO_DIR, a folder of *.patch"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb sim $(ECO_SRC)/
@@ -35,7 +39,7 @@ ECO_CHECKS = CHECK_OUT=build/eco/checks CHECK_POWER_OUT=build/eco/power MBIST_OU
 	TOP_SLICE_VIEWS=$(CURDIR)/build/eco/$(ECO_NAME)/pnr/views \
 	FLAT_SLICE_RESULTS=build/eco/$(ECO_NAME)/pnr/results \
 	FLAT_TOP_RESULTS=build/eco/$(ECO_NAME)/top/results/asap7/snoop_responder/base \
-	CHECK_SLICE_CONFIG=signoff/snoop_slice_eco.toml CHECK_TOP_CONFIG=signoff/snoop_responder_eco.toml
+	CHECK_SLICE_CONFIG=signoff/snoop_slice_$(ECO_NAME).toml CHECK_TOP_CONFIG=signoff/snoop_responder_$(ECO_NAME).toml
 
 .PHONY: eco-checks
 
@@ -43,7 +47,7 @@ eco-checks: eco-sources
 	$(MAKE) -j 4 checks eco-check-cones eco-check-cones-bad eco-diff-bad eco-frozen \
 		$(ECO_CHECKS)
 
-# Hand-off views of both levels from the ECO layouts, in place of release 1.1's
+# Hand-off views of both levels from the ECO layouts, in place of the release's
 .PHONY: eco-handoff-views
 
 eco-handoff-views:
@@ -51,13 +55,9 @@ eco-handoff-views:
 		views_results_snoop_responder=$(CURDIR)/build/eco/$(ECO_NAME)/top/results/asap7/snoop_responder/base \
 		TOP_SLICE_VIEWS=$(CURDIR)/build/eco/$(ECO_NAME)/pnr/views
 
-# The ECO slice's picture for the repository, made from the flow's own
-runs/snoop_slice_eco.png: build/eco/$(ECO_NAME)/pnr/final.png
-	convert $< -resize 500x -colors 32 PNG8:$@
-
-# Start of the top ECO's frozen table: release 1.1's routed top as a database. The router's
+# Start of the top ECO's frozen table: the release's routed top as a database. The router's
 # final .odb has a newer schema than sign-off's OpenROAD reads, so the open OpenROAD saves the
-# DEF that the router wrote from that database, with release 1.1's slice abstract
+# DEF that the router wrote from that database, with the release's slice abstract
 ECO_TOP_START := $(ECO_BUILD)/top_start/snoop_responder.odb
 
 .PHONY: eco-top-start

@@ -121,3 +121,9 @@ names = [
   "s_axi_wstrb[3]"
 ]
 reason = "CQID bits 11 to 8 are ignored on a GO, and no register has a writable bit above bit 8, so the upper write data and its byte strobes are read by nothing"
+
+# A snoop in its line's last write-back beat's cycle, worst over every slice, clock running and
+# stopped
+[[goal]]
+figure = "bench_last_beat_data_cycles"
+max = 10

@@ -67,3 +67,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, the chains and the inferred clock gates' test enables are added in the layout"
+
+# A snoop in its line's last write-back beat's cycle, worst over every slice, clock running and
+# stopped
+[[goal]]
+figure = "bench_last_beat_data_cycles"
+max = 10

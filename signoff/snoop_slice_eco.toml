@@ -1,88 +1,0 @@
-# Snoop slice after the functional ECO for a snoop in its line's last write-back beat's cycle
-include = ["signoff/snoop_slice.limits.toml", "signoff/snoop_slice_eco.frozen.toml"]
-design = "designs/snoop_slice_eco.json"
-
-# Power workload: full load by default; -D power_run=test=quarter (or idle) with its window
-# gives the other two workloads
-[vars]
-power_run = "test=workload"
-power_from = "workload_start_ns"
-power_to = "workload_end_ns"
-
-[power]
-workload = "$power_run"
-from_ns = "$power_from"
-to_ns = "$power_to"
-
-[files]
-synth = "build/eco/last_beat/synth/snoop_slice.v"
-def = "build/eco/last_beat/pnr/final.def"
-gds = "build/eco/last_beat/pnr/final.gds"
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["sim/fakeram7_64x256.v"]
-
-[[macro]]
-name = "fakeram_32x46"
-model = ["sim/fakeram_32x46.v"]
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/snoop_slice.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/snoop_slice.shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/snoop_slice.mbist.sdc"]
-
-# Port budgets
-# The root clock gate's enable: the top's side gets at most 250 ps
-[[timing.port]]
-name = ["clk_en"]
-input_ns = [0.0, 0.25]
-driver = "BUFx4_ASAP7_75t_R"
-
-# Data merge, budgeted from the slice's egress register to the top's output stage
-[[timing.port]]
-name = ["data_valid", "data_chunk", "data_bogus", "data_uqid*", "data_data*"]
-output_ns = [0.0, 0.75]
-load_ff = 5
-
-# Registered on both sides of the boundary: 650 ps for the top
-[[timing.port]]
-name = ["*"]
-input_ns = [0.0, 0.65]
-output_ns = [0.0, 0.65]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops, the chains and the inferred clock gates' test enables are added in the layout"
-
-
-# Targets of the ECO
-# The snoop in its line's last write-back beat's cycle, worst over every slice, clock running and
-# stopped
-[[goal]]
-figure = "bench_last_beat_data_cycles"
-max = 10
-
-# The patched synthesis gives 1,026 cells for the changed cones (make eco-diff, copying every changed
-# cone), with 20% for repair
-[[goal]]
-figure = "cells_added"
-max = 1231
-
-# The release's setup slack (57.451 ps) less 10 ps
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.047451
