@@ -110,20 +110,20 @@ eco-check-cones: $(ECO_DIFF)/final.txt
 
 # A list with one cell that the ECO keeps must fail
 eco-check-cones-bad: $(ECO_DIFF)/final.txt
-	cat $(ECO_DIFF)/removed_cells.txt tests/cases/eco_cones_bad/kept_cell.txt > $(ECO_DIFF)/removed_bad.txt
+	cat $(ECO_DIFF)/removed_cells.txt $(ECO_DIR)/cones_bad.txt > $(ECO_DIFF)/removed_bad.txt
 	! $(ECO_CONES) $(ECO_DIFF)/removed_bad.txt > $(ECO_DIFF)/cones_bad.log
 	grep "^FAIL the list" $(ECO_DIFF)/cones_bad.log
 
-# A tie that the proof must turn down: the forwarding condition's net held at the wrong constant
+# A tie that the proof must turn down, such as a changed condition's net held at the wrong constant
 .PHONY: eco-diff-bad
 eco-diff-bad: $(ECO_DIFF)/patch.tcl
 	mkdir -p $(ECO_DIFF)/bad
-	! ECO_TIE=$$(cat tests/cases/eco_tie_bad/tie.txt) python3 scripts/eco_diff.py $(ECO_DIFF)/released.txt \
+	! ECO_TIE=$$(cat $(ECO_DIR)/tie_bad.txt) python3 scripts/eco_diff.py $(ECO_DIFF)/released.txt \
 		$(ECO_SYNTH)/snoop_slice.v $(ECO_DIFF)/bad $(ECO_LIBERTY) > $(ECO_DIFF)/bad.log 2>&1
 	grep "not a rectification point" $(ECO_DIFF)/bad.log
 
 # The committed frozen table must be the one that this ECO's list gives
 eco-frozen: $(ECO_DIFF)/patch.tcl
 	python3 scripts/eco_frozen.py $(ECO_DIFF)/removed_cells.txt $(ECO_DIFF)/frozen.toml
-	cmp $(ECO_DIFF)/frozen.toml signoff/snoop_slice_eco.frozen.toml \
-		|| { echo "signoff/snoop_slice_eco.frozen.toml is stale: copy $(ECO_DIFF)/frozen.toml"; exit 1; }
+	cmp $(ECO_DIFF)/frozen.toml signoff/snoop_slice_$(ECO_NAME).frozen.toml \
+		|| { echo "signoff/snoop_slice_$(ECO_NAME).frozen.toml is stale: copy $(ECO_DIFF)/frozen.toml"; exit 1; }
