@@ -77,8 +77,8 @@ set core_height [expr {round(($height - 2.0 * $e) / $row_pair) * $row_pair}]
 set die_width [expr {$core_width + 2.0 * $e}]
 set die_height [expr {$core_height + 2.0 * $e}]
 
-# The outline was frozen with the RTL, so later changes of the cell area move the starting
-# utilization instead of the outline
+# A frozen outline, when given, stands in place of the derived one, and later changes of the cell
+# area then move the starting utilization instead
 set derived [format "%.3f x %.3f um" $die_width $die_height]
 if { [info exists ::env(SLICE_DIE)] && $::env(SLICE_DIE) != "" } {
   lassign $::env(SLICE_DIE) die_width die_height

@@ -26,9 +26,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Floorplan
+# The outline is derived from the netlist for 54% starting utilization after the scan swap.
+# SLICE_DIE, when given, holds a frozen outline instead.
 export SLICE_UTILIZATION = 54
-# The outline was frozen with the RTL; the derivation in the floorplan script is kept as a record
-export SLICE_DIE = 98.874 126.360
 export SLICE_CORE_MARGIN = 1.08
 export TOP_ASPECT = 1.4
 export TOP_CHANNEL = 12
