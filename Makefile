@@ -24,6 +24,8 @@ include scripts/checks.mk
 include tools/views.mk
 include scripts/mbist_netlist.mk
 include scripts/power_groups.mk
+include scripts/hold_groups.mk
+include scripts/power_reconcile.mk
 include eco/eco.mk
 include tools/eco.mk
 include tests/bench_bad.mk
@@ -130,3 +132,4 @@ signoff:
 	$(MAKE) signoff-top
 	$(MAKE) views
 	$(MAKE) checks
+	$(MAKE) hold-groups power-reconcile

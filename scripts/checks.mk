@@ -49,7 +49,7 @@ checks: check-gating check-reset check-scan check-power flat-timing check-mbist-
 	check-bump-sources cell-classes
 checks-bad: check-gating-bad check-reset-bad check-scan-bad check-power-bad check-flat-timing-bad \
 	check-views-bad power-groups-bad cell-classes-bad check-wake-bad check-quarter-bad check-mutant-proof-bad \
-	check-survivor-assertions-bad
+	check-survivor-assertions-bad hold-groups-bad power-reconcile-bad
 
 # Clock-gated flops over the whole block and SLVT cells at each level
 check-gating: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)

@@ -1,0 +1,5 @@
+create_clock -name clk -period 1000 [get_ports clk]
+set_input_delay 0 -clock clk [get_ports {enable data scan_en}]
+set_output_delay 0 -clock clk [get_ports result]
+set_driving_cell -library asap7sc7p5t_INVBUF_RVT_SS_nldm_220122 -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports data]
+set_propagated_clock [all_clocks]
