@@ -9,7 +9,7 @@ EQUIV_BUDGET_S ?= 3600
 SLICE_SYNTH := build/snoop_slice/synth
 TOP_SYNTH := build/snoop_responder/synth
 
-.PHONY: synth-slice synth-top equiv-slice equiv-top equiv-slice-placed
+.PHONY: synth-slice synth-top equiv-slice equiv-top equiv-slice-placed equiv-release-top
 
 synth-slice: $(SLICE_SYNTH)/snoop_slice.v
 synth-top: $(TOP_SYNTH)/snoop_responder.v
@@ -55,3 +55,47 @@ equiv-slice-placed: $(SLICE_PLACED) $(SLICE_SYNTH)/snoop_slice.v
 	$(EQUIV) snoop_slice build/snoop_slice/placed.v $(SLICE_SYNTH)/hints build/snoop_slice/equiv_placed $(SYNTH_RTL) \
 		> build/snoop_slice/equiv_placed.log 2>&1 || { tail -20 build/snoop_slice/equiv_placed.log; exit 1; }
 	grep Verdict build/snoop_slice/equiv_placed.log
+
+# The slice's RTL against a release's, register by register, through a netlist of each
+RELEASE_BASE ?= 4fc4002
+RELEASE_EQUIV := build/release_equiv
+
+.PHONY: equiv-release-slice equiv-release-slice-bad
+
+equiv-release-slice:
+	mkdir -p $(RELEASE_EQUIV)
+	EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equiv_release.sh $(RELEASE_BASE) $(RELEASE_EQUIV) $(SYNTH_RTL) \
+		> $(RELEASE_EQUIV)/equiv_release.log 2>&1 || { tail -20 $(RELEASE_EQUIV)/equiv_release.log; exit 1; }
+	grep "equivalent, register by register" $(RELEASE_EQUIV)/equiv_release.log
+
+# The slot flags' enable without the SRAM write terms must end in a difference (exit 1), not in
+# no answer or a run that could not be made.
+equiv-release-slice-bad:
+	rm -rf $(RELEASE_EQUIV)/bad
+	mkdir -p $(RELEASE_EQUIV)/bad
+	cp -r $(SYNTH_RTL) $(RELEASE_EQUIV)/bad/rtl
+	patch -p1 -F 0 --no-backup-if-mismatch -d $(RELEASE_EQUIV)/bad < tests/cases/flag_gate_messages_only.patch \
+		> $(RELEASE_EQUIV)/bad/patch.log
+	! grep -q "offset\|fuzz" $(RELEASE_EQUIV)/bad/patch.log
+	EQUIV_BUDGET_S=600 tools/equiv_release.sh $(RELEASE_BASE) $(RELEASE_EQUIV)/bad $(RELEASE_EQUIV)/bad/rtl \
+		> $(RELEASE_EQUIV)/bad/equiv_release.log 2>&1; \
+		test $$? -eq 1 || { tail -20 $(RELEASE_EQUIV)/bad/equiv_release.log; exit 1; }
+	grep "not equivalent" $(RELEASE_EQUIV)/bad/equiv_release.log
+
+# The top of this release against release 1.2's RTL, each clock gate taken as its enable. The
+# segmented write-back beat bus adds registers on the way to the columns, so the golden takes it
+# from tests/cases/release_beat_bus.patch and the bench covers that part.
+TOP_RELEASE_BASE ?= 4fc4002
+TOP_RELEASE_GOLDEN ?= build/snoop_responder/release_golden
+TOP_RELEASE_WORK ?= build/snoop_responder/equiv_release
+
+equiv-release-top: $(TOP_SYNTH)/snoop_responder.v tests/cases/release_beat_bus.patch
+	rm -rf $(TOP_RELEASE_GOLDEN)
+	mkdir -p $(TOP_RELEASE_GOLDEN) $(dir $(TOP_RELEASE_WORK))
+	git archive $(TOP_RELEASE_BASE) rtl | tar -x -C $(TOP_RELEASE_GOLDEN)
+	patch -p1 -F 0 --no-backup-if-mismatch -d $(TOP_RELEASE_GOLDEN) < tests/cases/release_beat_bus.patch \
+		> $(TOP_RELEASE_GOLDEN)/patch.log
+	! grep -q "offset\|fuzz" $(TOP_RELEASE_GOLDEN)/patch.log
+	$(EQUIV) snoop_responder $< $(TOP_SYNTH)/hints $(TOP_RELEASE_WORK) $(TOP_RELEASE_GOLDEN)/rtl \
+		> $(TOP_RELEASE_WORK).log 2>&1 || { tail -20 $(TOP_RELEASE_WORK).log; exit 1; }
+	grep Verdict $(TOP_RELEASE_WORK).log

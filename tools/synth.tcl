@@ -34,7 +34,8 @@ if {$level eq "snoop_responder"} {
 
 # Cells
 # Flops only of the kinds that the scan step can swap for SDFH, which has QN alone: no DFFHQx4, no
-# falling edge and no asynchronous set or reset. ICGx1 and ICGx4 are the inferred clock gates.
+# falling edge and no asynchronous set or reset. ICGx4 is the inferred clock gate, and ICGx1 the
+# root gate that the RTL instantiates.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL* ICG*}
 unset_dont_use {ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_R}
 
@@ -46,14 +47,13 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Clock gating
-# At the top up to 32 flops share a gate, with the tree built below it, so that the always-on tree
-# reaches about 190 gates rather than 820. The slice keeps a gate of a few flops for each enable:
-# merged gates took 6% off its cell area, and with it the starting utilization of its frozen
-# outline out of the floorplan's tolerance.
-if {$level eq "snoop_responder"} {
+# Up to 32 flops share a gate at both levels, with the tree built below it, so that the clock tree
+# reaches about 350 gates in the slice rather than 1,287 ICGx1 of a few flops each, and about 190
+# at the top rather than 820. The slice's entry flags load under one enable for each entry, which
+# gives them a gate too. SYNTH_CLOCK_GATING=off keeps every enable as a multiplexer, as in the
+# RTL, for the register by register comparison with a release's RTL.
+if {![info exists ::env(SYNTH_CLOCK_GATING)] || $::env(SYNTH_CLOCK_GATING) ne "off"} {
     set_clock_gating -cells ICGx4_ASAP7_75t_R -max_bits 32
-} else {
-    set_clock_gating -cells ICGx1_ASAP7_75t_R
 }
 
 # Clock tree
