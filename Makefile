@@ -20,6 +20,7 @@ include tools/pnr.mk
 include tools/pnr_top.mk
 include tools/flat_timing.mk
 include tools/sim.mk
+include tests/bench.mk
 include scripts/checks.mk
 include tools/views.mk
 include scripts/mbist_netlist.mk
@@ -77,8 +78,8 @@ check-floorplan: check-floorplan-slice check-floorplan-bad
 # Continuous integration: sources, bench and mutants, the slice through placement,
 # equivalence of its last netlist, constraints of both levels, floorplan targets
 # The steps run in this order, one make call each, so that CI can count the ones that ran
-CI_STEPS := ci-lock ci-slice ci-top place-slice check-supply-bad equiv-slice-placed early \
-	check-floorplan checks-bad bench-bad
+CI_STEPS := ci-lock ci-slice ci-top place-slice check-supply-bad equiv-slice-placed equiv-release-slice early \
+	check-floorplan checks-bad bench-bad bench-pull-port bench-pull-port-bad
 
 ci:
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done

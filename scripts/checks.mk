@@ -46,10 +46,10 @@ SLICE_RESET_HARNESS = --harness tests/cases/reset_x/slice_reset_tb.sv --top slic
 
 # The memory test's bad case runs on the final netlists, so it goes with the checks of the layouts
 checks: check-gating check-reset check-scan check-power flat-timing check-mbist-netlist check-mbist-netlist-bad \
-	check-bump-sources cell-classes
+	check-bump-sources cell-classes equiv-release-top
 checks-bad: check-gating-bad check-reset-bad check-scan-bad check-power-bad check-flat-timing-bad \
 	check-views-bad power-groups-bad cell-classes-bad check-wake-bad check-quarter-bad check-mutant-proof-bad \
-	check-survivor-assertions-bad hold-groups-bad power-reconcile-bad
+	check-survivor-assertions-bad hold-groups-bad power-reconcile-bad equiv-release-slice-bad
 
 # Clock-gated flops over the whole block and SLVT cells at each level
 check-gating: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
