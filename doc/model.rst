@@ -40,6 +40,15 @@ Data is one bit per line, flipped by each write of the device's cache. In the pi
 beat also carries its slot, chunk and allocation number, and the SRAM rows keep what was last
 written to them.
 
+Both models hold every value relative to its line's latest value, which is kept false. After each
+write of the device's cache, every copy of the line is inverted: memory, the cache, the
+controller's requests, and in the pipeline model also the ingress register, the write buffer, the
+SRAM rows and the line buffers. Every check compares copies of one line only, so the inversion
+changes no result and leaves out no behaviour. It merges the states that differ only in the two
+lines' values, which divides the state count by four (slightly less in the message model). The
+values printed in a counterexample are the inverted ones. For example, memory that reads true is
+one write behind the device.
+
 Message model
 -------------
 
@@ -173,7 +182,8 @@ With two snoops per busy period the port never holds two beats of a line while i
 matched, because only one DirtyEvict can be open and the port's other reads then belong to the
 previous line. ``sh model/run.sh --wide`` runs the model with three snoops, which reaches a
 snoop matching a line with both rows unwritten and a read held back only by two buffered beats.
-It takes about four minutes, so ``make model`` leaves it out.
+It takes nearly two minutes with its build, and ``make model`` leaves it out to stay well within
+four minutes on a busy machine.
 
 Rules the models hold
 ---------------------
@@ -213,28 +223,49 @@ the others in the slice's RTL.
 Results
 -------
 
-Runs of ``make model``, ``make model-broken`` and ``sh model/run.sh --wide`` with rumur
-2025.02.02 on the shared 15-core machine, which was also running other jobs (load average 3 to
-18), with 4 verifier threads, on the pipeline model with the ECO:
+The figures come from runs on 21 December 2026 with rumur 2025.02.02 and 4 verifier threads, on
+the shared 15-core machine while layout and sign-off jobs ran beside them. Each load average is
+the one-minute figure, sampled every 10 s during the run, and includes the run's own threads.
+Times are UTC.
 
-=================== ============ ============= ======== ========================================
-model               states       rules fired   time     result
-=================== ============ ============= ======== ========================================
-messages            6,225,317    35,492,632    112 s    no error, every cover reached
-pipeline            5,832,628    17,418,948    78 s     no error, every cover reached
-pipeline_wide       16,177,848   50,257,884    207 s    no error, every cover reached
-pipeline_no_forward 212,766      467,606       2 s      fails: line read's data
-pipeline_two_beats  3,961,189    10,541,986    39 s     fails: line read's data
-model_early_read    18,804       62,568        0 s      fails: one owner of a line
-model_no_bypass     9,559        14,165        0 s      fails: one owner of a line
-=================== ============ ============= ======== ========================================
+======================= ========== =========== ====== =======================================
+model                   states     rules fired check  result
+======================= ========== =========== ====== =======================================
+messages                1,556,105  8,871,627   20 s   no error, every cover reached
+pipeline                1,458,157  4,354,737   16 s   no error, every cover reached
+pipeline_wide           4,044,462  12,564,471  53 s   no error, every cover reached
+pipeline_no_forward     119,640    259,272     1 s    fails: line read's data
+pipeline_two_beats      2,296,441  6,203,243   21 s   fails: line read's data
+model_early_read        19,156     63,785      0 s    fails: one owner of a line
+model_no_bypass         10,401     14,615      0 s    fails: one owner of a line
+model_pull_keeps_memory 78,501     323,413     1 s    fails: peer reads stale memory
+model_stale_evict       132,038    285,808     1 s    fails: forwarded line is not the latest
+======================= ========== =========== ====== =======================================
 
-The correct models give the same counts on every run. A broken model stops at its first error,
-which the threads reach after a varying number of states, and the table gives the first run.
-Building both verifiers takes about 75 s, and ``make model`` took 4 min 25 s in all at a load
-average of 3 to 7. Two more runs took 3 min 52 s and, at a load average of 11 to 18, 5 min 13 s,
-so the five minutes hold only on a machine that is not loaded. The release 1.1 pipeline model,
-before the ECO, explored 3,854,820 states in 44 s on the same machine.
+The check times are those of the runs started at 16:57:33 (``make model``), 16:40:20 (``--wide``)
+and 17:32:57 (``make model-broken``). The correct models give the same counts on every run. A
+broken model stops at its first error, which the threads reach after a varying number of states.
+Two of the patches show that the data checks still see stale values after the inversion described
+in `What both models check`_. ``model_pull_keeps_memory`` lets the host keep its old memory when a
+pulled line arrives, and ``model_stale_evict`` lets a DirtyEvict carry the memory's stale value
+instead of the written line. Both would pass if memory were left out of the inversion.
+
+=========================== ========= ============== ===========
+run                         started   load average   wall clock
+=========================== ========= ============== ===========
+``make model``              16:52:53  5.6 to 10.3    1 min 28 s
+``make model``              16:57:33  7.4 to 10.5    1 min 22 s
+``make model-broken``       17:32:57  6.2 to 8.7     3 min 15 s
+``sh model/run.sh --wide``  16:40:20  5.3 to 12.1    1 min 46 s
+=========================== ========= ============== ===========
+
+Most of ``make model`` is spent building the verifiers, about 9 s for the message model and 40
+to 50 s for the pipeline model. Before the values were inverted, the same models explored
+6,225,317 and 5,832,628 states in 84 s and 67 s, and ``make model`` took 3 min 23 s in a run
+started at 17:10:49 at a load average of 4.8 to 7.4. The run after it, with the inversion, took
+1 min 26 s at 4.9 to 7.5. The run record "Pipeline model with the last-beat forwarding" (section
+Runs) gives 5 min 13 s for the models before the inversion at a load average of 11 to 18. The
+release 1.1 pipeline model, before the ECO, explored 3,854,820 states in 44 s.
 
 The covers name the collisions that must be reached, among them a snoop held by a completion and by
 a missing chunk, a completion before its GO, a GO and a snoop to one line in one cycle, a snoop one
@@ -250,6 +281,8 @@ What the models leave out
 * The message model sends no GO-S, RdOwn and RdShared are one RdAny, and CLFlush and the clean
   evicts are not sent. The pipeline model sends neither RdOwnNoData nor evicts other than
   DirtyEvict.
+* A value is one bit, so a copy two writes old would pass the data checks. Inverting a line's
+  copies after each write leaves nothing out and does not change this.
 * Peers never write, so the line's value changes only when the device writes it. A shared copy
   in the device's cache is not modeled, and its data is not checked.
 * The top is not modeled: steering, the response merge, credits other than the write buffer's,

@@ -366,6 +366,31 @@ begin
   end;
 end;
 
+-- The checks compare copies of one line only, so inverting every copy of a line changes no
+-- result. Each write is followed by that inversion, which keeps the latest value false and
+-- folds the four value combinations of the two lines into one state. A new field that holds a
+-- value must be inverted here too, or a stale copy in it can pass the data checks.
+procedure Invert(var v: Value);
+begin
+  if !isundefined(v) then v := !v; end;
+end;
+
+procedure Normalize(l: Line);
+begin
+  if !latest[l] then return; end;
+  latest[l] := false;
+  memory[l] := !memory[l];
+  Invert(cache[l].value);
+  for e: Entry do
+    if request[e].active & request[e].line = l then Invert(request[e].value); end;
+  end;
+  for s: Slot do
+    if slot[s].valid & slot[s].line = l then
+      for c: Chunk do Invert(slot[s].data[c]); end;
+    end;
+  end;
+end;
+
 -- The cache takes the line only with GO-E and before its completion.
 procedure Install(e: Entry);
 var l: Line;
@@ -379,6 +404,7 @@ begin
       cache[l].state := Modified;
       cache[l].value := !latest[l];
       latest[l] := cache[l].value;
+      Normalize(l);
     end;
   end;
 end;
@@ -544,6 +570,7 @@ ruleset l: Line do
     cache[l].state := Modified;
     cache[l].value := !cache[l].value;
     latest[l] := cache[l].value;
+    Normalize(l);
   end;
 end;
 

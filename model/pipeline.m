@@ -1249,6 +1249,47 @@ ruleset newRequest: RequestChoice; grant: boolean do
   end;
 end;
 
+-- The checks compare copies of one line only, so inverting every copy of a line changes no
+-- result. Each write is followed by that inversion, which keeps the latest value false and
+-- folds the four value combinations of the two lines into one state. A new field that holds a
+-- value must be inverted here too, or a stale copy in it can pass the data checks.
+procedure Invert(var v: Value);
+begin
+  if !isundefined(v) then v := !v; end;
+end;
+
+procedure Normalize(l: Line);
+begin
+  if !latest[l] then return; end;
+  latest[l] := false;
+  memory[l] := !memory[l];
+  Invert(cache[l].value);
+  for e: Entry do
+    if request[e].active & request[e].line = l then Invert(request[e].value); end;
+  end;
+  if s.requestIn.valid & s.requestIn.kind = WriteBeat & s.requestIn.line = l then
+    Invert(s.requestIn.value);
+  end;
+  for b: BufferIndex do
+    if b < s.bufferCount & s.buffer[b].line = l then Invert(s.buffer[b].value); end;
+  end;
+  for t: Slot do
+    for c: Chunk do
+      if s.ram[t][c].written & s.ram[t][c].data.line = l then
+        Invert(s.ram[t][c].data.value);
+      end;
+    end;
+  end;
+  for k: LineIndex do
+    for c: Chunk do
+      if !isundefined(s.line[k].word[c].written) & s.line[k].word[c].written
+         & s.line[k].word[c].data.line = l then
+        Invert(s.line[k].word[c].data.value);
+      end;
+    end;
+  end;
+end;
+
 -- environment between edges
 
 ruleset e: Entry; state: GoState do
@@ -1285,6 +1326,7 @@ ruleset l: Line do
     cache[l].state := Modified;
     cache[l].value := !cache[l].value;
     latest[l] := cache[l].value;
+    Normalize(l);
   end;
 end;
 
