@@ -1,6 +1,7 @@
 # After the slice's clock tree: SRAM clocks, port budgets, repair
 
 source [file join [file dirname [info script]] slice_report.tcl]
+source [file join [file dirname [info script]] boundary_hold_report.tcl]
 
 proc is_repeater { inst } {
   set cell [get_lib_cells -of_objects [sta::db_inst_to_sta $inst]]
@@ -57,6 +58,9 @@ if { [llength $leaves] == 0 } {
 # SRAM clocks on the register tree
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the net
 # that feeds the nearest ungated leaf, so that it is clocked with the registers.
+# The buffer is a strong one: the registers sit one leaf and one clock gate
+# below that net, and a small buffer on the SRAM's clock pin came about 30 ps
+# later than the write data's registers and cost two hold buffers on most bits.
 set index 0
 foreach entry $::slice_sram_clocks {
   lassign $entry inst_name pin_name
@@ -79,7 +83,8 @@ foreach entry $::slice_sram_clocks {
     }
   }
   set feed [[$nearest findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "sram_clock_buffer_$index"]
+  set buffer_master [[ord::get_db] findMaster $::env(SLICE_SRAM_CLOCK_BUFFER)]
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
@@ -156,6 +161,9 @@ source $::env(SLICE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 slice_report 4_cts_tree
+
+# Hold at the inputs before repair
+boundary_hold_report 4_cts_tree
 
 # Repair at both corners
 repair_design_helper

@@ -1,6 +1,8 @@
 # Registers of the link's ports at the west end of the spine and of the cache controller's at the
 # east end. Left to the placer, they sit near their loads in the middle of the die, and the port
 # paths then cross most of it within what the outside's budget leaves.
+# The allocations' payload registers go east with their valids: from there to the farthest column
+# they have a whole cycle, against the 450 ps that the port leaves.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -55,5 +57,5 @@ proc top_place_registers {side patterns} {
 
 top_place_registers west {u_ingress.snoop_valid* u_ingress.snoop_charged* u_ingress.snoop_credits*
   u_ingress.snoop_returned* u_ingress.go_valid* u_ingress.h2d_req_ready* u_ingress.h2d_rsp_ready*}
-top_place_registers east {u_ingress.req_valid* u_ingress.cqid_error* u_ingress.cc_req_ready*
+top_place_registers east {u_ingress.req_* u_ingress.cqid_error* u_ingress.cc_req_ready*
   u_ingress.cc_wb_ready* u_release_merge.cc_rel_*}

@@ -77,6 +77,7 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/slice_clock_tree.tcl
 # Repair after the tree, with the port budgets measured on it
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/slice_tree_repair.tcl
+export SLICE_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export SLICE_SDC_FILE ?= $(SDC_FILE)
 export SLICE_SETUP_MARGIN = 10
 export SLICE_HOLD_MARGIN = 15
