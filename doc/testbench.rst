@@ -416,3 +416,80 @@ again ended without an answer. An earlier run had asked the
 equivalence checker to tell each mutant from the original slice with every input free, and none of
 those four proofs was decided either. The run record "Sequential proofs of the surviving mutants"
 has the settings, the verdicts and the checks on broken copies.
+
+Pulls under snoop reads
+-----------------------
+
+Release 2.0 loads the flags of each slice table entry and each write-back slot under one clock
+gate. Some of these flags change on edges that bring no message for the entry or slot: the SRAM
+write of a beat, which the write buffer makes at the next free port cycle, a pull's last beat,
+which leaves on a grant of the data merge, and a slot release that waits until the last forward
+has read the SRAM. Finding R23 of the design review notes that a gate opened by the messages
+alone misses these edges. The slot is then never released, the slice runs out of slots after as
+many pulls as it has slots, a snoop held on a line being written waits for good, and the snoop
+queue fills.
+
+The locked bench can't change, so the case has a bench of its own, ``pull_port_tb`` in
+``tests/bench/``. It drives the responder's ports as ``snoop_tb`` does and hands every transfer to
+the locked reference model and scoreboard in the same order, so every response, line and release
+is checked as in the locked runs.
+
+Each slice first gets four DirtyEvicts in slots 0 to 3, whose lines stay written until the end.
+The host then aims its snoops at one slice at a time, 48 cycles each, in turn. Apart from the
+snoops to DirtyEvicts given below, nine in ten are SnpCur hits on that slice's four resident lines,
+which read a whole line from the SRAM and leave it unforwarded, and the rest miss. The slice's
+snoop queue therefore stays full of reads, and its beats and pulls meet a busy port. Meanwhile
+the controller allocates DirtyEvicts in the same slice, at most four at a time, in slots 4 and up,
+and sends both beats 1 to 17 cycles after the allocation, in either chunk order. The host pulls
+each one with GO_WritePull at one of three times, chosen at random:
+
+* 1 to 5 cycles after the allocation, mostly before the beats,
+* up to six cycles after the second beat,
+* up to two cycles after the response to a SnpCur or SnpData to the line itself, which is sent 1
+  to 13 cycles after the allocation and held if a beat is missing. A SnpData makes the pull
+  bogus, and its read of the SRAM holds back the slot's release.
+
+Every slice takes 48 DirtyEvicts, so with 16 slots built each of the other 12 is used four times,
+and allocation must go on after the slice's 32nd pull. An entry or slot is allocated again only
+in a cycle after its release. Every output stays ready, because a stopped D2H Data would fill the
+line buffers and leave the port free. The resident lines are pulled at the end.
+
+Besides the scoreboard's checks, every wait is bounded. A snoop must be answered, and a line or a
+release sent, within 1000 cycles of being due, or the run stops with a ``stuck:`` error. Past its
+budget of 15,000 cycles the run stops with a ``time-out:`` error. At the end each slice must show
+52 pulls, 52 slot releases and 52 entry releases, an allocation after its 32nd pull and a slot
+allocated twice. The run ends with ``BENCH PASS`` or ``BENCH FAIL``, and prints per slice its
+pulls, its snoop lines, its allocations after the 32nd pull, and the beats and pulls accepted or
+sent while a snoop line of the slice was owed.
+
+``make bench-pull-port`` runs the bench in the simulator on ``rtl/`` with seed 1 and passes only
+on ``BENCH PASS`` with a clean exit. ``make bench-pull-port-bad`` applies
+``tests/cases/flag_gate_messages_only.patch`` to a copy of ``rtl/``, refusing fuzz and offsets,
+and passes only when the run fails with a ``stuck:`` or ``time-out:`` error first. Both run in CI,
+apart from the bench script and sign-off.
+
+These runs were made on 21 December with seed 1, each in under a second with the build:
+
+============================================== ==================================================
+sources                                        ``pull_port_tb``
+============================================== ==================================================
+release 1.2's ``rtl/`` (commit 4fc4002)        pass, 3086 cycles
+release 2.0's ``rtl/`` (commit 34e691a,        pass, 3086 cycles, the same figures
+``make bench-pull-port``)
+that RTL with ``flag_gate_messages_only``      fails at cycle 1094, first on a snoop line due
+(``make bench-pull-port-bad``)                 since cycle 93 (``stuck: snoop line``)
+``rtl/`` at 16:52 with the beat one cycle      fails at cycle 1099, first on a pull line due
+later in place of the SRAM write (trial copy)  since cycle 98 (``stuck: pull line``)
+release 1.2 and ``rtl/`` at 16:52 with no      fails at cycle 1099, first on the release of slot
+slot release at all (trial copies)             ``024`` due since cycle 98 (``stuck: release``)
+============================================== ==================================================
+
+In the passing runs each slice made 52 pulls and sent 106 to 167 snoop lines, allocated 12 to 16
+times after its 32nd pull, and accepted 42 to 78 of its 104 beats and sent 36 to 50 of its 52
+pulls while a snoop line of the slice was owed. With ``flag_gate_messages_only`` a beat's write
+is lost whenever no message for its slot comes on the same edge, so already the first hit on a
+resident line gets its response but never its line. The bench can't
+see the SRAM port, so the copy with the late beat stands in for that check. Its enable still
+opens for a beat written at the first free cycle and misses only a write held back by reads, and
+the run loses one in the first DirtyEvicts of slice 1. The locked bench's ``directed`` and
+``random`` runs fail on that copy as well, and ``workload`` passes.
