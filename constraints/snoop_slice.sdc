@@ -31,7 +31,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fak
 # Port groups
 set egress_outputs [get_ports {data_valid data_chunk data_bogus data_uqid* data_data*}]
 set gate_enable [get_ports clk_en]
+set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set boundary_inputs [delete_from_list [all_inputs] [concat [get_ports clk] $gate_enable]]
+set launched_inputs [delete_from_list $boundary_inputs $test_inputs]
 set boundary_outputs [delete_from_list [all_outputs] $egress_outputs]
 
 set outside [at_mean_arrival $core_clock]
@@ -39,7 +41,11 @@ set outside [at_mean_arrival $core_clock]
 # Registered boundary
 # Both sides register these ports: the top's side takes 650 ps of the period and the slice's 350.
 set_input_delay {*}$outside -max 650 $boundary_inputs
-set_input_delay {*}$outside -min 0 $boundary_inputs
+# The top's registers launch these. On release 1.2.1's layouts the earliest came 48 ps after the
+# slice's early register mean at FF and 112 at SS (make boundary-launch), so 30 keeps 18 ps margin.
+set_input_delay {*}$outside -min 30 $launched_inputs
+# The test pins come from the top's own ports, whose minimum is zero.
+set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 650 $boundary_outputs
 set_output_delay {*}$outside -min 0 $boundary_outputs
 

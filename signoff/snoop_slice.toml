@@ -53,10 +53,17 @@ name = ["data_valid", "data_chunk", "data_bogus", "data_uqid*", "data_data*"]
 output_ns = [0.0, 0.75]
 load_ff = 5
 
-# Registered on both sides of the boundary: 650 ps for the top
+# The test pins come from the top's own ports, with no register between
+[[timing.port]]
+name = ["test_mode", "scan_en", "scan_in*"]
+input_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Registered on both sides of the boundary: 650 ps for the top, and at least 30 ps from the top's
+# launch, the earliest seen at either corner less a margin
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.65]
+input_ns = [0.03, 0.65]
 output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
