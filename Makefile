@@ -19,6 +19,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/pnr_top.mk
 include tools/flat_timing.mk
+include scripts/boundary.mk
 include tools/sim.mk
 include tests/bench.mk
 include scripts/checks.mk

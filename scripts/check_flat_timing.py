@@ -8,7 +8,9 @@ from pathlib import Path
 RUNS = [f"{mode}_{corner}" for mode in ("func", "shift", "mbist") for corner in ("ss", "ff")]
 SECTIONS = ["run", "parasitics", "constraints", "slack", "endpoints", "clk_en", "finish"]
 CLOCKS = {"func": ["axi_clk", "clk"], "mbist": ["axi_clk", "clk"], "shift": ["scan_clk"]}
-CHECKS = {"ss": "setup", "ff": "hold"}
+# Setup at SS, hold at both corners; clk_en is judged late at SS and early at FF
+CHECKS = {"ss": ["setup", "hold"], "ff": ["hold"]}
+CLK_EN_CHECK = {"ss": "setup", "ff": "hold"}
 COPIES = 8
 
 NUMBER = r"-?\d+(?:\.\d+)?"
@@ -16,7 +18,7 @@ TIME = r"\d{4}-\d\d-\d\dT\d\d:\d\d:\d\dZ"
 COPY = r"g_column\[\d\]\.g_slice\[\d\]\.u_slice"
 LINES = {
     "run": [
-        ("run", rf"mode (?P<mode>\w+) corner (?P<corner>\w+) check (?P<check>\w+)"),
+        ("run", r"mode (?P<mode>\w+) corner (?P<corner>\w+) checks (?P<checks>\w+(?: \w+)*)"),
         ("start", rf"start (?P<time>{TIME})"),
         ("libraries", r"libraries (?P<count>\d+)"),
         ("netlist", r"netlist (?P<level>top|slice) (?P<path>\S+)"),
@@ -33,8 +35,8 @@ LINES = {
         ("mean", rf"mean (?P<clock>\w+) all (?P<all>{NUMBER}) top (?P<top>{NUMBER})"),
     ],
     "slack": [
-        ("wns", rf"wns (?P<value>{NUMBER})"),
-        ("tns", rf"tns (?P<value>{NUMBER})"),
+        ("wns", rf"wns (?P<check>setup|hold) (?P<value>{NUMBER})"),
+        ("tns", rf"tns (?P<check>setup|hold) (?P<value>{NUMBER})"),
     ],
     "endpoints": [
         ("endpoints", r"unconstrained (?P<unconstrained>\d+) warnings (?P<warnings>\d+)"),
@@ -119,13 +121,16 @@ def check_run(path, expected, faults):
     run = one(found, "run", "run", path, faults)
     if run is None:
         return []
-    mode, corner, check = run["mode"], run["corner"], run["check"]
+    mode, corner, checks = run["mode"], run["corner"], run["checks"].split()
     name = f"{mode}_{corner}"
     if expected and name != expected:
         faults.append(f"{path}: holds run {name}, not {expected}")
-    if mode not in CLOCKS or CHECKS.get(corner) != check:
-        faults.append(f"{path}: mode {mode}, corner {corner} and check {check} do not go together")
+    if mode not in CLOCKS or corner not in CHECKS:
+        faults.append(f"{path}: no mode {mode} or no corner {corner} in the flat timing")
         return []
+    if checks != CHECKS[corner]:
+        faults.append(f"{path}: checks {' '.join(checks)} at {corner}, "
+                      f"not {' '.join(CHECKS[corner])}")
 
     copies = one(found, "run", "copies", path, faults)
     if copies and int(copies["count"]) != COPIES:
@@ -151,11 +156,20 @@ def check_run(path, expected, faults):
     one(found, "constraints", "derate", path, faults)
     one(found, "constraints", "mean", path, faults)
 
-    wns = one(found, "slack", "wns", path, faults)
-    tns = one(found, "slack", "tns", path, faults)
-    for label, value in (("WNS", wns), ("TNS", tns)):
-        if value and float(value["value"]) < 0:
-            faults.append(f"{path}: negative {check} slack, {label} {value['value']} ps")
+    # A check that the run left out fails like a negative one
+    worst = {}
+    for check in CHECKS[corner]:
+        for kind in ("wns", "tns"):
+            values = [entry["value"] for entry in entries(found, "slack", kind)
+                      if entry["check"] == check]
+            if not values:
+                faults.append(f"{path}: no {check} slack at {corner} ({kind})")
+            elif len(values) > 1:
+                faults.append(f"{path}: {len(values)} {kind} lines for {check}, not one")
+            else:
+                worst[check, kind] = float(values[0])
+                if worst[check, kind] < 0:
+                    faults.append(f"{path}: negative {check} slack, {kind.upper()} {values[0]} ps")
 
     endpoints = one(found, "endpoints", "endpoints", path, faults)
     if endpoints and int(endpoints["unconstrained"]):
@@ -168,7 +182,8 @@ def check_run(path, expected, faults):
         faults.append(f"{path}: clk_en gating checks for {len(set(names))} of the {COPIES} slice copies")
     for gate in gates:
         if float(gate["slack"]) < 0:
-            faults.append(f"{path}: negative clk_en {check} slack at {gate['copy']}, {gate['slack']} ps")
+            faults.append(f"{path}: negative clk_en {CLK_EN_CHECK[corner]} slack at {gate['copy']}, "
+                          f"{gate['slack']} ps")
         used = float(gate["used"])
         # In shift, test_mode holds every root gate open, so clk_en decides nothing there
         if budget and corner == "ss" and mode != "shift" and used > float(budget["value"]):
@@ -180,12 +195,13 @@ def check_run(path, expected, faults):
 
     one(found, "run", "start", path, faults)
     one(found, "finish", "finish", path, faults)
-    if wns is None or tns is None:
-        return []
     status = "fail" if len(faults) > before else "pass"
-    lines = [f"{mode:5} {corner} {check:5}  WNS {float(wns['value']):+8.2f} ps  "
-             f"TNS {float(tns['value']):+9.2f} ps  "
-             f"unconstrained {endpoints['unconstrained'] if endpoints else '?'}  {status}"]
+    lines = [f"{mode:5} {corner} {check:5}  WNS {worst[check, 'wns']:+8.2f} ps  "
+             f"TNS {worst[check, 'tns']:+9.2f} ps  "
+             f"unconstrained {endpoints['unconstrained'] if endpoints else '?'}  {status}"
+             for check in CHECKS[corner] if (check, "wns") in worst and (check, "tns") in worst]
+    if not lines:
+        return []
     slacks = {gate["copy"]: gate for gate in gates}
     if not slacks:
         return lines + ["      clk_en checks missing"]

@@ -1,8 +1,9 @@
 # Flat timing of the routed top, with every slice as its own netlist and parasitics
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
+# Setup at SS, hold at both corners. The clk_en budget is judged late at SS and early at FF.
+set checks [dict get {ss {setup hold} ff hold} $corner]
 set side [dict get {ss max ff min} $corner]
-set check [dict get {max setup min hold} $side]
 set summary [open $::env(FLAT_REPORT) w]
 set paths $::env(FLAT_PATHS)
 file delete -force $paths
@@ -33,7 +34,7 @@ proc ps {value} {
 }
 
 section run
-note mode $mode corner $corner check $check
+note mode $mode corner $corner checks {*}$checks
 note start [clock format [clock seconds] -format %Y-%m-%dT%H:%M:%SZ -gmt 1]
 
 # Libraries of one corner
@@ -158,13 +159,16 @@ note mean $core_clock all [ps [mean_arrival $arrivals all]] top [ps [mean_arriva
 
 # Whole design
 section slack
-note wns [ps [last_number [captured [list report_worst_slack -$side -digits 4]]]]
-note tns [ps [last_number [captured [list report_tns -$side -digits 4]]]]
+foreach check $checks {
+  set delay [dict get {setup max hold min} $check]
+  note wns $check [ps [last_number [captured [list report_worst_slack -$delay -digits 4]]]]
+  note tns $check [ps [last_number [captured [list report_tns -$delay -digits 4]]]]
 
-report_checks -path_delay $side -group_path_count 50 -endpoint_path_count 1 -format end \
-  -digits 2 > $paths
-report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap input_pin net} -digits 2 >> $paths
+  report_checks -path_delay $delay -group_path_count 50 -endpoint_path_count 1 -format end \
+    -digits 2 >> $paths
+  report_checks -path_delay $delay -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap input_pin net} -digits 2 >> $paths
+}
 
 section endpoints
 set setup_report [captured {check_setup -verbose}]
