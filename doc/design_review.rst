@@ -350,8 +350,8 @@ the make targets named.
        with the port held by a pull and another dirty hit, then the Drop right after the response
        and the slot allocated again with new data)
      - passes in the model and in sign-off's bench and netlist runs of both ECO levels; with
-       ``release_blocked`` forced off (``tests/cases/eco_release_unblocked.patch``) the case
-       fails, carrying the new line's beats (``make eco-bench-bad``)
+       ``release_blocked`` forced off (``tests/cases/last_beat_release_unblocked.patch``) the case
+       fails, carrying the new line's beats (``make bench-bad``)
    * - R17
      - high
      - SnpData and GO_WritePull for A in one cycle. Had the snoop resolved from the state before

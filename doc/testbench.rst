@@ -317,10 +317,10 @@ bogus, and B's SnpInv gets RspIFwdM and B's line. In the simulator that SnpInv i
 its first chunk after 12 cycles.
 
 Each new check was seen to fail on a bad copy of the RTL. The patches of the copies are under
-``tests/cases/``, applied after the ECO's own. ``make eco-bench-bad`` applies each of the three
-``eco_`` patches to a copy of the ECO's sources and passes only when ``latency`` fails on
-``eco_forward_off``, ``directed`` on ``eco_release_unblocked`` and ``wake`` on
-``eco_ready_one_beat``, each with a data error. ``last_beat_two_buffered`` was seen to fail in
+``tests/cases/``. ``make bench-bad`` applies each of the three ``last_beat_`` patches to a copy of
+``rtl/``, which holds the ECO's change since release 2.0, and passes only when ``latency`` fails
+on ``last_beat_forward_off``, ``directed`` on ``last_beat_release_unblocked`` and ``wake`` on
+``last_beat_ready_one_beat``, each with a data error. ``last_beat_two_buffered`` was seen to fail in
 every slice, on row 0 of B's line, on a scratch copy whose match register reads at once with two
 beats buffered. That copy is not kept under ``tests/cases/``.
 
@@ -329,14 +329,15 @@ bad copy                            result
 =================================== ============================================================
 release 1.1's RTL                   ``wake`` and ``latency`` fail, with the first chunk after 11
                                     cycles in all 16 same-cycle cases
-``eco_forward_off``, the row always ``wake`` and ``latency`` fail on the data check, the first
-taken from the SRAM                 chunk carrying the slot's previous line; ``directed`` fails in
+``last_beat_forward_off``, the      ``wake`` and ``latency`` fail on the data check, the first
+row always taken from the SRAM      chunk carrying the slot's previous line; ``directed`` fails in
                                     ``order_last_beat`` and in ``last_beat_chunk0`` in every slice
-``eco_release_unblocked``, a slot   ``directed`` fails already in R1. Run alone, the ECO's
-released while a queued forward     cases fail in ``drop_after_forward`` with D2H Data stopped,
-waits                               in every slice, the forward carrying the new line's beats.
-``eco_ready_one_beat``, a slot      ``wake`` and ``latency`` fail on the data check in four of
-answers with one beat written       their sixteen held cases, ``directed`` in its first case
+``last_beat_release_unblocked``,    ``directed`` fails already in R1. Run alone, the ECO's
+a slot released while a queued      cases fail in ``drop_after_forward`` with D2H Data stopped,
+forward waits                       in every slice, the forward carrying the new line's beats.
+``last_beat_ready_one_beat``, a     ``wake`` and ``latency`` fail on the data check in four of
+slot answers with one beat          their sixteen held cases, ``directed`` in its first case
+written
 ``survivor_read_behind_snoop``      ``read_behind_snoop`` reports at place 6 in every slice
 =================================== ============================================================
 
