@@ -72,7 +72,9 @@ export TOP_FLOW_SDC           = $(SDC_FILE)
 export PRE_CTS_TCL            = $(TOP_SCRIPTS)/top_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_SCRIPTS)/top_cts_repair.tcl
-export HOLD_SLACK_MARGIN     ?= 5
+# Flat across the hierarchy the top's ports count from the mean over every register of the block,
+# which came 15 ps ahead of the top's own registers at FF, so hold is repaired with that margin
+export HOLD_SLACK_MARGIN     ?= 20
 
 # Routing
 export POST_GLOBAL_ROUTE_TCL  = $(TOP_SCRIPTS)/top_global_route.tcl
