@@ -1,636 +1,640 @@
 # Written by flow/scripts/top_bumps.tcl from the top's placed layout; make bump-sources copies it
-# 63 bumps, 9 by 7 at 50.0 um, first at (25.720, 11.190) um, VDD where row + column is even
+# 63 bumps, 9 by 7 at 50.0 um, first at (23.992, 9.975) um, VDD where row + column is even
 # Each bump feeds its own net's M9 straps under a 16.0 um pad
 [power]
 sources.VDD = [
-  ["M9", 31.264, 5.190],
-  ["M9", 31.264, 9.190],
-  ["M9", 31.264, 13.190],
-  ["M9", 31.264, 17.190],
-  ["M9", 24.864, 5.190],
-  ["M9", 24.864, 9.190],
-  ["M9", 24.864, 13.190],
-  ["M9", 24.864, 17.190],
-  ["M9", 18.464, 5.190],
-  ["M9", 18.464, 9.190],
-  ["M9", 18.464, 13.190],
-  ["M9", 18.464, 17.190],
-  ["M9", 133.664, 5.190],
-  ["M9", 133.664, 9.190],
-  ["M9", 133.664, 13.190],
-  ["M9", 133.664, 17.190],
-  ["M9", 127.264, 5.190],
-  ["M9", 127.264, 9.190],
-  ["M9", 127.264, 13.190],
-  ["M9", 127.264, 17.190],
-  ["M9", 120.864, 5.190],
-  ["M9", 120.864, 9.190],
-  ["M9", 120.864, 13.190],
-  ["M9", 120.864, 17.190],
-  ["M9", 229.664, 5.190],
-  ["M9", 229.664, 9.190],
-  ["M9", 229.664, 13.190],
-  ["M9", 229.664, 17.190],
-  ["M9", 223.264, 5.190],
-  ["M9", 223.264, 9.190],
-  ["M9", 223.264, 13.190],
-  ["M9", 223.264, 17.190],
-  ["M9", 332.064, 5.190],
-  ["M9", 332.064, 9.190],
-  ["M9", 332.064, 13.190],
-  ["M9", 332.064, 17.190],
-  ["M9", 325.664, 5.190],
-  ["M9", 325.664, 9.190],
-  ["M9", 325.664, 13.190],
-  ["M9", 325.664, 17.190],
-  ["M9", 319.264, 5.190],
-  ["M9", 319.264, 9.190],
-  ["M9", 319.264, 13.190],
-  ["M9", 319.264, 17.190],
-  ["M9", 428.064, 5.190],
-  ["M9", 428.064, 9.190],
-  ["M9", 428.064, 13.190],
-  ["M9", 428.064, 17.190],
-  ["M9", 421.664, 5.190],
-  ["M9", 421.664, 9.190],
-  ["M9", 421.664, 13.190],
-  ["M9", 421.664, 17.190],
-  ["M9", 82.464, 55.190],
-  ["M9", 82.464, 59.190],
-  ["M9", 82.464, 63.190],
-  ["M9", 82.464, 67.190],
-  ["M9", 76.064, 55.190],
-  ["M9", 76.064, 59.190],
-  ["M9", 76.064, 63.190],
-  ["M9", 76.064, 67.190],
-  ["M9", 69.664, 55.190],
-  ["M9", 69.664, 59.190],
-  ["M9", 69.664, 63.190],
-  ["M9", 69.664, 67.190],
-  ["M9", 178.464, 55.190],
-  ["M9", 178.464, 59.190],
-  ["M9", 178.464, 63.190],
-  ["M9", 178.464, 67.190],
-  ["M9", 172.064, 55.190],
-  ["M9", 172.064, 59.190],
-  ["M9", 172.064, 63.190],
-  ["M9", 172.064, 67.190],
-  ["M9", 280.864, 55.190],
-  ["M9", 280.864, 59.190],
-  ["M9", 280.864, 63.190],
-  ["M9", 280.864, 67.190],
-  ["M9", 274.464, 55.190],
-  ["M9", 274.464, 59.190],
-  ["M9", 274.464, 63.190],
-  ["M9", 274.464, 67.190],
-  ["M9", 268.064, 55.190],
-  ["M9", 268.064, 59.190],
-  ["M9", 268.064, 63.190],
-  ["M9", 268.064, 67.190],
-  ["M9", 383.264, 55.190],
-  ["M9", 383.264, 59.190],
-  ["M9", 383.264, 63.190],
-  ["M9", 383.264, 67.190],
-  ["M9", 376.864, 55.190],
-  ["M9", 376.864, 59.190],
-  ["M9", 376.864, 63.190],
-  ["M9", 376.864, 67.190],
-  ["M9", 370.464, 55.190],
-  ["M9", 370.464, 59.190],
-  ["M9", 370.464, 63.190],
-  ["M9", 370.464, 67.190],
-  ["M9", 31.264, 105.190],
-  ["M9", 31.264, 109.190],
-  ["M9", 31.264, 113.190],
-  ["M9", 31.264, 117.190],
-  ["M9", 24.864, 105.190],
-  ["M9", 24.864, 109.190],
-  ["M9", 24.864, 113.190],
-  ["M9", 24.864, 117.190],
-  ["M9", 18.464, 105.190],
-  ["M9", 18.464, 109.190],
-  ["M9", 18.464, 113.190],
-  ["M9", 18.464, 117.190],
-  ["M9", 133.664, 105.190],
-  ["M9", 133.664, 109.190],
-  ["M9", 133.664, 113.190],
-  ["M9", 133.664, 117.190],
-  ["M9", 127.264, 105.190],
-  ["M9", 127.264, 109.190],
-  ["M9", 127.264, 113.190],
-  ["M9", 127.264, 117.190],
-  ["M9", 120.864, 105.190],
-  ["M9", 120.864, 109.190],
-  ["M9", 120.864, 113.190],
-  ["M9", 120.864, 117.190],
-  ["M9", 229.664, 105.190],
-  ["M9", 229.664, 109.190],
-  ["M9", 229.664, 113.190],
-  ["M9", 229.664, 117.190],
-  ["M9", 223.264, 105.190],
-  ["M9", 223.264, 109.190],
-  ["M9", 223.264, 113.190],
-  ["M9", 223.264, 117.190],
-  ["M9", 332.064, 105.190],
-  ["M9", 332.064, 109.190],
-  ["M9", 332.064, 113.190],
-  ["M9", 332.064, 117.190],
-  ["M9", 325.664, 105.190],
-  ["M9", 325.664, 109.190],
-  ["M9", 325.664, 113.190],
-  ["M9", 325.664, 117.190],
-  ["M9", 319.264, 105.190],
-  ["M9", 319.264, 109.190],
-  ["M9", 319.264, 113.190],
-  ["M9", 319.264, 117.190],
-  ["M9", 428.064, 105.190],
-  ["M9", 428.064, 109.190],
-  ["M9", 428.064, 113.190],
-  ["M9", 428.064, 117.190],
-  ["M9", 421.664, 105.190],
-  ["M9", 421.664, 109.190],
-  ["M9", 421.664, 113.190],
-  ["M9", 421.664, 117.190],
-  ["M9", 82.464, 155.190],
-  ["M9", 82.464, 159.190],
-  ["M9", 82.464, 163.190],
-  ["M9", 82.464, 167.190],
-  ["M9", 76.064, 155.190],
-  ["M9", 76.064, 159.190],
-  ["M9", 76.064, 163.190],
-  ["M9", 76.064, 167.190],
-  ["M9", 69.664, 155.190],
-  ["M9", 69.664, 159.190],
-  ["M9", 69.664, 163.190],
-  ["M9", 69.664, 167.190],
-  ["M9", 178.464, 155.190],
-  ["M9", 178.464, 159.190],
-  ["M9", 178.464, 163.190],
-  ["M9", 178.464, 167.190],
-  ["M9", 172.064, 155.190],
-  ["M9", 172.064, 159.190],
-  ["M9", 172.064, 163.190],
-  ["M9", 172.064, 167.190],
-  ["M9", 280.864, 155.190],
-  ["M9", 280.864, 159.190],
-  ["M9", 280.864, 163.190],
-  ["M9", 280.864, 167.190],
-  ["M9", 274.464, 155.190],
-  ["M9", 274.464, 159.190],
-  ["M9", 274.464, 163.190],
-  ["M9", 274.464, 167.190],
-  ["M9", 268.064, 155.190],
-  ["M9", 268.064, 159.190],
-  ["M9", 268.064, 163.190],
-  ["M9", 268.064, 167.190],
-  ["M9", 383.264, 155.190],
-  ["M9", 383.264, 159.190],
-  ["M9", 383.264, 163.190],
-  ["M9", 383.264, 167.190],
-  ["M9", 376.864, 155.190],
-  ["M9", 376.864, 159.190],
-  ["M9", 376.864, 163.190],
-  ["M9", 376.864, 167.190],
-  ["M9", 370.464, 155.190],
-  ["M9", 370.464, 159.190],
-  ["M9", 370.464, 163.190],
-  ["M9", 370.464, 167.190],
-  ["M9", 31.264, 205.190],
-  ["M9", 31.264, 209.190],
-  ["M9", 31.264, 213.190],
-  ["M9", 31.264, 217.190],
-  ["M9", 24.864, 205.190],
-  ["M9", 24.864, 209.190],
-  ["M9", 24.864, 213.190],
-  ["M9", 24.864, 217.190],
-  ["M9", 18.464, 205.190],
-  ["M9", 18.464, 209.190],
-  ["M9", 18.464, 213.190],
-  ["M9", 18.464, 217.190],
-  ["M9", 133.664, 205.190],
-  ["M9", 133.664, 209.190],
-  ["M9", 133.664, 213.190],
-  ["M9", 133.664, 217.190],
-  ["M9", 127.264, 205.190],
-  ["M9", 127.264, 209.190],
-  ["M9", 127.264, 213.190],
-  ["M9", 127.264, 217.190],
-  ["M9", 120.864, 205.190],
-  ["M9", 120.864, 209.190],
-  ["M9", 120.864, 213.190],
-  ["M9", 120.864, 217.190],
-  ["M9", 229.664, 205.190],
-  ["M9", 229.664, 209.190],
-  ["M9", 229.664, 213.190],
-  ["M9", 229.664, 217.190],
-  ["M9", 223.264, 205.190],
-  ["M9", 223.264, 209.190],
-  ["M9", 223.264, 213.190],
-  ["M9", 223.264, 217.190],
-  ["M9", 332.064, 205.190],
-  ["M9", 332.064, 209.190],
-  ["M9", 332.064, 213.190],
-  ["M9", 332.064, 217.190],
-  ["M9", 325.664, 205.190],
-  ["M9", 325.664, 209.190],
-  ["M9", 325.664, 213.190],
-  ["M9", 325.664, 217.190],
-  ["M9", 319.264, 205.190],
-  ["M9", 319.264, 209.190],
-  ["M9", 319.264, 213.190],
-  ["M9", 319.264, 217.190],
-  ["M9", 428.064, 205.190],
-  ["M9", 428.064, 209.190],
-  ["M9", 428.064, 213.190],
-  ["M9", 428.064, 217.190],
-  ["M9", 421.664, 205.190],
-  ["M9", 421.664, 209.190],
-  ["M9", 421.664, 213.190],
-  ["M9", 421.664, 217.190],
-  ["M9", 82.464, 255.190],
-  ["M9", 82.464, 259.190],
-  ["M9", 82.464, 263.190],
-  ["M9", 82.464, 267.190],
-  ["M9", 76.064, 255.190],
-  ["M9", 76.064, 259.190],
-  ["M9", 76.064, 263.190],
-  ["M9", 76.064, 267.190],
-  ["M9", 69.664, 255.190],
-  ["M9", 69.664, 259.190],
-  ["M9", 69.664, 263.190],
-  ["M9", 69.664, 267.190],
-  ["M9", 178.464, 255.190],
-  ["M9", 178.464, 259.190],
-  ["M9", 178.464, 263.190],
-  ["M9", 178.464, 267.190],
-  ["M9", 172.064, 255.190],
-  ["M9", 172.064, 259.190],
-  ["M9", 172.064, 263.190],
-  ["M9", 172.064, 267.190],
-  ["M9", 280.864, 255.190],
-  ["M9", 280.864, 259.190],
-  ["M9", 280.864, 263.190],
-  ["M9", 280.864, 267.190],
-  ["M9", 274.464, 255.190],
-  ["M9", 274.464, 259.190],
-  ["M9", 274.464, 263.190],
-  ["M9", 274.464, 267.190],
-  ["M9", 268.064, 255.190],
-  ["M9", 268.064, 259.190],
-  ["M9", 268.064, 263.190],
-  ["M9", 268.064, 267.190],
-  ["M9", 383.264, 255.190],
-  ["M9", 383.264, 259.190],
-  ["M9", 383.264, 263.190],
-  ["M9", 383.264, 267.190],
-  ["M9", 376.864, 255.190],
-  ["M9", 376.864, 259.190],
-  ["M9", 376.864, 263.190],
-  ["M9", 376.864, 267.190],
-  ["M9", 370.464, 255.190],
-  ["M9", 370.464, 259.190],
-  ["M9", 370.464, 263.190],
-  ["M9", 370.464, 267.190],
-  ["M9", 31.264, 305.190],
-  ["M9", 31.264, 309.190],
-  ["M9", 31.264, 313.190],
-  ["M9", 31.264, 317.190],
-  ["M9", 24.864, 305.190],
-  ["M9", 24.864, 309.190],
-  ["M9", 24.864, 313.190],
-  ["M9", 24.864, 317.190],
-  ["M9", 18.464, 305.190],
-  ["M9", 18.464, 309.190],
-  ["M9", 18.464, 313.190],
-  ["M9", 18.464, 317.190],
-  ["M9", 133.664, 305.190],
-  ["M9", 133.664, 309.190],
-  ["M9", 133.664, 313.190],
-  ["M9", 133.664, 317.190],
-  ["M9", 127.264, 305.190],
-  ["M9", 127.264, 309.190],
-  ["M9", 127.264, 313.190],
-  ["M9", 127.264, 317.190],
-  ["M9", 120.864, 305.190],
-  ["M9", 120.864, 309.190],
-  ["M9", 120.864, 313.190],
-  ["M9", 120.864, 317.190],
-  ["M9", 229.664, 305.190],
-  ["M9", 229.664, 309.190],
-  ["M9", 229.664, 313.190],
-  ["M9", 229.664, 317.190],
-  ["M9", 223.264, 305.190],
-  ["M9", 223.264, 309.190],
-  ["M9", 223.264, 313.190],
-  ["M9", 223.264, 317.190],
-  ["M9", 332.064, 305.190],
-  ["M9", 332.064, 309.190],
-  ["M9", 332.064, 313.190],
-  ["M9", 332.064, 317.190],
-  ["M9", 325.664, 305.190],
-  ["M9", 325.664, 309.190],
-  ["M9", 325.664, 313.190],
-  ["M9", 325.664, 317.190],
-  ["M9", 319.264, 305.190],
-  ["M9", 319.264, 309.190],
-  ["M9", 319.264, 313.190],
-  ["M9", 319.264, 317.190],
-  ["M9", 428.064, 305.190],
-  ["M9", 428.064, 309.190],
-  ["M9", 428.064, 313.190],
-  ["M9", 428.064, 317.190],
-  ["M9", 421.664, 305.190],
-  ["M9", 421.664, 309.190],
-  ["M9", 421.664, 313.190],
-  ["M9", 421.664, 317.190],
+  ["M9", 31.264, 3.975],
+  ["M9", 31.264, 7.975],
+  ["M9", 31.264, 11.975],
+  ["M9", 31.264, 15.975],
+  ["M9", 24.864, 3.975],
+  ["M9", 24.864, 7.975],
+  ["M9", 24.864, 11.975],
+  ["M9", 24.864, 15.975],
+  ["M9", 18.464, 3.975],
+  ["M9", 18.464, 7.975],
+  ["M9", 18.464, 11.975],
+  ["M9", 18.464, 15.975],
+  ["M9", 127.264, 3.975],
+  ["M9", 127.264, 7.975],
+  ["M9", 127.264, 11.975],
+  ["M9", 127.264, 15.975],
+  ["M9", 120.864, 3.975],
+  ["M9", 120.864, 7.975],
+  ["M9", 120.864, 11.975],
+  ["M9", 120.864, 15.975],
+  ["M9", 229.664, 3.975],
+  ["M9", 229.664, 7.975],
+  ["M9", 229.664, 11.975],
+  ["M9", 229.664, 15.975],
+  ["M9", 223.264, 3.975],
+  ["M9", 223.264, 7.975],
+  ["M9", 223.264, 11.975],
+  ["M9", 223.264, 15.975],
+  ["M9", 216.864, 3.975],
+  ["M9", 216.864, 7.975],
+  ["M9", 216.864, 11.975],
+  ["M9", 216.864, 15.975],
+  ["M9", 325.664, 3.975],
+  ["M9", 325.664, 7.975],
+  ["M9", 325.664, 11.975],
+  ["M9", 325.664, 15.975],
+  ["M9", 319.264, 3.975],
+  ["M9", 319.264, 7.975],
+  ["M9", 319.264, 11.975],
+  ["M9", 319.264, 15.975],
+  ["M9", 428.064, 3.975],
+  ["M9", 428.064, 7.975],
+  ["M9", 428.064, 11.975],
+  ["M9", 428.064, 15.975],
+  ["M9", 421.664, 3.975],
+  ["M9", 421.664, 7.975],
+  ["M9", 421.664, 11.975],
+  ["M9", 421.664, 15.975],
+  ["M9", 76.064, 53.975],
+  ["M9", 76.064, 57.975],
+  ["M9", 76.064, 61.975],
+  ["M9", 76.064, 65.975],
+  ["M9", 69.664, 53.975],
+  ["M9", 69.664, 57.975],
+  ["M9", 69.664, 61.975],
+  ["M9", 69.664, 65.975],
+  ["M9", 178.464, 53.975],
+  ["M9", 178.464, 57.975],
+  ["M9", 178.464, 61.975],
+  ["M9", 178.464, 65.975],
+  ["M9", 172.064, 53.975],
+  ["M9", 172.064, 57.975],
+  ["M9", 172.064, 61.975],
+  ["M9", 172.064, 65.975],
+  ["M9", 280.864, 53.975],
+  ["M9", 280.864, 57.975],
+  ["M9", 280.864, 61.975],
+  ["M9", 280.864, 65.975],
+  ["M9", 274.464, 53.975],
+  ["M9", 274.464, 57.975],
+  ["M9", 274.464, 61.975],
+  ["M9", 274.464, 65.975],
+  ["M9", 268.064, 53.975],
+  ["M9", 268.064, 57.975],
+  ["M9", 268.064, 61.975],
+  ["M9", 268.064, 65.975],
+  ["M9", 376.864, 53.975],
+  ["M9", 376.864, 57.975],
+  ["M9", 376.864, 61.975],
+  ["M9", 376.864, 65.975],
+  ["M9", 370.464, 53.975],
+  ["M9", 370.464, 57.975],
+  ["M9", 370.464, 61.975],
+  ["M9", 370.464, 65.975],
+  ["M9", 31.264, 103.975],
+  ["M9", 31.264, 107.975],
+  ["M9", 31.264, 111.975],
+  ["M9", 31.264, 115.975],
+  ["M9", 24.864, 103.975],
+  ["M9", 24.864, 107.975],
+  ["M9", 24.864, 111.975],
+  ["M9", 24.864, 115.975],
+  ["M9", 18.464, 103.975],
+  ["M9", 18.464, 107.975],
+  ["M9", 18.464, 111.975],
+  ["M9", 18.464, 115.975],
+  ["M9", 127.264, 103.975],
+  ["M9", 127.264, 107.975],
+  ["M9", 127.264, 111.975],
+  ["M9", 127.264, 115.975],
+  ["M9", 120.864, 103.975],
+  ["M9", 120.864, 107.975],
+  ["M9", 120.864, 111.975],
+  ["M9", 120.864, 115.975],
+  ["M9", 229.664, 103.975],
+  ["M9", 229.664, 107.975],
+  ["M9", 229.664, 111.975],
+  ["M9", 229.664, 115.975],
+  ["M9", 223.264, 103.975],
+  ["M9", 223.264, 107.975],
+  ["M9", 223.264, 111.975],
+  ["M9", 223.264, 115.975],
+  ["M9", 216.864, 103.975],
+  ["M9", 216.864, 107.975],
+  ["M9", 216.864, 111.975],
+  ["M9", 216.864, 115.975],
+  ["M9", 325.664, 103.975],
+  ["M9", 325.664, 107.975],
+  ["M9", 325.664, 111.975],
+  ["M9", 325.664, 115.975],
+  ["M9", 319.264, 103.975],
+  ["M9", 319.264, 107.975],
+  ["M9", 319.264, 111.975],
+  ["M9", 319.264, 115.975],
+  ["M9", 428.064, 103.975],
+  ["M9", 428.064, 107.975],
+  ["M9", 428.064, 111.975],
+  ["M9", 428.064, 115.975],
+  ["M9", 421.664, 103.975],
+  ["M9", 421.664, 107.975],
+  ["M9", 421.664, 111.975],
+  ["M9", 421.664, 115.975],
+  ["M9", 76.064, 153.975],
+  ["M9", 76.064, 157.975],
+  ["M9", 76.064, 161.975],
+  ["M9", 76.064, 165.975],
+  ["M9", 69.664, 153.975],
+  ["M9", 69.664, 157.975],
+  ["M9", 69.664, 161.975],
+  ["M9", 69.664, 165.975],
+  ["M9", 178.464, 153.975],
+  ["M9", 178.464, 157.975],
+  ["M9", 178.464, 161.975],
+  ["M9", 178.464, 165.975],
+  ["M9", 172.064, 153.975],
+  ["M9", 172.064, 157.975],
+  ["M9", 172.064, 161.975],
+  ["M9", 172.064, 165.975],
+  ["M9", 280.864, 153.975],
+  ["M9", 280.864, 157.975],
+  ["M9", 280.864, 161.975],
+  ["M9", 280.864, 165.975],
+  ["M9", 274.464, 153.975],
+  ["M9", 274.464, 157.975],
+  ["M9", 274.464, 161.975],
+  ["M9", 274.464, 165.975],
+  ["M9", 268.064, 153.975],
+  ["M9", 268.064, 157.975],
+  ["M9", 268.064, 161.975],
+  ["M9", 268.064, 165.975],
+  ["M9", 376.864, 153.975],
+  ["M9", 376.864, 157.975],
+  ["M9", 376.864, 161.975],
+  ["M9", 376.864, 165.975],
+  ["M9", 370.464, 153.975],
+  ["M9", 370.464, 157.975],
+  ["M9", 370.464, 161.975],
+  ["M9", 370.464, 165.975],
+  ["M9", 31.264, 203.975],
+  ["M9", 31.264, 207.975],
+  ["M9", 31.264, 211.975],
+  ["M9", 31.264, 215.975],
+  ["M9", 24.864, 203.975],
+  ["M9", 24.864, 207.975],
+  ["M9", 24.864, 211.975],
+  ["M9", 24.864, 215.975],
+  ["M9", 18.464, 203.975],
+  ["M9", 18.464, 207.975],
+  ["M9", 18.464, 211.975],
+  ["M9", 18.464, 215.975],
+  ["M9", 127.264, 203.975],
+  ["M9", 127.264, 207.975],
+  ["M9", 127.264, 211.975],
+  ["M9", 127.264, 215.975],
+  ["M9", 120.864, 203.975],
+  ["M9", 120.864, 207.975],
+  ["M9", 120.864, 211.975],
+  ["M9", 120.864, 215.975],
+  ["M9", 229.664, 203.975],
+  ["M9", 229.664, 207.975],
+  ["M9", 229.664, 211.975],
+  ["M9", 229.664, 215.975],
+  ["M9", 223.264, 203.975],
+  ["M9", 223.264, 207.975],
+  ["M9", 223.264, 211.975],
+  ["M9", 223.264, 215.975],
+  ["M9", 216.864, 203.975],
+  ["M9", 216.864, 207.975],
+  ["M9", 216.864, 211.975],
+  ["M9", 216.864, 215.975],
+  ["M9", 325.664, 203.975],
+  ["M9", 325.664, 207.975],
+  ["M9", 325.664, 211.975],
+  ["M9", 325.664, 215.975],
+  ["M9", 319.264, 203.975],
+  ["M9", 319.264, 207.975],
+  ["M9", 319.264, 211.975],
+  ["M9", 319.264, 215.975],
+  ["M9", 428.064, 203.975],
+  ["M9", 428.064, 207.975],
+  ["M9", 428.064, 211.975],
+  ["M9", 428.064, 215.975],
+  ["M9", 421.664, 203.975],
+  ["M9", 421.664, 207.975],
+  ["M9", 421.664, 211.975],
+  ["M9", 421.664, 215.975],
+  ["M9", 76.064, 253.975],
+  ["M9", 76.064, 257.975],
+  ["M9", 76.064, 261.975],
+  ["M9", 76.064, 265.975],
+  ["M9", 69.664, 253.975],
+  ["M9", 69.664, 257.975],
+  ["M9", 69.664, 261.975],
+  ["M9", 69.664, 265.975],
+  ["M9", 178.464, 253.975],
+  ["M9", 178.464, 257.975],
+  ["M9", 178.464, 261.975],
+  ["M9", 178.464, 265.975],
+  ["M9", 172.064, 253.975],
+  ["M9", 172.064, 257.975],
+  ["M9", 172.064, 261.975],
+  ["M9", 172.064, 265.975],
+  ["M9", 280.864, 253.975],
+  ["M9", 280.864, 257.975],
+  ["M9", 280.864, 261.975],
+  ["M9", 280.864, 265.975],
+  ["M9", 274.464, 253.975],
+  ["M9", 274.464, 257.975],
+  ["M9", 274.464, 261.975],
+  ["M9", 274.464, 265.975],
+  ["M9", 268.064, 253.975],
+  ["M9", 268.064, 257.975],
+  ["M9", 268.064, 261.975],
+  ["M9", 268.064, 265.975],
+  ["M9", 376.864, 253.975],
+  ["M9", 376.864, 257.975],
+  ["M9", 376.864, 261.975],
+  ["M9", 376.864, 265.975],
+  ["M9", 370.464, 253.975],
+  ["M9", 370.464, 257.975],
+  ["M9", 370.464, 261.975],
+  ["M9", 370.464, 265.975],
+  ["M9", 31.264, 303.975],
+  ["M9", 31.264, 307.975],
+  ["M9", 31.264, 311.975],
+  ["M9", 31.264, 315.975],
+  ["M9", 24.864, 303.975],
+  ["M9", 24.864, 307.975],
+  ["M9", 24.864, 311.975],
+  ["M9", 24.864, 315.975],
+  ["M9", 18.464, 303.975],
+  ["M9", 18.464, 307.975],
+  ["M9", 18.464, 311.975],
+  ["M9", 18.464, 315.975],
+  ["M9", 127.264, 303.975],
+  ["M9", 127.264, 307.975],
+  ["M9", 127.264, 311.975],
+  ["M9", 127.264, 315.975],
+  ["M9", 120.864, 303.975],
+  ["M9", 120.864, 307.975],
+  ["M9", 120.864, 311.975],
+  ["M9", 120.864, 315.975],
+  ["M9", 229.664, 303.975],
+  ["M9", 229.664, 307.975],
+  ["M9", 229.664, 311.975],
+  ["M9", 229.664, 315.975],
+  ["M9", 223.264, 303.975],
+  ["M9", 223.264, 307.975],
+  ["M9", 223.264, 311.975],
+  ["M9", 223.264, 315.975],
+  ["M9", 216.864, 303.975],
+  ["M9", 216.864, 307.975],
+  ["M9", 216.864, 311.975],
+  ["M9", 216.864, 315.975],
+  ["M9", 325.664, 303.975],
+  ["M9", 325.664, 307.975],
+  ["M9", 325.664, 311.975],
+  ["M9", 325.664, 315.975],
+  ["M9", 319.264, 303.975],
+  ["M9", 319.264, 307.975],
+  ["M9", 319.264, 311.975],
+  ["M9", 319.264, 315.975],
+  ["M9", 428.064, 303.975],
+  ["M9", 428.064, 307.975],
+  ["M9", 428.064, 311.975],
+  ["M9", 428.064, 315.975],
+  ["M9", 421.664, 303.975],
+  ["M9", 421.664, 307.975],
+  ["M9", 421.664, 311.975],
+  ["M9", 421.664, 315.975],
 ]
 sources.VSS = [
-  ["M9", 79.264, 5.190],
-  ["M9", 79.264, 9.190],
-  ["M9", 79.264, 13.190],
-  ["M9", 79.264, 17.190],
-  ["M9", 72.864, 5.190],
-  ["M9", 72.864, 9.190],
-  ["M9", 72.864, 13.190],
-  ["M9", 72.864, 17.190],
-  ["M9", 181.664, 5.190],
-  ["M9", 181.664, 9.190],
-  ["M9", 181.664, 13.190],
-  ["M9", 181.664, 17.190],
-  ["M9", 175.264, 5.190],
-  ["M9", 175.264, 9.190],
-  ["M9", 175.264, 13.190],
-  ["M9", 175.264, 17.190],
-  ["M9", 168.864, 5.190],
-  ["M9", 168.864, 9.190],
-  ["M9", 168.864, 13.190],
-  ["M9", 168.864, 17.190],
-  ["M9", 277.664, 5.190],
-  ["M9", 277.664, 9.190],
-  ["M9", 277.664, 13.190],
-  ["M9", 277.664, 17.190],
-  ["M9", 271.264, 5.190],
-  ["M9", 271.264, 9.190],
-  ["M9", 271.264, 13.190],
-  ["M9", 271.264, 17.190],
-  ["M9", 380.064, 5.190],
-  ["M9", 380.064, 9.190],
-  ["M9", 380.064, 13.190],
-  ["M9", 380.064, 17.190],
-  ["M9", 373.664, 5.190],
-  ["M9", 373.664, 9.190],
-  ["M9", 373.664, 13.190],
-  ["M9", 373.664, 17.190],
-  ["M9", 28.064, 55.190],
-  ["M9", 28.064, 59.190],
-  ["M9", 28.064, 63.190],
-  ["M9", 28.064, 67.190],
-  ["M9", 21.664, 55.190],
-  ["M9", 21.664, 59.190],
-  ["M9", 21.664, 63.190],
-  ["M9", 21.664, 67.190],
-  ["M9", 130.464, 55.190],
-  ["M9", 130.464, 59.190],
-  ["M9", 130.464, 63.190],
-  ["M9", 130.464, 67.190],
-  ["M9", 124.064, 55.190],
-  ["M9", 124.064, 59.190],
-  ["M9", 124.064, 63.190],
-  ["M9", 124.064, 67.190],
-  ["M9", 232.864, 55.190],
-  ["M9", 232.864, 59.190],
-  ["M9", 232.864, 63.190],
-  ["M9", 232.864, 67.190],
-  ["M9", 226.464, 55.190],
-  ["M9", 226.464, 59.190],
-  ["M9", 226.464, 63.190],
-  ["M9", 226.464, 67.190],
-  ["M9", 220.064, 55.190],
-  ["M9", 220.064, 59.190],
-  ["M9", 220.064, 63.190],
-  ["M9", 220.064, 67.190],
-  ["M9", 328.864, 55.190],
-  ["M9", 328.864, 59.190],
-  ["M9", 328.864, 63.190],
-  ["M9", 328.864, 67.190],
-  ["M9", 322.464, 55.190],
-  ["M9", 322.464, 59.190],
-  ["M9", 322.464, 63.190],
-  ["M9", 322.464, 67.190],
-  ["M9", 431.264, 55.190],
-  ["M9", 431.264, 59.190],
-  ["M9", 431.264, 63.190],
-  ["M9", 431.264, 67.190],
-  ["M9", 424.864, 55.190],
-  ["M9", 424.864, 59.190],
-  ["M9", 424.864, 63.190],
-  ["M9", 424.864, 67.190],
-  ["M9", 418.464, 55.190],
-  ["M9", 418.464, 59.190],
-  ["M9", 418.464, 63.190],
-  ["M9", 418.464, 67.190],
-  ["M9", 79.264, 105.190],
-  ["M9", 79.264, 109.190],
-  ["M9", 79.264, 113.190],
-  ["M9", 79.264, 117.190],
-  ["M9", 72.864, 105.190],
-  ["M9", 72.864, 109.190],
-  ["M9", 72.864, 113.190],
-  ["M9", 72.864, 117.190],
-  ["M9", 181.664, 105.190],
-  ["M9", 181.664, 109.190],
-  ["M9", 181.664, 113.190],
-  ["M9", 181.664, 117.190],
-  ["M9", 175.264, 105.190],
-  ["M9", 175.264, 109.190],
-  ["M9", 175.264, 113.190],
-  ["M9", 175.264, 117.190],
-  ["M9", 168.864, 105.190],
-  ["M9", 168.864, 109.190],
-  ["M9", 168.864, 113.190],
-  ["M9", 168.864, 117.190],
-  ["M9", 277.664, 105.190],
-  ["M9", 277.664, 109.190],
-  ["M9", 277.664, 113.190],
-  ["M9", 277.664, 117.190],
-  ["M9", 271.264, 105.190],
-  ["M9", 271.264, 109.190],
-  ["M9", 271.264, 113.190],
-  ["M9", 271.264, 117.190],
-  ["M9", 380.064, 105.190],
-  ["M9", 380.064, 109.190],
-  ["M9", 380.064, 113.190],
-  ["M9", 380.064, 117.190],
-  ["M9", 373.664, 105.190],
-  ["M9", 373.664, 109.190],
-  ["M9", 373.664, 113.190],
-  ["M9", 373.664, 117.190],
-  ["M9", 28.064, 155.190],
-  ["M9", 28.064, 159.190],
-  ["M9", 28.064, 163.190],
-  ["M9", 28.064, 167.190],
-  ["M9", 21.664, 155.190],
-  ["M9", 21.664, 159.190],
-  ["M9", 21.664, 163.190],
-  ["M9", 21.664, 167.190],
-  ["M9", 130.464, 155.190],
-  ["M9", 130.464, 159.190],
-  ["M9", 130.464, 163.190],
-  ["M9", 130.464, 167.190],
-  ["M9", 124.064, 155.190],
-  ["M9", 124.064, 159.190],
-  ["M9", 124.064, 163.190],
-  ["M9", 124.064, 167.190],
-  ["M9", 232.864, 155.190],
-  ["M9", 232.864, 159.190],
-  ["M9", 232.864, 163.190],
-  ["M9", 232.864, 167.190],
-  ["M9", 226.464, 155.190],
-  ["M9", 226.464, 159.190],
-  ["M9", 226.464, 163.190],
-  ["M9", 226.464, 167.190],
-  ["M9", 220.064, 155.190],
-  ["M9", 220.064, 159.190],
-  ["M9", 220.064, 163.190],
-  ["M9", 220.064, 167.190],
-  ["M9", 328.864, 155.190],
-  ["M9", 328.864, 159.190],
-  ["M9", 328.864, 163.190],
-  ["M9", 328.864, 167.190],
-  ["M9", 322.464, 155.190],
-  ["M9", 322.464, 159.190],
-  ["M9", 322.464, 163.190],
-  ["M9", 322.464, 167.190],
-  ["M9", 431.264, 155.190],
-  ["M9", 431.264, 159.190],
-  ["M9", 431.264, 163.190],
-  ["M9", 431.264, 167.190],
-  ["M9", 424.864, 155.190],
-  ["M9", 424.864, 159.190],
-  ["M9", 424.864, 163.190],
-  ["M9", 424.864, 167.190],
-  ["M9", 418.464, 155.190],
-  ["M9", 418.464, 159.190],
-  ["M9", 418.464, 163.190],
-  ["M9", 418.464, 167.190],
-  ["M9", 79.264, 205.190],
-  ["M9", 79.264, 209.190],
-  ["M9", 79.264, 213.190],
-  ["M9", 79.264, 217.190],
-  ["M9", 72.864, 205.190],
-  ["M9", 72.864, 209.190],
-  ["M9", 72.864, 213.190],
-  ["M9", 72.864, 217.190],
-  ["M9", 181.664, 205.190],
-  ["M9", 181.664, 209.190],
-  ["M9", 181.664, 213.190],
-  ["M9", 181.664, 217.190],
-  ["M9", 175.264, 205.190],
-  ["M9", 175.264, 209.190],
-  ["M9", 175.264, 213.190],
-  ["M9", 175.264, 217.190],
-  ["M9", 168.864, 205.190],
-  ["M9", 168.864, 209.190],
-  ["M9", 168.864, 213.190],
-  ["M9", 168.864, 217.190],
-  ["M9", 277.664, 205.190],
-  ["M9", 277.664, 209.190],
-  ["M9", 277.664, 213.190],
-  ["M9", 277.664, 217.190],
-  ["M9", 271.264, 205.190],
-  ["M9", 271.264, 209.190],
-  ["M9", 271.264, 213.190],
-  ["M9", 271.264, 217.190],
-  ["M9", 380.064, 205.190],
-  ["M9", 380.064, 209.190],
-  ["M9", 380.064, 213.190],
-  ["M9", 380.064, 217.190],
-  ["M9", 373.664, 205.190],
-  ["M9", 373.664, 209.190],
-  ["M9", 373.664, 213.190],
-  ["M9", 373.664, 217.190],
-  ["M9", 28.064, 255.190],
-  ["M9", 28.064, 259.190],
-  ["M9", 28.064, 263.190],
-  ["M9", 28.064, 267.190],
-  ["M9", 21.664, 255.190],
-  ["M9", 21.664, 259.190],
-  ["M9", 21.664, 263.190],
-  ["M9", 21.664, 267.190],
-  ["M9", 130.464, 255.190],
-  ["M9", 130.464, 259.190],
-  ["M9", 130.464, 263.190],
-  ["M9", 130.464, 267.190],
-  ["M9", 124.064, 255.190],
-  ["M9", 124.064, 259.190],
-  ["M9", 124.064, 263.190],
-  ["M9", 124.064, 267.190],
-  ["M9", 232.864, 255.190],
-  ["M9", 232.864, 259.190],
-  ["M9", 232.864, 263.190],
-  ["M9", 232.864, 267.190],
-  ["M9", 226.464, 255.190],
-  ["M9", 226.464, 259.190],
-  ["M9", 226.464, 263.190],
-  ["M9", 226.464, 267.190],
-  ["M9", 220.064, 255.190],
-  ["M9", 220.064, 259.190],
-  ["M9", 220.064, 263.190],
-  ["M9", 220.064, 267.190],
-  ["M9", 328.864, 255.190],
-  ["M9", 328.864, 259.190],
-  ["M9", 328.864, 263.190],
-  ["M9", 328.864, 267.190],
-  ["M9", 322.464, 255.190],
-  ["M9", 322.464, 259.190],
-  ["M9", 322.464, 263.190],
-  ["M9", 322.464, 267.190],
-  ["M9", 431.264, 255.190],
-  ["M9", 431.264, 259.190],
-  ["M9", 431.264, 263.190],
-  ["M9", 431.264, 267.190],
-  ["M9", 424.864, 255.190],
-  ["M9", 424.864, 259.190],
-  ["M9", 424.864, 263.190],
-  ["M9", 424.864, 267.190],
-  ["M9", 418.464, 255.190],
-  ["M9", 418.464, 259.190],
-  ["M9", 418.464, 263.190],
-  ["M9", 418.464, 267.190],
-  ["M9", 79.264, 305.190],
-  ["M9", 79.264, 309.190],
-  ["M9", 79.264, 313.190],
-  ["M9", 79.264, 317.190],
-  ["M9", 72.864, 305.190],
-  ["M9", 72.864, 309.190],
-  ["M9", 72.864, 313.190],
-  ["M9", 72.864, 317.190],
-  ["M9", 181.664, 305.190],
-  ["M9", 181.664, 309.190],
-  ["M9", 181.664, 313.190],
-  ["M9", 181.664, 317.190],
-  ["M9", 175.264, 305.190],
-  ["M9", 175.264, 309.190],
-  ["M9", 175.264, 313.190],
-  ["M9", 175.264, 317.190],
-  ["M9", 168.864, 305.190],
-  ["M9", 168.864, 309.190],
-  ["M9", 168.864, 313.190],
-  ["M9", 168.864, 317.190],
-  ["M9", 277.664, 305.190],
-  ["M9", 277.664, 309.190],
-  ["M9", 277.664, 313.190],
-  ["M9", 277.664, 317.190],
-  ["M9", 271.264, 305.190],
-  ["M9", 271.264, 309.190],
-  ["M9", 271.264, 313.190],
-  ["M9", 271.264, 317.190],
-  ["M9", 380.064, 305.190],
-  ["M9", 380.064, 309.190],
-  ["M9", 380.064, 313.190],
-  ["M9", 380.064, 317.190],
-  ["M9", 373.664, 305.190],
-  ["M9", 373.664, 309.190],
-  ["M9", 373.664, 313.190],
-  ["M9", 373.664, 317.190],
+  ["M9", 79.264, 3.975],
+  ["M9", 79.264, 7.975],
+  ["M9", 79.264, 11.975],
+  ["M9", 79.264, 15.975],
+  ["M9", 72.864, 3.975],
+  ["M9", 72.864, 7.975],
+  ["M9", 72.864, 11.975],
+  ["M9", 72.864, 15.975],
+  ["M9", 66.464, 3.975],
+  ["M9", 66.464, 7.975],
+  ["M9", 66.464, 11.975],
+  ["M9", 66.464, 15.975],
+  ["M9", 181.664, 3.975],
+  ["M9", 181.664, 7.975],
+  ["M9", 181.664, 11.975],
+  ["M9", 181.664, 15.975],
+  ["M9", 175.264, 3.975],
+  ["M9", 175.264, 7.975],
+  ["M9", 175.264, 11.975],
+  ["M9", 175.264, 15.975],
+  ["M9", 168.864, 3.975],
+  ["M9", 168.864, 7.975],
+  ["M9", 168.864, 11.975],
+  ["M9", 168.864, 15.975],
+  ["M9", 277.664, 3.975],
+  ["M9", 277.664, 7.975],
+  ["M9", 277.664, 11.975],
+  ["M9", 277.664, 15.975],
+  ["M9", 271.264, 3.975],
+  ["M9", 271.264, 7.975],
+  ["M9", 271.264, 11.975],
+  ["M9", 271.264, 15.975],
+  ["M9", 380.064, 3.975],
+  ["M9", 380.064, 7.975],
+  ["M9", 380.064, 11.975],
+  ["M9", 380.064, 15.975],
+  ["M9", 373.664, 3.975],
+  ["M9", 373.664, 7.975],
+  ["M9", 373.664, 11.975],
+  ["M9", 373.664, 15.975],
+  ["M9", 367.264, 3.975],
+  ["M9", 367.264, 7.975],
+  ["M9", 367.264, 11.975],
+  ["M9", 367.264, 15.975],
+  ["M9", 28.064, 53.975],
+  ["M9", 28.064, 57.975],
+  ["M9", 28.064, 61.975],
+  ["M9", 28.064, 65.975],
+  ["M9", 21.664, 53.975],
+  ["M9", 21.664, 57.975],
+  ["M9", 21.664, 61.975],
+  ["M9", 21.664, 65.975],
+  ["M9", 130.464, 53.975],
+  ["M9", 130.464, 57.975],
+  ["M9", 130.464, 61.975],
+  ["M9", 130.464, 65.975],
+  ["M9", 124.064, 53.975],
+  ["M9", 124.064, 57.975],
+  ["M9", 124.064, 61.975],
+  ["M9", 124.064, 65.975],
+  ["M9", 117.664, 53.975],
+  ["M9", 117.664, 57.975],
+  ["M9", 117.664, 61.975],
+  ["M9", 117.664, 65.975],
+  ["M9", 226.464, 53.975],
+  ["M9", 226.464, 57.975],
+  ["M9", 226.464, 61.975],
+  ["M9", 226.464, 65.975],
+  ["M9", 220.064, 53.975],
+  ["M9", 220.064, 57.975],
+  ["M9", 220.064, 61.975],
+  ["M9", 220.064, 65.975],
+  ["M9", 328.864, 53.975],
+  ["M9", 328.864, 57.975],
+  ["M9", 328.864, 61.975],
+  ["M9", 328.864, 65.975],
+  ["M9", 322.464, 53.975],
+  ["M9", 322.464, 57.975],
+  ["M9", 322.464, 61.975],
+  ["M9", 322.464, 65.975],
+  ["M9", 316.064, 53.975],
+  ["M9", 316.064, 57.975],
+  ["M9", 316.064, 61.975],
+  ["M9", 316.064, 65.975],
+  ["M9", 431.264, 53.975],
+  ["M9", 431.264, 57.975],
+  ["M9", 431.264, 61.975],
+  ["M9", 431.264, 65.975],
+  ["M9", 424.864, 53.975],
+  ["M9", 424.864, 57.975],
+  ["M9", 424.864, 61.975],
+  ["M9", 424.864, 65.975],
+  ["M9", 418.464, 53.975],
+  ["M9", 418.464, 57.975],
+  ["M9", 418.464, 61.975],
+  ["M9", 418.464, 65.975],
+  ["M9", 79.264, 103.975],
+  ["M9", 79.264, 107.975],
+  ["M9", 79.264, 111.975],
+  ["M9", 79.264, 115.975],
+  ["M9", 72.864, 103.975],
+  ["M9", 72.864, 107.975],
+  ["M9", 72.864, 111.975],
+  ["M9", 72.864, 115.975],
+  ["M9", 66.464, 103.975],
+  ["M9", 66.464, 107.975],
+  ["M9", 66.464, 111.975],
+  ["M9", 66.464, 115.975],
+  ["M9", 181.664, 103.975],
+  ["M9", 181.664, 107.975],
+  ["M9", 181.664, 111.975],
+  ["M9", 181.664, 115.975],
+  ["M9", 175.264, 103.975],
+  ["M9", 175.264, 107.975],
+  ["M9", 175.264, 111.975],
+  ["M9", 175.264, 115.975],
+  ["M9", 168.864, 103.975],
+  ["M9", 168.864, 107.975],
+  ["M9", 168.864, 111.975],
+  ["M9", 168.864, 115.975],
+  ["M9", 277.664, 103.975],
+  ["M9", 277.664, 107.975],
+  ["M9", 277.664, 111.975],
+  ["M9", 277.664, 115.975],
+  ["M9", 271.264, 103.975],
+  ["M9", 271.264, 107.975],
+  ["M9", 271.264, 111.975],
+  ["M9", 271.264, 115.975],
+  ["M9", 380.064, 103.975],
+  ["M9", 380.064, 107.975],
+  ["M9", 380.064, 111.975],
+  ["M9", 380.064, 115.975],
+  ["M9", 373.664, 103.975],
+  ["M9", 373.664, 107.975],
+  ["M9", 373.664, 111.975],
+  ["M9", 373.664, 115.975],
+  ["M9", 367.264, 103.975],
+  ["M9", 367.264, 107.975],
+  ["M9", 367.264, 111.975],
+  ["M9", 367.264, 115.975],
+  ["M9", 28.064, 153.975],
+  ["M9", 28.064, 157.975],
+  ["M9", 28.064, 161.975],
+  ["M9", 28.064, 165.975],
+  ["M9", 21.664, 153.975],
+  ["M9", 21.664, 157.975],
+  ["M9", 21.664, 161.975],
+  ["M9", 21.664, 165.975],
+  ["M9", 130.464, 153.975],
+  ["M9", 130.464, 157.975],
+  ["M9", 130.464, 161.975],
+  ["M9", 130.464, 165.975],
+  ["M9", 124.064, 153.975],
+  ["M9", 124.064, 157.975],
+  ["M9", 124.064, 161.975],
+  ["M9", 124.064, 165.975],
+  ["M9", 117.664, 153.975],
+  ["M9", 117.664, 157.975],
+  ["M9", 117.664, 161.975],
+  ["M9", 117.664, 165.975],
+  ["M9", 226.464, 153.975],
+  ["M9", 226.464, 157.975],
+  ["M9", 226.464, 161.975],
+  ["M9", 226.464, 165.975],
+  ["M9", 220.064, 153.975],
+  ["M9", 220.064, 157.975],
+  ["M9", 220.064, 161.975],
+  ["M9", 220.064, 165.975],
+  ["M9", 328.864, 153.975],
+  ["M9", 328.864, 157.975],
+  ["M9", 328.864, 161.975],
+  ["M9", 328.864, 165.975],
+  ["M9", 322.464, 153.975],
+  ["M9", 322.464, 157.975],
+  ["M9", 322.464, 161.975],
+  ["M9", 322.464, 165.975],
+  ["M9", 316.064, 153.975],
+  ["M9", 316.064, 157.975],
+  ["M9", 316.064, 161.975],
+  ["M9", 316.064, 165.975],
+  ["M9", 431.264, 153.975],
+  ["M9", 431.264, 157.975],
+  ["M9", 431.264, 161.975],
+  ["M9", 431.264, 165.975],
+  ["M9", 424.864, 153.975],
+  ["M9", 424.864, 157.975],
+  ["M9", 424.864, 161.975],
+  ["M9", 424.864, 165.975],
+  ["M9", 418.464, 153.975],
+  ["M9", 418.464, 157.975],
+  ["M9", 418.464, 161.975],
+  ["M9", 418.464, 165.975],
+  ["M9", 79.264, 203.975],
+  ["M9", 79.264, 207.975],
+  ["M9", 79.264, 211.975],
+  ["M9", 79.264, 215.975],
+  ["M9", 72.864, 203.975],
+  ["M9", 72.864, 207.975],
+  ["M9", 72.864, 211.975],
+  ["M9", 72.864, 215.975],
+  ["M9", 66.464, 203.975],
+  ["M9", 66.464, 207.975],
+  ["M9", 66.464, 211.975],
+  ["M9", 66.464, 215.975],
+  ["M9", 181.664, 203.975],
+  ["M9", 181.664, 207.975],
+  ["M9", 181.664, 211.975],
+  ["M9", 181.664, 215.975],
+  ["M9", 175.264, 203.975],
+  ["M9", 175.264, 207.975],
+  ["M9", 175.264, 211.975],
+  ["M9", 175.264, 215.975],
+  ["M9", 168.864, 203.975],
+  ["M9", 168.864, 207.975],
+  ["M9", 168.864, 211.975],
+  ["M9", 168.864, 215.975],
+  ["M9", 277.664, 203.975],
+  ["M9", 277.664, 207.975],
+  ["M9", 277.664, 211.975],
+  ["M9", 277.664, 215.975],
+  ["M9", 271.264, 203.975],
+  ["M9", 271.264, 207.975],
+  ["M9", 271.264, 211.975],
+  ["M9", 271.264, 215.975],
+  ["M9", 380.064, 203.975],
+  ["M9", 380.064, 207.975],
+  ["M9", 380.064, 211.975],
+  ["M9", 380.064, 215.975],
+  ["M9", 373.664, 203.975],
+  ["M9", 373.664, 207.975],
+  ["M9", 373.664, 211.975],
+  ["M9", 373.664, 215.975],
+  ["M9", 367.264, 203.975],
+  ["M9", 367.264, 207.975],
+  ["M9", 367.264, 211.975],
+  ["M9", 367.264, 215.975],
+  ["M9", 28.064, 253.975],
+  ["M9", 28.064, 257.975],
+  ["M9", 28.064, 261.975],
+  ["M9", 28.064, 265.975],
+  ["M9", 21.664, 253.975],
+  ["M9", 21.664, 257.975],
+  ["M9", 21.664, 261.975],
+  ["M9", 21.664, 265.975],
+  ["M9", 130.464, 253.975],
+  ["M9", 130.464, 257.975],
+  ["M9", 130.464, 261.975],
+  ["M9", 130.464, 265.975],
+  ["M9", 124.064, 253.975],
+  ["M9", 124.064, 257.975],
+  ["M9", 124.064, 261.975],
+  ["M9", 124.064, 265.975],
+  ["M9", 117.664, 253.975],
+  ["M9", 117.664, 257.975],
+  ["M9", 117.664, 261.975],
+  ["M9", 117.664, 265.975],
+  ["M9", 226.464, 253.975],
+  ["M9", 226.464, 257.975],
+  ["M9", 226.464, 261.975],
+  ["M9", 226.464, 265.975],
+  ["M9", 220.064, 253.975],
+  ["M9", 220.064, 257.975],
+  ["M9", 220.064, 261.975],
+  ["M9", 220.064, 265.975],
+  ["M9", 328.864, 253.975],
+  ["M9", 328.864, 257.975],
+  ["M9", 328.864, 261.975],
+  ["M9", 328.864, 265.975],
+  ["M9", 322.464, 253.975],
+  ["M9", 322.464, 257.975],
+  ["M9", 322.464, 261.975],
+  ["M9", 322.464, 265.975],
+  ["M9", 316.064, 253.975],
+  ["M9", 316.064, 257.975],
+  ["M9", 316.064, 261.975],
+  ["M9", 316.064, 265.975],
+  ["M9", 431.264, 253.975],
+  ["M9", 431.264, 257.975],
+  ["M9", 431.264, 261.975],
+  ["M9", 431.264, 265.975],
+  ["M9", 424.864, 253.975],
+  ["M9", 424.864, 257.975],
+  ["M9", 424.864, 261.975],
+  ["M9", 424.864, 265.975],
+  ["M9", 418.464, 253.975],
+  ["M9", 418.464, 257.975],
+  ["M9", 418.464, 261.975],
+  ["M9", 418.464, 265.975],
+  ["M9", 79.264, 303.975],
+  ["M9", 79.264, 307.975],
+  ["M9", 79.264, 311.975],
+  ["M9", 79.264, 315.975],
+  ["M9", 72.864, 303.975],
+  ["M9", 72.864, 307.975],
+  ["M9", 72.864, 311.975],
+  ["M9", 72.864, 315.975],
+  ["M9", 66.464, 303.975],
+  ["M9", 66.464, 307.975],
+  ["M9", 66.464, 311.975],
+  ["M9", 66.464, 315.975],
+  ["M9", 181.664, 303.975],
+  ["M9", 181.664, 307.975],
+  ["M9", 181.664, 311.975],
+  ["M9", 181.664, 315.975],
+  ["M9", 175.264, 303.975],
+  ["M9", 175.264, 307.975],
+  ["M9", 175.264, 311.975],
+  ["M9", 175.264, 315.975],
+  ["M9", 168.864, 303.975],
+  ["M9", 168.864, 307.975],
+  ["M9", 168.864, 311.975],
+  ["M9", 168.864, 315.975],
+  ["M9", 277.664, 303.975],
+  ["M9", 277.664, 307.975],
+  ["M9", 277.664, 311.975],
+  ["M9", 277.664, 315.975],
+  ["M9", 271.264, 303.975],
+  ["M9", 271.264, 307.975],
+  ["M9", 271.264, 311.975],
+  ["M9", 271.264, 315.975],
+  ["M9", 380.064, 303.975],
+  ["M9", 380.064, 307.975],
+  ["M9", 380.064, 311.975],
+  ["M9", 380.064, 315.975],
+  ["M9", 373.664, 303.975],
+  ["M9", 373.664, 307.975],
+  ["M9", 373.664, 311.975],
+  ["M9", 373.664, 315.975],
+  ["M9", 367.264, 303.975],
+  ["M9", 367.264, 307.975],
+  ["M9", 367.264, 311.975],
+  ["M9", 367.264, 315.975],
 ]
