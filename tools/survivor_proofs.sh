@@ -54,7 +54,7 @@ done
     echo "$engine"
     echo
     echo "[script]"
-    echo "read_slang --no-implicit-memories --top snoop_slice $(echo $sources | sed 's#rtl/##g')"
+    echo "read_slang --no-implicit-memories --no-synthesis-define --top snoop_slice $(echo $sources | sed 's#rtl/##g')"
     echo "prep -top snoop_slice"
     echo "flatten"
     # Only the assertion's cone and the rules stay
