@@ -72,9 +72,7 @@ export TOP_FLOW_SDC           = $(SDC_FILE)
 export PRE_CTS_TCL            = $(TOP_SCRIPTS)/top_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_SCRIPTS)/top_cts_repair.tcl
-# Flat across the hierarchy the top's ports count from the mean over every register of the block,
-# which came 15 ps ahead of the top's own registers at FF, so hold is repaired with that margin
-export HOLD_SLACK_MARGIN     ?= 20
+export HOLD_SLACK_MARGIN     ?= 5
 
 # Routing
 export POST_GLOBAL_ROUTE_TCL  = $(TOP_SCRIPTS)/top_global_route.tcl
