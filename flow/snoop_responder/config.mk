@@ -76,6 +76,7 @@ export HOLD_SLACK_MARGIN     ?= 5
 
 # Routing
 export POST_GLOBAL_ROUTE_TCL  = $(TOP_SCRIPTS)/top_global_route.tcl
+export TOP_PORT_BUFFER        = BUFx4_ASAP7_75t_R
 export POST_DETAIL_ROUTE_TCL  = $(TOP_SCRIPTS)/top_route_report.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 3
 
