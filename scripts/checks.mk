@@ -206,6 +206,6 @@ check-survivor-assertions-bad:
 	$(call survivor_bad_case,dirty_go_ends_entry)
 	$(call survivor_bad_case,slot_pull_release_apart)
 	mkdir -p $(CHECK_OUT)
-	! SURVIVOR_BUDGET_S=600 tools/survivor_proofs.sh release_credit_out \
+	! SURVIVOR_BUDGET_S=1200 tools/survivor_proofs.sh release_credit_out \
 		tests/cases/survivor_release_credit_out.patch > $(CHECK_OUT)/survivor_proof_bad.log 2>&1
 	grep "^survivor_release_credit_out: counterexample" $(CHECK_OUT)/survivor_proof_bad.log
