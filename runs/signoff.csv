@@ -10,6 +10,7 @@ snoop_responder,bench_idle_data_rate_pct,0
 snoop_responder,bench_idle_end_ns,2068
 snoop_responder,bench_idle_snoop_rate_pct,0
 snoop_responder,bench_idle_start_ns,568
+snoop_responder,bench_last_beat_data_cycles,9
 snoop_responder,bench_quarter_data_rate_pct,25
 snoop_responder,bench_quarter_end_ns,2615
 snoop_responder,bench_quarter_snoop_rate_pct,25
@@ -20,18 +21,19 @@ snoop_responder,bench_wake_data_latency_cycles,9
 snoop_responder,bench_wake_rsp_latency_cycles,6
 snoop_responder,bench_workload_end_ns,2715
 snoop_responder,bench_workload_start_ns,315
-snoop_responder,cell_area_um2,3721.52
-snoop_responder,core_area_um2,144007
-snoop_responder,die_area_um2,145535
+snoop_responder,cell_area_um2,3999.67
+snoop_responder,cell_power_mw,14.5978
+snoop_responder,core_area_um2,141816
+snoop_responder,die_area_um2,143332
 snoop_responder,excepted_endpoints,0
 snoop_responder,exceptions,9
-snoop_responder,hold_slack_ns,0.012603
+snoop_responder,hold_slack_ns,0.013308
 snoop_responder,period_ns,1
-snoop_responder,power_mw,145.596
-snoop_responder,setup_slack_ns,0.035723
-snoop_responder,synth_cells,13712
-snoop_responder,timed_endpoints,45660
-snoop_responder,wire_length_um,866136
+snoop_responder,power_mw,132.371
+snoop_responder,setup_slack_ns,0.01785
+snoop_responder,synth_cells,14792
+snoop_responder,timed_endpoints,45744
+snoop_responder,wire_length_um,873575
 snoop_responder_eco,bench_burst_data_rate_pct,100
 snoop_responder_eco,bench_burst_end_ns,415
 snoop_responder_eco,bench_burst_snoop_rate_pct,100
@@ -77,6 +79,7 @@ snoop_slice,bench_idle_data_rate_pct,0
 snoop_slice,bench_idle_end_ns,2068
 snoop_slice,bench_idle_snoop_rate_pct,0
 snoop_slice,bench_idle_start_ns,568
+snoop_slice,bench_last_beat_data_cycles,9
 snoop_slice,bench_quarter_data_rate_pct,25
 snoop_slice,bench_quarter_end_ns,2615
 snoop_slice,bench_quarter_snoop_rate_pct,25
@@ -87,18 +90,19 @@ snoop_slice,bench_wake_data_latency_cycles,9
 snoop_slice,bench_wake_rsp_latency_cycles,6
 snoop_slice,bench_workload_end_ns,2715
 snoop_slice,bench_workload_start_ns,315
-snoop_slice,cell_area_um2,5400.81
-snoop_slice,core_area_um2,12011.9
-snoop_slice,die_area_um2,12493.7
+snoop_slice,cell_area_um2,5177.01
+snoop_slice,cell_power_mw,3.8555
+snoop_slice,core_area_um2,11729.4
+snoop_slice,die_area_um2,12205.6
 snoop_slice,excepted_endpoints,0
 snoop_slice,exceptions,9
-snoop_slice,hold_slack_ns,0.005556
+snoop_slice,hold_slack_ns,0.013538
 snoop_slice,period_ns,1
-snoop_slice,power_mw,16.2682
-snoop_slice,setup_slack_ns,0.057451
-snoop_slice,synth_cells,25172
-snoop_slice,timed_endpoints,53105
-snoop_slice,wire_length_um,217530
+snoop_slice,power_mw,14.7217
+snoop_slice,setup_slack_ns,0.050447
+snoop_slice,synth_cells,24532
+snoop_slice,timed_endpoints,50294
+snoop_slice,wire_length_um,249741
 snoop_slice_eco,bench_burst_data_rate_pct,100
 snoop_slice_eco,bench_burst_end_ns,415
 snoop_slice_eco,bench_burst_snoop_rate_pct,100
