@@ -424,3 +424,105 @@ the make targets named.
      - the latency figures of ``+test=latency`` and ``+test=wake``
      - 6 and 9 cycles in both ECO runs (``bench_rsp_latency_cycles``,
        ``bench_data_latency_cycles``, ``bench_last_beat_data_cycles``)
+
+Review of the power recovery
+----------------------------
+
+The plan's section on the power recovery for release 2.0 (Snoop responder design plan, section
+Power recovery for release 2.0) was given, with the requirements and the rest of the plan, to one
+reviewer who had no part in it. Five findings were shown, and three smaller points were folded
+into them. The section was rewritten with each fix. The results come from the layouts of release
+2.0 and the runs named in the last column; the README gives the commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 28 25 22 12
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+     - result
+   * - R22
+     - high
+     - A minimum input delay derived at FF (data about 110 ps after the slice pin) also governs
+       hold at SS, where the same tree clocks the ingress registers about 200 ps after the pin.
+       With OCV and 8 ps of uncertainty every input buffered today would fail by about 100 ps at
+       SS, and repair would put the buffers back out of the slice's 350 ps. A proof by flat
+       timing at FF alone would not show it, and the scan inputs come from top ports, not
+       registers.
+     - The launch is measured at both corners against the mean register arrival of the slice
+       copy, which scales with the corner, and the smaller figure less a margin is kept: 30 ps
+       for every input that a top register launches. The slice's own derates and its 8 ps hold
+       uncertainty are applied once, in the slice's check. ``scan_in[*]``, ``scan_en`` and
+       ``test_mode`` keep a minimum of zero, and so does ``clk_en``, whose check is at the root
+       gate.
+     - ``make boundary-launch`` (the figures at SS and FF); the slice's hold report by input port
+       at SS and FF after the tree and before repair (``4_cts_tree_boundary_hold.txt``); flat
+       timing hold at SS and FF in every mode, shift included (``make flat-timing``)
+     - on release 1.2.1's layouts the earliest launch came 48.1 ps after the early register mean at
+       FF and 112.1 ps at SS; with 30 ps the slice's hold buffers fell from 1,601 to 653 on the
+       same netlist, 433 of them at inputs; flat timing meets hold on every path into the slices
+       at SS and FF in every mode, and misses it by 2.4 ps at FF on one top port path
+       (``scan_in[155]`` to a top chain's first flop), which is open
+   * - R23
+     - medium
+     - Per-entry flag gates opened by the entry's messages stay closed when a flag changes with
+       no message: a beat's SRAM write, a pull's last beat on a data-merge grant, a release
+       deferred until the last forward has read the SRAM. After a GO_WritePull the slot is never
+       released, after 32 pulls the slice has no free slot, a held snoop waits for good and the
+       snoop queue fills.
+     - Each entry's gate enable is the OR of the load enables that its bits had, the SRAM-write,
+       pull and release terms and the reset force included. A flag whose next state can change
+       on an edge with no term of its own (a queue entry's ready, which follows its slot's
+       written flags) takes its own change as its term.
+     - ``make bench-pull-port`` (every DirtyEvict pulled while snoop reads hold the write-back
+       SRAM port) and ``make bench-pull-port-bad``; ``make equiv-release-slice``, register by
+       register against release 1.2's RTL, and ``make equiv-release-slice-bad``
+     - ``pull_port_tb`` passes (52 pulls a slice, allocation going on after the 32nd) and fails on
+       the copy whose slot flags' enable lacks the SRAM-write terms (a snoop line stuck from cycle
+       93); the release proof passes and ends in a difference at ``slot_written0`` and
+       ``slot_written1`` of all 16 slots on that copy
+   * - R24
+     - medium
+     - Fields copied without logic between groups (a snoop's UQID and opcode from the ingress
+       register through the match and egress registers) sit under gates with about 100 ps of
+       separate tree each at FF. OCV, uncertainty and the skew between separately built subtrees
+       come to about a flop's clock-to-output, so every such bit would need a hold buffer, which
+       the trial's figures left out.
+     - Such groups share a buffer low in the tree or keep leaf gates. In the built slice every
+       gate of up to 32 flops drives its flops straight, below leaf buffers of the one tree, so
+       neighbouring groups share the tree down to the leaf, and no group needed a leaf gate.
+     - hold at FF after the tree, with the hold buffers counted by launching and capturing group
+       (``make hold-groups``)
+     - no hold buffer on a functional path between two gate groups (20 on scan links between
+       groups, 5 within one), against 13 functional ones in release 1.2.1
+   * - R25
+     - medium
+     - The slice trial is already at 37.6% of its full load at quarter load, and the beat-bus
+       change saves four times as much at full load as at quarter load, so the 37% aim can't be
+       reached with the listed changes (the block comes to about 37.7%).
+     - The aim is 38% for the block, two points under the 40% limit, with each change's full-
+       and quarter-load saving tabulated by level. A change that would take the block over 38%
+       is kept only with a matching cut at quarter load.
+     - the power runs of the three workloads on the release 2.0 layouts (``make check-power``,
+       ``make power-groups``), with ratios by level and for the block, and the table of savings
+       by change (Snoop responder power report)
+     - 37.0% for the block at quarter load (35.9% a slice, 39.2% the top's own cells), 6.2% at
+       idle; the slices' gates saved 39.7% as much at quarter load as at full load, the beat bus
+       25%, and the power report tabulates every change
+   * - R26
+     - medium
+     - The block's power figure (146.5 mW) counts each SRAM twice, by its Liberty power and by
+       the 5.2 mW a slice that the limits give for IR, so a target on the top's whole figure
+       (139 mW) left the top's own cells about 0.5 mW of the asked reduction. A slice target of
+       4.6 mW sat above the trial's 4.25 mW before the flags were even gated.
+     - Targets are set on standard cells at each level (``power_mw - macro_power_mw``): at most
+       4.4 mW in a slice and 14.5 mW in the top's own cells.
+     - sign-off's ``goals`` at both levels; ``make power-reconcile``, which adds sign-off's
+       figure up from standard cells, SRAM Liberty power and the IR figures
+     - the slice's 3.855 mW meets its goal in sign-off; the top's own cells draw 14.598 mW and miss
+       theirs by 0.10 mW, which stands in the pending list; the parts add up to sign-off's
+       figures (14.722 = 3.855 + 5.666 + 5.200 mW for the slice, 132.371 = 14.598 + 8 x 14.722
+       for the top)

@@ -7,30 +7,19 @@ memory of its own. The chip places the block once for each x16 CXL port, between
 layer on its west side and the accelerator's cache controller on its east side. Ports, messages
 and registers are specified in the Snoop responder interface, which these notes do not repeat.
 
-The delivered layout is release 1.2: the slice after the functional ECO for a snoop in its line's
-last write-back beat's cycle, placed eight times in release 1.1's top. The ECO changed the slice's
-logic and its cells alone. Its ports, pins, pin order, outline, placement of every other cell and
-clock tree are release 1.1's, as sign-off's frozen check of the ECO holds, so everything these
-notes say about the outline, the pins, the clocks, the power grid and the scan chains is unchanged.
-The top's own layout is release 1.1's, as sign-off's frozen check of the top holds against release
-1.1's routed top database, with the ECO slice's GDS merged in. ``make signoff`` builds release 1.1, runs the ECO, and writes
-the hand-off views from the ECO layouts (``make eco-handoff-views``), the top's Liberty views
-reading the ECO slice's. The figures below were measured on release 1.1 unless they say otherwise.
-They hold for release 1.2 except where they come from the slice's timing views or its cells, which
-the ECO replaced.
-
-The figures of release 1.1 were built by ``make signoff`` in a clean checkout of commit b4adc1b,
-and its ``make views`` wrote the views on 2026-12-21 at 00:14 to 00:15 UTC from the slice's final
-database of 23:31 and the top's of 23:34 (20 December). The slice's layout is that of release
-1.0, down to the same DEF. The top was laid out again with its scan chains stitched by clock gate
-after the clock tree, as the slice's already were. Every rebuilt layout needs a new ``make views``,
+The delivered layout is release 2.0, built from the sources alone: the slice by ``make signoff``
+in a clean checkout of commit e9d5591 and the top in the same build at commit 8ba3914, whose
+``make views`` wrote the views listed below on 21 December at 20:32 UTC.
+Release 2.0 changes the slice's outline and cells, the top's outline and both clock trees, so
+every figure here was measured on release 2.0's layouts unless it says otherwise, and views of
+earlier releases must not be mixed with these. Every rebuilt layout needs a new ``make views``,
 and its ``MANIFEST.txt`` names the database and the time.
 
 Outline and pins
 ----------------
 
-The block is 451.44 um wide and 322.38 um high. The slices stand in two rows of four, and the
-spine between the rows runs east to west at mid-height (y = 136.62 to 185.76 um, 49.14 um). The
+The block is 447.984 um wide and 319.950 um high. The slices stand in two rows of four, and the
+spine between the rows runs east to west at mid-height (y = 135.00 to 184.95 um, 49.95 um). The
 link and cache controller pins sit in that band, so their wires reach the spine without crossing
 a slice. The table is read from the block's LEF abstract. Positions are along the edge, from the
 west end of the north and south edges and from the bottom of the west and east edges.
@@ -38,18 +27,17 @@ west end of the north and south edges and from the bottom of the west and east e
 ==================================================== ====== ========== ===========================
 ports                                                edge   layers     position (um)
 ==================================================== ====== ========== ===========================
-``h2d_req_*``, ``h2d_rsp_*``, ``d2h_rsp_*``,         west   M4, M6     136.7 to 185.7
+``h2d_req_*``, ``h2d_rsp_*``, ``d2h_rsp_*``,         west   M4, M6     135.1 to 184.8
 ``d2h_data_*``
-``clk``, ``rst_n``, ``axi_phase``                    west   M6, M4, M4 161.3, 170.2, 185.1
-``cc_req_*``, ``cc_wb_*``, ``cc_rel_*``              east   M4, M6     146.6 to 185.7
-``s_axi_*``, with ``s_axi_aresetn``                  north  M5, M7     210.8 to 263.7
-``s_axi_wdata[31:9]``, ``s_axi_wstrb[3:2]``          north  M5, M7     0.8 to 1.5 and 448.4 to
-                                                                       450.6
-``scan_in``, ``scan_out`` of slices 1, 3, 5 and 7    north  M5, M7     55.8 to 393.7
-``scan_in``, ``scan_out`` of slices 0, 2, 4 and 6    south  M5, M7     55.8 to 445.9
+``clk``, ``rst_n``, ``axi_phase``                    west   M4, M6, M4 160.9, 155.0, 184.9
+``cc_req_*``, ``cc_wb_*``, ``cc_rel_*``              east   M4, M6     146.2 to 184.9
+``s_axi_*``, with ``s_axi_aresetn``                  north  M5, M7     185.5 to 279.9
+``s_axi_wdata[31:9]``, ``s_axi_wstrb[3:2]``          north  M5, M7     from 0.8, and up to 447.2
+``scan_in``, ``scan_out`` of slices 1, 3, 5 and 7    north  M5, M7     within 55.4 to 438.9
+``scan_in``, ``scan_out`` of slices 0, 2, 4 and 6    south  M5, M7     within 55.4 to 438.9
 and bits 144 to 155
-``test_mode``, ``scan_en``                           south  M5         227.5, 228.2
-``mbist_mode``, ``mbist_start``, ``mbist_done``,     south  M5, M7     260.0 to 262.1
+``test_mode``, ``scan_en``                           south  M7, M5     221.6, 224.5
+``mbist_mode``, ``mbist_start``, ``mbist_done``,     south  M7         254.9 to 256.9
 ``mbist_fail``
 ``VDD``, ``VSS``                                     whole  M7, M8, M9 straps over the whole block
 ==================================================== ====== ========== ===========================
@@ -82,9 +70,9 @@ block's insertion delay, so the chip balances its own launching and capturing fl
 ====== ===================== =====================
 corner insertion, min (ps)   insertion, max (ps)
 ====== ===================== =====================
-SS     328.8                 408.7
-TT     251.7                 313.4
-FF     208.5                 261.0
+SS     339.3                 413.5
+TT     260.5                 323.5
+FF     217.4                 277.8
 ====== ===================== =====================
 
 These are the views' clock tree arcs at the smallest clock slew. In scan shift the same port
@@ -225,7 +213,7 @@ and M9, with M7 vias down to the slices' M6 straps. In the LEF both nets are pin
 M9, and on M9 they are full-height straps 1.6 um wide, VDD and VSS alternating every 3.2 um.
 
 Supply comes through bumps on M9 at a 50 um pitch over the whole block. The layout flow sets out
-63 bump sites, 9 columns by 7 rows, the first at (25.720, 11.190) um from the block's lower left
+63 bump sites, 9 columns by 7 rows, the first at (23.992, 9.975) um from the block's lower left
 corner. A site is VDD where its row and column add up to an even number, which gives 32 VDD and
 31 VSS in a checkerboard, and each bump feeds its own net's M9 straps under a 16 um pad. The
 chip's bump grid must land on these sites.
@@ -239,20 +227,17 @@ slice over its own M6 pin shapes:
 =================================== ============================== ==============================
 analysis                            result                         source
 =================================== ============================== ==============================
-full-load power                     145.6 mW, 15.4 mW of it in     sign-off ``power``, whole runs
-                                    the top's own cells and        of the slice (23:35 to 23:48)
-                                    16.3 mW in each slice          and the top (23:48 to 00:14)
-static drop at full-load power,     0.96% (VDD), 0.87% (VSS)       sign-off ``ir``, whole run of
+full-load power                     132.4 mW, 14.6 mW of it in     sign-off ``power``, whole runs
+                                    the top's own cells and        of the slice (19:43 to 19:55)
+                                    14.7 mW in each slice          and the top (20:32 to 21:05)
+static drop at full-load power,     0.86% (VDD), 0.80% (VSS)       sign-off ``ir``, whole run of
 top fed at the 63 bumps                                            the top
-static drop at full-load power,     0.33% (VDD), 0.29% (VSS)       sign-off ``ir``, whole run of
-slice fed on its M6 pins                                           the slice
-static drop at the 63 bump sites,   0.48% (VDD), 0.48% (VSS)       the layout flow's drop
-96.7 mW (the top's cells at 16.7                                   analysis of the top, 23:35
-mW, each slice at 10 mW)
+static drop at full-load power,     0.38% (VDD), 0.31% (VSS)       sign-off ``ir``, release run
+slice fed on its M6 pins                                           of the slice
 =================================== ============================== ==============================
 
-The top's worst drop lies over a slice (``g_column[3].g_slice[0]`` for VDD). The two levels' drops
-add up to 1.29%, against the 2.4% allowed at full load.
+The top's worst drop lies over a slice (``g_column[0].g_slice[0]`` for VDD). The two levels' drops
+add up to 1.23%, against the 2.4% allowed at full load.
 
 Idle slices stop their own clocks, so the block's current can change by the slices' share within
 a few cycles when traffic starts or stops.
@@ -274,9 +259,9 @@ Scan and MBIST
 
 For scan, set ``test_mode`` to 1, which opens every clock gate, and ``scan_en`` to 1 for shift,
 with ``clk`` at 100 MHz. ``axi_phase`` has no effect then. The block has 156 chains, 144 in the
-slices (18 a slice) and 12 in the top. The project's scan check on the release 1.1 layouts
-(``make -j 4 checks``, 00:50 on 21 December) counted 437 to 438 flops in each slice chain and 448
-in each of the top's, against a limit of 550, and shifted a pattern through all 156.
+slices (18 a slice) and 12 in the top. The project's scan check on the release 2.0 layouts
+(``make checks``, 20:32 to 20:53 on 21 December) counted 437 to 438 flops in each slice chain and
+448 to 449 in each of the top's, against a limit of 550, and shifted a pattern through all 156.
 Port bit ``scan_in[18s + i]`` feeds chain i of slice s, and ``scan_out[18s + i]`` ends it, and
 bits 144 to 155 are the top's own chains. Slice s stands in column s / 2 (rounded down) from the
 west, in the lower row for even s and the upper row for odd s. The chains are stitched in the
@@ -362,26 +347,26 @@ the same checks on a hand-made case and passes only if both reject it. The run a
 ========================================= ======== ======== ======== ==========================
 arc of the top's views, no load (ps)      SS       TT       FF       note
 ========================================= ======== ======== ======== ==========================
-``clk`` to ``d2h_rsp_valid``              769.0    555.2    435.6
-``clk`` to ``cc_rel_valid``               574.8    415.5    325.0
-``clk`` to ``s_axi_rdata[0]``             644.2    463.4    361.2
-``clk`` to ``d2h_data_data[222]``         794.4    567.6    438.2    the latest output at SS
-setup of ``h2d_req_valid``                55.3     33.7     28.1
-hold of ``h2d_req_valid``                 222.7    182.9    162.7
-setup of ``cc_wb_data[0]``                -169.7   -148.6   -130.7
-hold of ``cc_wb_data[0]``                 268.5    220.2    191.1
-setup of ``axi_phase``                    85.0     36.9     7.1
-hold of ``axi_phase``                     21.5     34.0     46.6
-hold of ``s_axi_awaddr[6]``               308.5    235.4    195.9    the largest hold at SS
+``clk`` to ``d2h_rsp_valid``              773.7    581.3    470.2
+``clk`` to ``cc_rel_valid``               610.9    451.6    363.8
+``clk`` to ``s_axi_rdata[0]``             640.2    469.4    375.7
+``clk`` to ``s_axi_rdata[16]``            812.3    588.7    463.5    the latest output at SS
+setup of ``h2d_req_valid``                -151.7   -132.9   -120.2
+hold of ``h2d_req_valid``                 277.6    223.4    195.0
+setup of ``cc_wb_data[0]``                -172.3   -159.3   -148.5
+hold of ``cc_wb_data[0]``                 268.3    230.6    209.9
+setup of ``axi_phase``                    20.5     12.8     4.1
+hold of ``axi_phase``                     84.8     65.0     60.3
+hold of ``scan_en``                       336.5    256.7    217.6    the largest hold at SS
 ========================================= ======== ======== ======== ==========================
 
-Each of the top's 1,179 timed ports read back at all three corners, and each output's
-clock-to-output falls from SS to TT to FF. The 29 unread inputs have no arcs. The hold figures
-are large because they count from the clock port and include the block's insertion delay, which
-the chip's launching flops, balanced to it, also have. Read back the same way, the slice's
-hand-off views and the views that the top was built on differ by less than 0.1 ps at each of the
-slice's 830 ports. That comparison was made on release 1.0's slice views, and both sets of
-release 1.1 are the same files byte for byte.
+Every timed port of the top read back at all three corners, and each output's clock-to-output
+falls from SS to TT to FF; the check passed 31 of 31 items. The 29 unread inputs have no arcs.
+The setup and hold figures count from the clock port and include the block's insertion delay,
+which the chip's launching flops, balanced to it, also have, so a negative setup means the data
+may come after the clock edge at the port. The views were written from the top's database of
+20:28 and the slice's of 19:39; the manifest notes the commit with changes, which were the run
+record alone.
 
 The checks do not cover LVS of the netlists against the GDS, DRC of the merged GDS, or the
 accuracy of the timing models against flat timing.
@@ -440,58 +425,52 @@ negative slack and one without the ``clk_en`` section, and passes only if it rej
 
 Port paths read differently flat. The constraints count port delays from the mean register clock
 arrival, and flat that mean takes in the slices' registers, which sit earlier on the tree than the
-top's own (385.2 ps against 391.3 ps at the slow corner in the run below). Every input path
-therefore gains and every output path loses about that difference against the top's timing on the
-views, and the reverse for hold. The ``constraints`` section gives both means.
+top's own (390.1 ps against 400.2 ps at SS and 252.3 against 267.1 ps at FF on the release 2.0
+layouts). Every input path therefore gains and every output path loses about that difference
+against the top's timing on the views, and the reverse for hold. The ``constraints`` section gives
+both means.
 
 Where a net crosses a slice pin, the router's timer joins the parasitics of both levels. OpenSTA,
 given the same files in runs of an earlier layout, loaded the egress buffer of ``data_data[73]``
 with the slice's part of its net alone (0.58 fF in place of 7.17 fF) and read that path 43 ps
 better, so its flat figures are no check on nets across the slice pins.
 
-The run of 2026-12-21 at 00:50 UTC, in ``make -j 4 checks`` of the release 1.1 checkout, on the
-slice's final database of 23:31 and the top's of 23:34, gave:
+The run in ``make checks`` of the release 2.0 build (20:32 to 20:53 on 21 December), on the
+slice's final database of 19:39 and the top's of 20:28, gave:
 
 ===== ====== ========== ======== ========================================== ================== ==============
 mode  corner worst (ps) TNS (ps) worst end                                  clk_en slack (ps)  ``used`` (ps)
 ===== ====== ========== ======== ========================================== ================== ==============
-func  SS     +31.30     0        input ``cc_req_cqid[5]`` to the ingress    +469.9 to +518.7   125.9 to 163.8
-func  FF     +13.16     0        a scan link into the data merge's queue    +159.7 to +185.2   47.0 to 67.2
-shift SS     +8527.24   0        an AXI register                            +9469.9 to +9518.7 not judged
-shift FF     +13.16     0        a scan link into the data merge's queue    +159.7 to +185.2   not judged
-mbist SS     +38.84     0        a slice's response into the response merge +469.9 to +518.7   125.9 to 163.8
-mbist FF     +13.16     0        a scan link into the data merge's queue    +159.7 to +185.2   47.0 to 67.2
+func  SS     -4.83      -4.83    output ``scan_out[67]``, from a column 1   +399.9 to +459.7   131.8 to 191.8
+                                 slice's last chain flop
+func  FF     -1.30      -1.30    ``scan_in[155]`` to the top chain's first  +196.3 to +221.6   62.6 to 92.0
+                                 flop, ``u_ingress.cc_req_ready``
+shift SS     +8536.39   0        an AXI register                            +9399.9 to +9459.7 not judged
+shift FF     -2.37      -2.37    the same link as in ``func`` at FF         +196.3 to +221.6   not judged
+mbist SS     -4.83      -4.83    the same output as in ``func`` at SS       +399.9 to +459.7   131.8 to 191.8
+mbist FF     -1.30      -1.30    the same link as in ``func`` at FF         +196.3 to +221.6   62.6 to 92.0
 ===== ====== ========== ======== ========================================== ================== ==============
 
-The worst setup path in ``func`` is the input ``cc_req_cqid[5]`` into the ingress's request flag
-``u_ingress.req_valid[7]``, through three hold buffers (99 ps), and the top's own sign-off on the
-slices' views has the same end at +35.7 ps. In ``mbist`` the worst path crosses a slice pin. It
-starts at the snoop queue's ``rsp_valid`` flop in ``g_column[0].g_slice[1]`` and ends at the
-top's ``u_response_merge.d2h_rsp_opcode[2]``, and it is second in ``func`` (+38.87 ps). The top's own
-sign-off gives no setup below +48.9 ps in ``mbist`` at SS, so flat timing reads this path at least
-10 ps worse than the views do. The path inside each slice from the snoop queue's order flops to its
-write-back SRAM's address comes to +46.54 ps, 10.9 ps short of the slice's own sign-off figure
-(+57.5 ps), and rests on the SRAM's typical view. The worst hold path in every mode is the scan
-link from ``g_column[0].u_steering.wb_valid[1]``, a flop behind no clock gate, to
-``u_data_merge.u_queue.storage[817]``, one of the links that still join two gate groups after
-the chains were stitched by gate. It is also the top's worst hold in sign-off (+12.6 ps). Every
-``clk_en`` check and budget was met.
+Hold at SS is at least +28.8 ps in every mode. Both misses are at the top's test ports, whose
+budgets flat timing counts from the block's mean, 10 ps (SS) and 15 ps (FF) earlier than the top's
+own from which sign-off counts; sign-off's top run has +52.9 ps of output setup at ``scan_out[67]``
+and +42.1 ps of hold from ``scan_in[155]`` at SS. Every path into and out of the slices, and every
+``clk_en`` check and budget, was met. The misses are open (Snoop responder design plan, section
+Power recovery for release 2.0).
 
 Open items
 ----------
 
-The whole sign-off runs of ``make signoff`` from a clean checkout of commit b4adc1b (slice 23:35
-to 23:48, top 23:48 to 00:14, 20 and 21 December) gave SIGNOFF PASS at both levels, on the same
-layouts as the views above, and flat timing across the hierarchy passes in every mode.
-Quarter-load power is 37.4% of full load, within the specification's 40%, with the quarter-load
-window at exactly 25% snoops and data beats (Snoop responder power, Against the specification).
+The slice's whole sign-off run of ``make signoff`` from a clean checkout of commit e9d5591 (19:43
+to 19:55 on 21 December) gave SIGNOFF PASS. The top's whole run in the same build at commit
+8ba3914 (20:32 to 21:05) passed every check but the goal on its own cells' power, 14.598 mW
+against 14.5. Quarter-load power is 37.0% of full load and idle 6.2%, within the specification's
+40% and 15% (Snoop responder power, Against the specification).
 
 These points are open for the chip:
 
-* Quarter-load power misses the plan's aim of 37% by 0.4 points (run record "Quarter load at its
-  definition"). A further cut, such as merged clock gates in the slice, needs a smaller slice
-  outline and so the plan's review, and any change to the layouts means the views must be
-  written again.
+* The top's own cells miss their power goal of 14.5 mW by 0.10 mW at full load.
+* Flat timing misses two test-port paths, above, by 4.8 ps of setup and 2.4 ps of hold.
 * The SRAMs have typical timing views and no layout. Paths through them are estimates at every
   corner, and their layouts must come with the chip's GDS.
 * The extraction rules have one model, so the views have no RC corners.

@@ -356,7 +356,8 @@ Floorplan
 
 The floorplan scripts compute both outlines from the synthesized area with the formulas below,
 so a change of the netlist moves them without editing any size by hand. The figures in this
-section are those of the layout runs.
+section are those of the first layout runs; release 2.0's are in section Power recovery for
+release 2.0.
 
 Slice
 ~~~~~
@@ -519,7 +520,9 @@ because the root gates stayed open in 54% of its cycles and the clock trees belo
 scale with the load. After the change that the section on slice clock gating describes
 (``HYSTERESIS`` at 0 after reset, payloads that load only with their valid, and gates of up to 32
 flops at the top), quarter load draws 38.3% and idle 5.1% of full load, against an aim of 37%
-(run record "Power of the three workloads", and the power report).
+(run record "Power of the three workloads", and the power report). Release 2.0 takes the block's full
+load from 59.4 to 45.4 mW, at 37.0% for quarter load and 6.2% at idle (section Power recovery for
+release 2.0).
 
 Test
 ----
@@ -534,7 +537,7 @@ Each chain holds at most 550 flops.
 level    chains   flops a chain, placed capacity at 550 a chain
 ======== ======== ===================== =====================================
 slice    18       437 to 438            9,900, for 7,873 flops
-top      12       446 to 447            6,600
+top      12       448 to 449            6,600
 ======== ======== ===================== =====================================
 
 The plan first had 12 chains a slice, which at 550 a chain cannot hold 7,873 flops. Each slice's
@@ -557,7 +560,8 @@ Layers and cells
 ----------------
 
 Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. SLVT cells are at
-most 35% of the cells at each level. The final layouts use 8.2% in the slice and 14.3% in the top.
+most 35% of the cells at each level. The release 2.0 layouts use 8.7% in the slice and 14.6% in
+the top.
 
 Layout runs
 -----------
@@ -641,6 +645,10 @@ Known risks
 
 Functional ECO: a snoop in its line's last write-back beat's cycle
 ------------------------------------------------------------------
+
+Release 2.0 folds this change into ``rtl/`` and the bench. The ECO's patches, configurations and
+frozen tables stay at tag ``v1.2.1``, from which release 1.2.1 rebuilds, and the method below
+stays for the next ECO with make rules that take a folder of patches (``ECO_DIR``).
 
 Release 1.1 answers a snoop to a dirty line with its response after 6 cycles and its first chunk
 after 9, but a snoop accepted in the same cycle as the last write-back beat of its line's
@@ -895,3 +903,180 @@ With the ECO's sources the bench's wake-ups give 9 cycles to the first chunk in 
 case and with the beat a cycle ahead, in every slice with the clock running and stopped, and the
 response stays at 6 (``bench_last_beat_data_cycles`` of 9 in the whole sign-off runs of both ECO
 levels). The bench of the ECO fails release 1.1's RTL on these cases, at 11 cycles.
+
+Power recovery for release 2.0
+------------------------------
+
+Release 1.2.1 draws 59.4 mW of standard-cell power at full load: 5.49 mW in each slice and
+15.46 mW in the top's own cells, half of it clock. At full load every slice's root gate is open
+in every cycle, but a slice receives only an eighth of the snoops and beats, so most of its
+register groups load in few cycles while the tree still drives every small gate's clock pin. At
+the top the 256-bit beat bus runs from the east ingress along the whole spine, and its repeaters
+switch for every beat, whichever column it is for. Release 2.0 takes both out, with the outlines
+that the smaller netlist then gives. Its targets are set on standard cells alone at each level
+(sign-off's ``power_mw - macro_power_mw``, Design review, R26): at most 4.4 mW in a slice and
+14.5 mW in the top's own cells. Quarter load stays at most 40% of full load for the block, aimed
+at 38% (R25), and idle at most 15%. Latency, throughput, the interface and the bench are unchanged.
+
+Changes
+~~~~~~~
+
+1. Slice gates. Synthesis gives one ICGx4 to each register group that loads together, up to 32
+   flops, as at the top, with the tree built below it: 349 gates and the root gate in place of
+   1,287. The entry flags, which had an enable for each bit and so no gate (544 flops), now load
+   under one enable per entry, the OR of the enables that their bits had, the reset force
+   included. A flag can change on an edge with no message for its entry (a beat's SRAM write, a
+   pull's last beat on a data-merge grant, a release held until the last forward has read the
+   SRAM), so an enable made from the entry's messages would leave a slot unreleased (R23). Every
+   register keeps its name and next state. 77 flops stay on the root gate alone, because they load
+   in every cycle (the ingress valids, ``reset``, ``busy``, the credit and error flags and the
+   egress valids).
+2. Top gates. The slices' and link's credit counters, the MBIST fail flags, its sequencer and its
+   broadcast load only when their value changes, with the core reset as a forced load, and gain
+   gates: 91 more flops, 4,904 of 5,379 behind gates. The other 475 keep loading every cycle.
+   Synthesis gives no gate where the enable reads a slice's output or the link's ready and the
+   register also takes the core reset (queue counts, ``pending_count``, the clock enables'
+   ``remaining``, the error counts, whose clear also reads the register clock's toggle), or where
+   the enable is late, and single valids, pulses, readies and the reset pipeline change nearly
+   every cycle under load or must sample every cycle. ``clk_en`` is timed to the slices' root
+   gates and stays as it is.
+3. Write-back steering. The beat bus is cut at the columns. Column 3 is next to the east ingress,
+   and the segment towards column c - 1 is the segment at column c ANDed with ``wb_beyond[c]``, a
+   flop that the ingress loads with the beat and that says the beat is for a column west of c.
+   Every slice still receives its beats through the ingress and steering registers, and the bus
+   keeps its one-cycle path with one AND a segment. In the full-load run the segments into
+   columns 2, 1 and 0 toggle 101, 70 and 39 bits a cycle against 125 on the whole bus before,
+   63% of the bus's toggles weighted by length. A segment that holds its last value would save a
+   little more (58%), but it needs 768 storage bits, and flops would add a register stage.
+4. Scan. The top's chains are stitched again after the tree, by gate group first and location
+   second, as since release 1.1, and the slice keeps its restitch by gate.
+5. Boundary hold. The slice's inputs launched by top registers get a minimum input delay of
+   30 ps (below), which took the slice's hold buffers from 1,601 to 653 on the same netlist.
+6. Outlines. The floorplan script derives the slice's outline for 54% starting utilization from
+   the new netlist again, and the top's from the slice (below).
+
+Boundary hold budget
+~~~~~~~~~~~~~~~~~~~~
+
+Every functional slice input is launched by a top register: the column's steering register, the
+credit and clock enable flops, the MBIST broadcast and the reset pipeline. Its data reaches the
+slice pin after that register's clock-to-output and its wire, so a minimum input delay of zero,
+counted like the other budgets from the mean clock arrival at the slice's registers, asks for
+hold buffers that the boundary does not need. ``make boundary-launch`` measures the launch in
+flat timing of release 1.2.1's layouts, each corner in its own session: for each input, the
+earliest arrival at the output of the top cell that drives the pin, less the early mean clock
+arrival of that copy's registers, less the derate that flat timing charges on the top's part of
+the clock (the spread of early and late arrival at the slice's clock pin, less the common-path
+credit). The slice's own derates and its 8 ps hold uncertainty are left to its own check, so
+neither is counted twice. The smallest figure over the eight copies:
+
+=================================== ======= ========= =========
+group                               ports   FF (ps)   SS (ps)
+=================================== ======= ========= =========
+snoop                               59      52.2      115.3
+GO                                  21      49.4      124.3
+request                             96      48.2      113.1
+write-back beat                     263     48.1      112.1
+credits                             3       51.4      125.6
+MBIST broadcast and ``mbist_mode``  11      66.7      139.9
+``rst_n``                           1       76.6      167.0
+``clk_en``                          1       44.8      109.5
+=================================== ======= ========= =========
+
+The figure scales with the corner, but one constraint file serves both, so the smaller corner
+sets it: 48 ps at FF. The slice keeps 18 ps of that as margin, for the 4 to 6 ps by which hold
+inside a block reads worse flat than alone and for a top that is laid out again, and takes 30 ps
+for every input that a top register launches. ``scan_in[*]``, ``scan_en`` and ``test_mode`` come
+from the top's ports with nothing between, and keep zero. ``clk_en`` keeps zero too, because its
+hold check is at the root gate, which has more than 100 ps of hold at FF. The slice's flow writes
+the hold by input port at both corners after the tree and before repair
+(``4_cts_tree_boundary_hold.txt``), and flat timing checks hold at SS and FF in every mode, shift
+included, so a top that launches earlier fails there.
+
+Flat timing counts the top's own ports from the mean arrival over every register of the block.
+On the release 2.0 layouts that mean came 15 ps ahead of the top's own registers at FF and 10 ps
+at SS, because the slices' registers now sit a little earlier than the top's, while the top's
+repair and sign-off count from the top's own registers. The functional ports keep enough slack
+for that, but two test ports do not: flat timing misses hold at a top chain's first flop by its
+``scan_in[155]`` port by 2.4 ps at FF, and setup at ``scan_out[67]``, the way out of a slice
+chain of column 1, by 4.8 ps at SS in the functional mode. Three ways of closing them in the
+layout did not hold the top's other targets: a hold margin of 20 ps on every path met flat
+timing but took the top's cells over their power goal, and tightening the flow's budgets of
+every port or of the test ports alone left setup misses at the scan outputs of column 1, whose
+slices are clocked earliest. The misses stay open (run record "Power recovery for release 2.0").
+
+Outline
+~~~~~~~
+
+The slice's formula is the one above (Floorplan, Slice) with the synthesized area of the new
+netlist: 4,135.8 um2 of cells, 573.9 um2 of scan growth and 1,624.2 um2 of SRAMs need a core of
+11,729.6 um2 at 54%. With the spine at the 50 um that the top's routing needs, the shape for a
+1.4 : 1 top is w = 0.7 h + 10.5 um, and the script rounds the core to the site and to row pairs.
+
+============================= ====================== ======================
+size                          release 1.2.1          release 2.0
+============================= ====================== ======================
+slice die                     98.874 x 126.360 um    97.848 x 124.740 um
+slice core                    96.714 x 124.200 um    95.688 x 122.580 um
+starting utilization          54.44% (frozen)        54.00%
+channel between slices        11.718 um              11.880 um
+spine height                  49.14 um               49.95 um
+top die                       451.44 x 322.38 um     447.984 x 319.950 um
+aspect                        1.400                  1.400
+top area                      0.1455 mm2             0.1433 mm2
+============================= ====================== ======================
+
+Pins, macros, the power grid, the bumps and the straps are placed by query, so they follow the
+new outlines without an edit. The die-area goals of the frozen outlines (12,494 and 145,536 um2)
+stay as ceilings.
+
+Power by level and class
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Standard-cell power in mW, from the power runs of the three workloads on the final layouts of
+release 1.2.1 and release 2.0 (Snoop responder power, which gives the runs):
+
+============================ ===================== =====================
+level and class              1.2.1 full / quarter  2.0 full / quarter
+============================ ===================== =====================
+slice, root and tree         2.810 / 1.109         1.656 / 0.654
+slice, gates and below       0.669 / 0.250         0.520 / 0.197
+slice, flops                 1.179 / 0.405         0.951 / 0.305
+slice, logic                 0.830 / 0.264         0.729 / 0.230
+slice, each                  5.489 / 2.028         3.855 / 1.386
+top, clock                   2.239 / 1.682         2.318 / 1.760
+top, flops                   3.663 / 1.557         3.560 / 1.438
+top, logic                   9.555 / 2.703         8.720 / 2.521
+top, own cells               15.456 / 5.942        14.598 / 5.719
+whole block                  59.37 / 22.17         45.44 / 16.81
+============================ ===================== =====================
+
+Quarter-load arithmetic
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Removing power whose own quarter-to-full share lies below the block's ratio raises the ratio.
+The slices' gates save 12.25 mW at full load and 4.86 mW at quarter load (39.7%), the beat bus
+1.38 and 0.35 mW (25%), and the slices' boundary budget and smaller netlist 0.81 and 0.27 mW
+(34%), while the top's other units drew 0.56 and 0.23 mW more. With release 1.2.1 at 37.3%, the
+plan expected about 37.7% and aims at 38%, two points under the 40% limit. The built layouts
+give 37.0% for the block (35.9% for a slice, 39.2% for the top's own cells) and 6.2% at idle.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+================================================ ================= ========================
+target                                           bound             release 2.0
+================================================ ================= ========================
+standard cells of a slice, full load             at most 4.4 mW    3.855 mW
+standard cells of the top's own cells, full load at most 14.5 mW   14.598 mW, open
+quarter load, block                              at most 40%       37.0% (aim 38%)
+idle, block                                      at most 15%       6.2%
+setup and hold, both levels, sign-off            at least 0        met
+flat timing, every mode, SS and FF               at least 0        two test-port paths open
+================================================ ================= ========================
+
+The top's own cells miss their goal by 0.10 mW. Three layouts of the top on the final slice drew
+14.60, 14.93 and 14.86 mW with hold margins of 5, 20 and 0 ps, and the top's first layout, on the
+slice before its boundary budget, drew 13.86 mW. The top's hold buffers rose from 2,504 to 4,828,
+2,223 of them on the slices' outputs into its queues and merges, where the top's queues alone
+draw 0.33 mW more than in release 1.2.1. The item stands in the pending list with that figure.

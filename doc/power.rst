@@ -2,12 +2,13 @@ Snoop responder power
 =====================
 
 At full load about half of the snoop responder's standard-cell power goes into its clock
-network, so that is where the design saves power. Each of the eight slices has a root clock gate that stops the slice's whole tree once
-the slice has been idle for ``HYSTERESIS`` cycles, and below it a small fine-grained gate for
-each register enable. The top's tree runs whenever ``clk`` does, with gates of up to 32 flops
-below it. The 16 SRAMs, two in each slice, are selected only on access. The figures here are for
-the release 1.1 layouts at 1 GHz, the slice unchanged from slice-route-7 and the top top-route-12,
-both built from commit b4adc1b in a clean checkout.
+network, so that is where the design saves power. Each of the eight slices has a root clock gate
+that stops the slice's whole tree once the slice has been idle for ``HYSTERESIS`` cycles, and
+below it one gate for each register group of up to 32 flops that loads together. The top's tree
+runs whenever ``clk`` does, with gates of up to 32 flops below it. The 16 SRAMs, two in each
+slice, are selected only on access. The figures here are for the release 2.0 layouts at 1 GHz,
+built from the sources in a clean checkout (README, section Release 2.0); the slice's layout is
+slice-route-10 and the top's that of top-route-15 with its port buffer (runs table).
 
 Workloads
 ---------
@@ -73,30 +74,25 @@ output when a report is missing or cannot be read.
 Standard cells
 --------------
 
-Power in mW:
+Power in mW, with release 1.2.1's figures for comparison:
 
-======== =========== ====== ===== ===== ======
-workload level       clock  flops logic total
-======== =========== ====== ===== ===== ======
-full     slice, each 3.473  1.179 0.718 5.370
-         slices, x8  27.785 9.432 5.746 42.963
-         top, own    2.234  3.663 9.554 15.450
-         whole block 30.02  13.09 15.30 58.41
-quarter  slice, each 1.356  0.405 0.227 1.989
-         slices, x8  10.851 3.240 1.819 15.910
-         top, own    1.676  1.557 2.703 5.937
-         whole block 12.53  4.80  4.52  21.85
-idle     slice, each 0.008  0.015 0.057 0.080
-         slices, x8  0.060  0.119 0.459 0.639
-         top, own    1.478  0.760 0.058 2.296
-         whole block 1.54   0.88  0.52  2.93
-======== =========== ====== ===== ===== ======
+======== =========== ====== ===== ===== ====== ==============
+workload level       clock  flops logic total  release 1.2.1
+======== =========== ====== ===== ===== ====== ==============
+full     slice, each 2.176  0.951 0.729 3.855  5.489
+         top, own    2.318  3.560 8.720 14.598 15.456
+         whole block 19.73  11.17 14.55 45.44  59.37
+quarter  slice, each 0.851  0.305 0.230 1.386  2.028
+         top, own    1.760  1.438 2.521 5.719  5.942
+         whole block 8.57   3.88  4.36  16.81  22.17
+idle     slice, each 0.013  0.003 0.053 0.068  0.087
+         top, own    1.561  0.631 0.092 2.284  2.300
+         whole block 1.66   0.66  0.52  2.83   3.00
+======== =========== ====== ===== ===== ====== ==============
 
-At full load the slices' clock networks draw about half of the block's standard-cell power, and
-the top's logic draws another sixth, 3.79 mW of it in the steering of write-back data along the
-spine. At idle every root gate is closed. What remains is the top's own tree (1.37 mW) and the
-top's 566 flops without a fine-grained gate, such as the credit counters and the error
-counters (0.69 mW).
+The clock column is the root and tree, the buffers below the gates and the gates, as the unit
+split counts them (``make power-groups``). The slice meets its goal of 4.4 mW with 0.55 mW to
+spare. The top's own cells miss theirs, 14.5 mW, by 0.10 mW, and the item is open.
 
 SRAMs
 -----
@@ -107,103 +103,136 @@ state for the accesses of the simulation. The SRAM figures are therefore estimat
 ======== ============== ========= ================= ========== ===========
 workload SRAMs, a slice SRAMs, x8 sign-off, a slice difference whole block
 ======== ============== ========= ================= ========== ===========
-full     5.698          45.58     10.898            5.200      104.00
-quarter  2.394          19.15     7.594             5.200      41.00
-idle     0.258          2.06      5.458             5.200      5.00
+full     5.666          45.33     10.866            5.200      90.77
+quarter  2.386          19.09     7.586             5.200      35.90
+idle     0.258          2.06      5.458             5.200      4.89
 ======== ============== ========= ================= ========== ===========
 
-Figures are in mW. The SRAM columns are the two SRAM instances of each slice in the run's power
-table by instance. At idle they draw only their leakage, 0.129 mW each. Sign-off's macro figure
-for the slice is 5.200 mW higher in every workload. That matches the 4.0 and 1.2 mW that the
-slice's limits give its two SRAMs for IR (their power at one access per cycle), and it does not
-follow the load, so we leave it out. The whole-block column is the standard cells of the whole
-block and the sixteen SRAMs' estimate. The IR runs below do include the 5.2 mW, which keeps
-their drop on the safe side.
+Figures are in mW. Sign-off's macro figure for the slice is 5.200 mW above the SRAMs' Liberty
+power in every workload: the 4.0 and 1.2 mW that the slice's limits give its two SRAMs for IR
+(their power at one access per cycle), which does not follow the load. The whole-block column is
+the standard cells and the sixteen SRAMs' Liberty estimate.
+
+Reconciliation of sign-off's figure
+-----------------------------------
+
+Sign-off's ``power_mw`` of a level is its standard cells plus ``macro_power_mw``, and the goals
+of release 2.0 are set on the difference (Design review, R26). ``make power-reconcile`` adds the
+figures up from the power table by instance and the limits, and fails when a part is missing or
+the sum is off by more than 0.001 mW. At full load, in mW:
+
+=============================== ========= ===================================================
+part                            slice     top
+=============================== ========= ===================================================
+standard cells                  3.855     14.598 (own cells)
+SRAMs by Liberty                5.666     --
+SRAMs for IR (limits)           5.200     --
+slices (each at its own run)    --        117.774 (8 x 14.722)
+sign-off's ``power_mw``         14.722    132.371
+=============================== ========= ===================================================
+
+So the block's 132.4 mW count each SRAM twice, once by its Liberty power and once by the 5.2 mW a
+slice that the IR figures take, and the block's standard cells are 45.44 mW of it.
 
 Against the specification
 -------------------------
 
 Standard-cell power at idle and at quarter load is limited to shares of full-load power (Snoop
-responder design plan, Power).
+responder design plan, Power), and the plan aims quarter load at 38% (Design review, R25).
 
-======== =================== ================== =====
-workload standard cells (mW) share of full load limit
-======== =================== ================== =====
-quarter  21.85               37.4%              40%
-idle     2.93                5.0%               15%
-======== =================== ================== =====
+======== =================== ================== ===== ====== ========== ==========
+workload standard cells (mW) share of full load limit aim    slice      top
+======== =================== ================== ===== ====== ========== ==========
+quarter  16.81               37.0%              40%   38%    35.9%      39.2%
+idle     2.83                6.2%               15%   --     1.8%       15.6%
+======== =================== ================== ===== ====== ========== ==========
 
-Both limits are met, and the check behind ``make check-power`` passes both on these six reports.
-Quarter load misses the plan's aim of 37%, which keeps 3 points of margin under the limit, by 0.4
-points (run record "Quarter load at its definition"). A trial with merged gates in the slice, run
-with the earlier random quarter-load traffic, cut about 0.8 points, but its smaller cells would
-have filled the frozen slice outline to only 52.3% at the start, below the floorplan check's 53%
-to 55%, so it was not kept.
+Both limits and the aim are met for the block, and ``make check-power`` passes on these six
+reports. The top alone stays near 40% at quarter load and above 15% at idle, because its tree
+runs at every load; the limits are the block's.
+
+Savings by change
+-----------------
+
+Each change touches its own units and classes, so its saving is read from the unit split of
+release 1.2.1's and release 2.0's power runs (``make power-groups`` on both). Figures are for
+the whole block, in mW, full load and quarter load:
+
+============================================== ========== ========== ===================
+change                                         full       quarter    share of the saving
+                                                                     at quarter load
+============================================== ========== ========== ===================
+slice gates of up to 32 flops and per-entry    -12.25     -4.86      39.7%
+flag gates (the slices' tree, gates, flops)
+slice boundary budget and smaller netlist      -0.81      -0.27      33.7%
+(the slices' logic, hold buffers)
+segmented beat bus (the top's steering logic)  -1.38      -0.35      25.1%
+top gates (credits, MBIST)                     -0.04      -0.11      --
+top's other units (queues, merges, ports,      +0.56      +0.23      --
+tree), hold buffers and placement
+block                                          -13.93     -5.36      38.5%
+============================================== ========== ========== ===================
+
+The last column is the saving at quarter load as a share of the saving at full load. A change
+whose share lies below the block's ratio raises the ratio. The slices' gates save a larger share
+than the block's 37.3% and so lower it; the beat bus and the boundary budget save mostly at full
+load and raise it, and the top's other units drew more at both loads. Together the ratio fell to
+37.0%.
 
 Where quarter-load power sits
 -----------------------------
 
-The unit split gives each cell of the power runs to one unit, by the flops, gates and outputs
-that it serves (run record "Power by unit and register group", How power is split). A clock
-buffer that serves several units counts as the shared tree. At quarter load, with small units
-taken together, as shares of the block's 21.85 mW:
+At quarter load, as shares of the block's 16.81 mW:
 
 ===== ===================== =============== =====
 level unit                  mW in the block share
 ===== ===================== =============== =====
-slice slice table           4.90            22.4%
-slice clock tree, shared    4.66            21.3%
-slice write buffer and data 3.34            15.3%
-slice snoop queue           1.86            8.5%
-slice ingress registers     0.78            3.6%
-slice release               0.22            1.0%
-slice control and egress    0.13            0.6%
-slice all                   15.91           72.8%
-top   steering              1.36            6.2%
-top   clock tree, shared    1.13            5.2%
-top   queues                0.85            3.9%
-top   ingress               0.83            3.8%
-top   ports and slice pins  0.57            2.6%
-top   data merge            0.50            2.3%
-top   7 other units         0.70            3.2%
-top   all                   5.94            27.2%
+slice write buffer and data 3.17            18.9%
+slice snoop queue           2.50            14.9%
+slice slice table           2.42            14.4%
+slice clock tree, shared    2.03            12.1%
+slice other units           0.95            5.6%
+slice all                   11.09           66.0%
+top   clock tree, shared    1.09            6.5%
+top   queues                1.01            6.0%
+top   steering              1.01            6.0%
+top   ingress               0.76            4.5%
+top   ports and slice pins  0.59            3.5%
+top   data merge            0.55            3.3%
+top   other units           0.72            4.3%
+top   all                   5.72            34.0%
 ===== ===================== =============== =====
 
-The other units at the top are the merges of responses and releases, the registers, the error
-counters, MBIST, the clock enables and the reset.
-
-Nearly three quarters of quarter-load power is in the slices. Each slice's root gate was open in
-39.4% of the window, and while it is open the slice's tree runs down to every fine-grained gate,
-whether that gate opens or not. The 82 leaf buffers that drive those gates draw 0.74 mW a slice.
-The 544 slice flops without a fine-grained gate, mostly entry flags, add 0.27 mW a slice. At the
-top, the shared tree runs at every load.
+Each slice's root gate was open in 39.4% of the window. While it is open the slice's tree runs
+down to every gate: the 60 leaf buffers that drive gates draw 0.40 mW a slice at quarter load,
+against 0.74 mW in release 1.2.1's 82. The 77 slice flops without a gate below the root draw
+0.04 mW. At the top, the shared tree (1.09 mW) and 475 flops without a gate (0.61 mW) run at every
+load.
 
 IR drop
 -------
 
 Sign-off's IR check gives the static drop on each rail from ideal sources at the level's
-full-load power. The slice is fed at the 23 pin shapes of each net on its M6 straps. The top is
-fed at its 63 bumps, where each bump's pad meets its net's M9 straps (340 points for VDD and 288
-for VSS). In the top's run each slice counts with the 16.27 mW of its own run, so the top's
-power is that of the whole block, with the SRAMs at sign-off's figure.
+full-load power. The slice is fed at the pin shapes of each net on its M6 straps. The top is fed
+at its 63 bumps, where each bump's pad meets its net's M9 straps (300 points for VDD and 332 for
+VSS on the release 2.0 outline). In the top's run each slice counts with the 14.72 mW of its own
+run, so the top's power is that of the whole block, with the SRAMs at sign-off's figure.
 
 ===== ========== ====== ====== ========== ============== ==============
 level power (mW) VDD    VSS    worst (mV) worst at x1.25 share at x1.25
 ===== ========== ====== ====== ========== ============== ==============
-slice 16.27      0.329% 0.292% 2.30       0.41%          0.75%
-top   145.60     0.962% 0.875% 6.74       1.20%          2.25%
-sum                                       1.61%          3.00%
+slice 14.72      0.377% 0.307% 2.64       0.47%          0.75%
+top   132.37     0.856% 0.797% 5.99       1.07%          2.25%
+sum                                       1.54%          3.00%
 ===== ========== ====== ====== ========== ============== ==============
 
 Static drop is linear in current, so the column at 1.25 times full-load power is the worst
 full-load drop scaled by 1.25, not a run of its own. The shares are the split of the 3% budget
 between the levels (Snoop responder design plan, Power grid and IR drop). Both levels stay under
-their shares. Their sum at 1.25 times full-load power, 1.61%, bounds the drop from a bump to a
-slice's cells.
-
-The slice's worst point on both rails is its request SRAM (``u_release.u_sram.u_ram``). In the
-top the worst VDD point lies at the slice ``g_column[3].g_slice[0]`` and the worst VSS point at
-``g_column[0].g_slice[1]``.
+their shares, and their sum at 1.25 times full-load power, 1.54%, bounds the drop from a bump to
+a slice's cells. The slice's worst point on both rails is its request SRAM
+(``u_release.u_sram.u_ram``). In the top the worst VDD point lies at the slice
+``g_column[0].g_slice[0]`` and the worst VSS point at ``g_column[3].g_slice[0]``.
 
 Runs behind the figures
 -----------------------
@@ -211,19 +240,18 @@ Runs behind the figures
 =============================== ====================================================
 figures                         run
 =============================== ====================================================
-power by level, group and SRAM  sign-off's power checks: the slice's three runs 00:32
-                                to 00:42, the top's full load 00:15 to 00:20, idle
-                                00:25 to 00:29 and quarter load 00:45 to 00:48
-power by unit                   ``make power-groups`` at 00:51, on the same reports
-IR drop, slice                  the slice's whole sign-off run, 23:35 to 23:48
-IR drop, top                    the top's whole sign-off run, 23:48 to 00:14
+power by level, group and SRAM  sign-off's power checks in ``make checks``, 20:33 to
+                                20:51 on 21 December
+power by unit                   ``make power-groups`` at 20:53, on the same reports;
+                                release 1.2.1's on its power runs of 21 December
+IR drop, slice                  the slice's release run, 21:08 to 21:25
+IR drop, top                    the top's whole sign-off run, 20:32 to 21:05
 =============================== ====================================================
 
-Every run was on the release 1.1 layouts, built by ``make signoff`` in a clean checkout of commit
-b4adc1b on 20 and 21 December. The slice's layout has the same DEF as slice-route-7 and the top's
-the same DEF as top-route-12, and the top's runs read the slice's views of that layout. Both
-whole runs gave SIGNOFF PASS. The check behind ``make check-power`` passed on the six reports at
-00:48, and the whole ``make -j 4 checks`` passed after it (00:50).
+Every run was on the release 2.0 layouts in one build: both levels laid out by ``make signoff``
+in a clean checkout of commit e9d5591 (19:37), the slice's whole run there giving SIGNOFF PASS,
+and the top laid out again at commit 8ba3914 after its port buffer fix (20:27 to 20:32). The
+check behind ``make check-power`` passed on the six reports at 20:51.
 
 What was not measured
 ---------------------

@@ -41,6 +41,17 @@ slice-eco-5 (08:08)       slice (7)    GDS            --         --         --  
 slice-eco-6 (08:18)       slice (7)    GDS            +45.5 (4)  0          +5.8 (4)  --         --        --
 slice-eco-7 (08:20)       slice (7)    routing        --         --         --        --         --        --
 slice-eco-8 (08:30)       slice (7)    GDS            +53.8 (4)  0          +5.0 (4)  --         0         5,454
+slice-route-8 (17:29)     slice        GDS            -- (8)     --         +12.0 (5) --         --        5,258
+top-route-13 (17:37)      top          GDS            -28.6 (5)  -248.9     +13.4 (5) --         --        4,075
+slice-route-9 (17:40)     slice        GDS            -- (8)     --         +15.2 (5) --         --        5,269
+top-route-14 (17:47)      top          GDS            +13.7 (5)  0          +9.1 (5)  --         --        3,757
+slice-route-10 (18:08)    slice        GDS            +50.4 (4)  0          +13.5 (4) --         0         5,177
+top-route-15 (18:12)      top          GDS            +17.9 (4)  0          +13.3 (4) --         --        3,999
+top-route-16 (18:14)      top          GDS            +21.7 (5)  0          +4.8 (5)  --         --        3,941
+top-route-17 (18:40)      top          GDS            +37.2 (5)  0          +19.9 (5) --         --        4,069
+top-route-18 (19:28)      top          GDS            -3.7 (5)   -3.7       +8.8 (5)  --         --        4,084
+top-route-19 (19:33)      top          GDS            -18.2 (9)  -121.2     +7.6 (5)  --         --        4,036
+top-route-20 (20:27)      top          GDS            +17.9 (4)  0          +13.3 (4) --         0         4,000
 ========================= ============ ============== ========== ========== ========= ========== ========= ==========
 
 Notes on the table:
@@ -78,6 +89,20 @@ Notes on the table:
   check alone. slice-eco-8 is release 1.2's slice; ``make signoff`` in a clean checkout of commit
   d339b0b built it again with the same DEF byte for byte, and its whole run gave SIGNOFF PASS.
 
+* (8) The flow's final report reads only the path from ``test_mode`` into the root gate's test
+  enable, which every sign-off mode holds constant.
+* (9) In the flow's view with the test ports' budgets tightened by the flat offset.
+
+Release 2.0 (run record "Power recovery for release 2.0"): slice-route-8 to -10 set the SRAM clock
+buffer and the boundary budget, and top-route-13 to -19 the port registers and the hold margin.
+top-route-16, -18 and -19 were trials not kept; top-route-17 (hold margin 20 ps) met flat timing
+but not the top's power goal. The kept layouts are slice-route-10 and top-route-15. ``make
+signoff`` in a clean checkout of commit e9d5591 (19:37) built both again with the same DEFs, byte
+for byte, and the slice's whole run gave SIGNOFF PASS. The top's whole run failed sign-off's
+electrical check on a port whose buffer the repairs had taken into a gate, so the top was laid out
+again in the same build at commit 8ba3914, with the buffer put back (top-route-20, 20:27), and its
+whole run (20:32 to 21:05) failed only the goal on the top's cell power, 14.598 mW against 14.5.
+
 Release 1.1: ``make signoff`` in a clean checkout of commit b4adc1b (23:30) rebuilt both levels
 with DEFs equal byte for byte to slice-route-7's and top-route-12's, and its whole runs gave
 SIGNOFF PASS at both levels (slice 23:35 to 23:48, top 23:48 to 00:14). The release runs on commit
@@ -107,3 +132,5 @@ Records:
 * `Bench build with assertions <bench_assertions.rst>`_
 * `Pipeline model with the last-beat forwarding <model_last_beat.rst>`_
 * `Functional ECO for the last-beat case <eco_last_beat.rst>`_
+* `Protocol models within four minutes <model_time.rst>`_
+* `Power recovery for release 2.0 <power_recovery.rst>`_
