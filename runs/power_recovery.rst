@@ -33,6 +33,17 @@ inputs, and no functional path between two gate groups needed one::
   flop to flop, across groups            20         20        20           0         20            0
   flop to flop, same group                5          5         5           0          5            0
 
+The flow's report of hold by input port after the tree and before repair
+(``4_cts_tree_boundary_hold.txt``) shows what the budget leaves to repair. Of the 455 inputs that a
+top register launches, 79 were below zero at SS, the worst by 5.4 ps (``snoop_opcode[0]``), and
+none at FF, where the worst had +2.2 ps. The scan inputs, at a minimum of zero, were down to
+-58.9 ps at SS and -37.3 ps at FF::
+
+  port                   slow_ps   fast_ps
+  snoop_opcode[0]           -5.4       2.2
+  scan_in[4]               -58.9     -37.3
+  clk_en                   253.9     139.3
+
 That slice gave SIGNOFF PASS in its whole run (18:13 to 18:28, 28 checks passed): setup +50.4 ps,
 hold +13.5 ps, 3.856 mW of standard cells against the goal of 4.4.
 
