@@ -117,6 +117,8 @@ Open, and weaknesses:
   registers and 1,812 behind its input ports (`make hold-groups`).
 - The beat-bus change is not covered by an equivalence proof: the proof takes the segments from
   a patch of release 1.2's RTL, and the bench covers them.
+- The slice's mutant score in its release run is 86.7% (26 of 30 caught) against a bar of 85%,
+  where release 1.2's runs caught every mutant drawn; the survivors of this draw were not studied.
 - Place 6 of the slice's queue still survives as a control mutant (Testbench, Surviving mutants).
 - The model's second counterexample reaches its hazard in the bench only with the slice's grants a
   cycle earlier than the model's trace.
