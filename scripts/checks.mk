@@ -42,14 +42,15 @@ SLICE_RESET_HARNESS = --harness tests/cases/reset_x/slice_reset_tb.sv --top slic
 	check-reset-netlist check-reset-slice-rtl check-reset-slice-netlist check-reset-bad \
 	check-scan check-scan-slice check-scan-top check-scan-bad check-power check-power-bad bump-sources \
 	check-bump-sources cell-classes cell-classes-bad check-wake-bad check-quarter-bad check-mutant-proof-bad \
-	check-survivor-assertions-bad
+	check-survivor-assertions-bad hold-recovery-bad
 
 # The memory test's bad case runs on the final netlists, so it goes with the checks of the layouts
 checks: check-gating check-reset check-scan check-power flat-timing check-mbist-netlist check-mbist-netlist-bad \
 	check-bump-sources cell-classes equiv-release-top
 checks-bad: check-gating-bad check-reset-bad check-scan-bad check-power-bad check-flat-timing-bad \
 	check-views-bad power-groups-bad cell-classes-bad check-wake-bad check-quarter-bad check-mutant-proof-bad \
-	check-survivor-assertions-bad hold-groups-bad power-reconcile-bad equiv-release-slice-bad
+	check-survivor-assertions-bad hold-groups-bad power-reconcile-bad equiv-release-slice-bad \
+	hold-recovery-bad
 
 # Clock-gated flops over the whole block and SLVT cells at each level
 check-gating: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
@@ -209,3 +210,24 @@ check-survivor-assertions-bad:
 	! SURVIVOR_BUDGET_S=1200 tools/survivor_proofs.sh release_credit_out \
 		tests/cases/survivor_release_credit_out.patch > $(CHECK_OUT)/survivor_proof_bad.log 2>&1
 	grep "^survivor_release_credit_out: counterexample" $(CHECK_OUT)/survivor_proof_bad.log
+
+# Hold recovery of the routed top: on a small tree of hold buffers the choice must take out the two
+# buffers that fit within the margins and buffer the one short input-port path, and the check of the
+# changed layout must reject a table with a hold miss and one from a session that did not finish
+HOLD_RECOVERY_BAD := tests/cases/hold_recovery
+HOLD_RECOVERY_ARGS := --keep 15 --port-keep 25 --port-target 20
+
+hold-recovery-bad:
+	mkdir -p $(CHECK_OUT)/hold_recovery
+	$(CHECK_PYTHON) scripts/hold_recovery.py --corner ff $(HOLD_RECOVERY_BAD)/before_ff.tsv \
+		--corner ss $(HOLD_RECOVERY_BAD)/before_ss.tsv $(HOLD_RECOVERY_ARGS) --out $(CHECK_OUT)/hold_recovery \
+		> $(CHECK_OUT)/hold_recovery/choice.log
+	cmp $(CHECK_OUT)/hold_recovery/removed.txt $(HOLD_RECOVERY_BAD)/removed_expected.txt
+	cmp $(CHECK_OUT)/hold_recovery/added.txt $(HOLD_RECOVERY_BAD)/added_expected.txt
+	! $(CHECK_PYTHON) scripts/hold_recovery.py --corner ff $(HOLD_RECOVERY_BAD)/after_miss_ff.tsv \
+		--corner ss $(HOLD_RECOVERY_BAD)/after_ss.tsv $(HOLD_RECOVERY_ARGS) > $(CHECK_OUT)/hold_recovery/miss.log 2>&1
+	grep '^FAIL ff: a hold path misses by 2.10 ps' $(CHECK_OUT)/hold_recovery/miss.log
+	! $(CHECK_PYTHON) scripts/hold_recovery.py --corner ff $(HOLD_RECOVERY_BAD)/after_ss.tsv \
+		--corner ss $(HOLD_RECOVERY_BAD)/after_unfinished_ss.tsv $(HOLD_RECOVERY_ARGS) \
+		> $(CHECK_OUT)/hold_recovery/unfinished.log 2>&1
+	grep "^FAIL .*no 'done' line" $(CHECK_OUT)/hold_recovery/unfinished.log
