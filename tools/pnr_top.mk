@@ -74,7 +74,7 @@ TOP_BUMPS = cd $(TOP_RESULTS) && TOP_DB=3_place.odb TOP_SOURCES=$(TOP_PNR)/power
 	$(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(CURDIR)/flow/scripts/top_bumps.tcl
 
 .PHONY: top-slice-views top-netlist top-floorplan top-place top-picture top-bumps top-clean \
-	top-cts top-grt top-route top-finish top-gds top-final-picture top-ir
+	top-cts top-grt top-route top-hold-recovery top-finish top-gds top-final-picture top-ir
 
 top-slice-views: $(TOP_SLICE_VIEWS)/snoop_slice_ss.lib $(TOP_SLICE_VIEWS)/snoop_slice_tt.lib \
 	$(TOP_SLICE_VIEWS)/snoop_slice_ff.lib
@@ -118,6 +118,46 @@ top-grt:
 # Detailed routing takes twice the threads
 top-route:
 	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Hold recovery on the routed top. The repairs of the tree and global-route stages insert hold
+# buffers on estimated wires with both corners in one session; on extracted wires, a corner a
+# session, most of them sat on paths with tens of picoseconds to spare. Each corner's slack
+# through every hold buffer is measured, the spare ones come out with the margins below kept on
+# every path, short input-port paths get buffers, the touched nets are routed again, and the
+# result is measured once more and must hold at every corner.
+TOP_HOLD_DIR := $(TOP_PNR)/hold_recovery
+TOP_HOLD_KEEP ?= 15
+TOP_HOLD_PORT_KEEP ?= 25
+TOP_HOLD_PORT_TARGET ?= 20
+TOP_HOLD_SETUP_KEEP ?= 50
+TOP_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+top_hold_slack = HOLD_LIBS="$(top_view_libs_$(1)) $(TOP_SLICE_VIEWS)/snoop_slice_$(1).lib" HOLD_DB=$(2) \
+	HOLD_SDC=$(TOP_SDC) HOLD_TABLE=$(3) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	HOLD_PORT_TARGET=$(TOP_HOLD_PORT_TARGET) \
+	$(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(CURDIR)/flow/scripts/top_hold_slack.tcl \
+	> $(3:.tsv=.log) 2>&1 && grep -q '^HOLD_SLACK' $(3:.tsv=.log) || { tail -20 $(3:.tsv=.log); exit 1; }
+TOP_HOLD_MARGINS = --keep $(TOP_HOLD_KEEP) --port-keep $(TOP_HOLD_PORT_KEEP) --port-target $(TOP_HOLD_PORT_TARGET)
+
+top-hold-recovery:
+	rm -rf $(TOP_HOLD_DIR)
+	mkdir -p $(TOP_HOLD_DIR)
+	$(call top_hold_slack,ff,$(TOP_RESULTS)/5_3_fillcell.odb,$(TOP_HOLD_DIR)/before_ff.tsv)
+	$(call top_hold_slack,ss,$(TOP_RESULTS)/5_3_fillcell.odb,$(TOP_HOLD_DIR)/before_ss.tsv)
+	python3 -B scripts/hold_recovery.py --corner ff $(TOP_HOLD_DIR)/before_ff.tsv \
+		--corner ss $(TOP_HOLD_DIR)/before_ss.tsv $(TOP_HOLD_MARGINS) --out $(TOP_HOLD_DIR)
+	rm -f $(TOP_RESULTS)/5_route.odb
+	HOLD_RECOVERY_REMOVED=$(TOP_HOLD_DIR)/removed.txt HOLD_RECOVERY_ADDED=$(TOP_HOLD_DIR)/added.txt \
+	HOLD_RECOVERY_REPORT=$(TOP_HOLD_DIR)/recovery.txt HOLD_RECOVERY_BUFFER=$(TOP_HOLD_BUFFER) \
+	HOLD_RECOVERY_SETUP_KEEP=$(TOP_HOLD_SETUP_KEEP) \
+	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_hold_recovery.tcl \
+		RUN_LOG_NAME_STEM=5_4_hold_recovery > $(TOP_HOLD_DIR)/recovery.log 2>&1 || true
+	test -s $(TOP_RESULTS)/5_route.odb && grep -q '^antenna repair rounds' $(TOP_HOLD_DIR)/recovery.txt \
+		|| { tail -30 $(TOP_HOLD_DIR)/recovery.log; exit 1; }
+	cat $(TOP_HOLD_DIR)/recovery.txt
+	$(call top_hold_slack,ff,$(TOP_RESULTS)/5_route.odb,$(TOP_HOLD_DIR)/after_ff.tsv)
+	$(call top_hold_slack,ss,$(TOP_RESULTS)/5_route.odb,$(TOP_HOLD_DIR)/after_ss.tsv)
+	python3 -B scripts/hold_recovery.py --corner ff $(TOP_HOLD_DIR)/after_ff.tsv \
+		--corner ss $(TOP_HOLD_DIR)/after_ss.tsv $(TOP_HOLD_MARGINS) | tee $(TOP_HOLD_DIR)/after.txt
 
 top-finish:
 	$(TOP_FLOW) do-finish
