@@ -49,7 +49,8 @@ slice: synth-slice
 TOP_STAMP := build/snoop_responder/pnr/top.done
 TOP_INPUTS = $(TOP_NETLIST) $(wildcard constraints/snoop_responder*.sdc) \
 	$(addprefix $(TOP_SLICE_VIEWS)/,snoop_slice_ss.lib snoop_slice_tt.lib snoop_slice_ff.lib snoop_slice.lef) \
-	$(TOP_SLICE_GDS) $(wildcard flow/snoop_responder/* flow/scripts/*.tcl tools/*.tcl tools/pnr_top.mk scripts/*.tcl)
+	$(TOP_SLICE_GDS) $(wildcard flow/snoop_responder/* flow/scripts/*.tcl tools/*.tcl tools/pnr_top.mk scripts/*.tcl) \
+	scripts/hold_recovery.py
 
 top: synth-top
 	$(MAKE) $(TOP_STAMP)
@@ -60,6 +61,7 @@ $(TOP_STAMP): $(TOP_INPUTS)
 	$(MAKE) top-cts
 	$(MAKE) top-grt
 	$(MAKE) top-route
+	$(MAKE) top-hold-recovery
 	$(MAKE) top-finish
 	$(MAKE) top-ir
 	touch $@
