@@ -309,6 +309,9 @@ if {![design_is_routed]} {
 # mode that sign-off times (test pins held low), to the release's slack less a few picoseconds.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The layout tool times an extraction only once it is written and read back
+write_spef $::env(RESULTS_DIR)/5_eco_routed.spef
+read_spef $::env(RESULTS_DIR)/5_eco_routed.spef
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $::env(REPORTS_DIR)/eco_routed_setup.rpt
 foreach inst $locked {
     $inst setPlacementStatus LOCKED
