@@ -82,7 +82,8 @@ check-floorplan: check-floorplan-slice check-floorplan-bad
 # equivalence of its last netlist, constraints of both levels, floorplan targets
 # The steps run in this order, one make call each, so that CI can count the ones that ran
 CI_STEPS := ci-lock ci-slice ci-top place-slice check-supply-bad equiv-slice-placed equiv-release-slice early \
-	check-floorplan checks-bad bench-bad bench-pull-port bench-pull-port-bad
+	check-floorplan checks-bad bench-bad bench-pull-port bench-pull-port-bad bench-survivors \
+	bench-survivors-bad
 
 ci:
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done

@@ -418,6 +418,47 @@ equivalence checker to tell each mutant from the original slice with every input
 those four proofs was decided either. The run record "Sequential proofs of the surviving mutants"
 has the settings, the verdicts and the checks on broken copies.
 
+Release 2.0's slice
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutants check of release 2.0's slice (its whole run of 21 December) left six mutants
+alive, four drawn from all of the slice's logic and two from its control logic (run record
+"Tests for the slice's surviving mutants"). Three of them change how a held snoop's queue place
+follows the request entry of its line. Place 7 stops taking allocations while its snoop is
+unresolved (mutant 100), place 15 leaves those updates out of its enable (mutant 105), and
+place 9 merges a new entry number into the old one bit by bit (mutant 23). The locked bench never
+allocates again an entry that a held snoop remembers, so the project's own bench ``survivors_tb``
+runs the case ``stale_entry``. A SnpInv is held by a DirtyEvict missing a beat and remembers the
+line's read in entry 4. That read ends and entry 4 is allocated to another line with GO-E.
+GO_WritePull_Drop and a new RdOwn of the line in entry 8 then come in one cycle, and the snoop
+must get RspIHitI at once. A place that kept entry 4, or merged 8 into it, waits instead for
+another line's read (entry 4 or 12), which the bench holds open past its bound for a held snoop.
+The case runs at every queue place, from 15 down, in every slice. ``make bench-survivors``
+passes on ``rtl/``, and ``make bench-survivors-bad`` passes only when each of the three patches
+in ``tests/mutants/`` fails first with a late answer at its own place. Both run in CI. Sign-off's
+score is unchanged, since its check runs the locked bench alone.
+
+The other three stand:
+
+====== ============================== ====================================================
+mutant change                         why it stands
+====== ============================== ====================================================
+8      ``entry_cached[0]`` inverted   The flag is read only through ``entry_hold``. A GO
+       while entry 0 has no GO        loads it on the edge that sets the GO flag, and every
+                                      later load of the entry's flags completes, ends,
+                                      releases or reallocates the entry. Proved from reset
+                                      with every input free (8 s, on a copy with a shadow
+                                      register).
+12     place 15 reads before its      The read starts only with at most one beat buffered,
+       slot's beats are in the SRAM   and that beat is taken from the buffer, so only the
+                                      latency of a held snoop changes (two cycles in a
+                                      trial). The interface gives no latency for it.
+19     place 8 ORs the forwarding     That slot is live and ready, while the snoop is held
+       slot into a held snoop's slot  by a slot missing a beat or by a request, so the
+                                      change needs two live slots for one line, which the
+                                      controller never allocates.
+====== ============================== ====================================================
+
 Pulls under snoop reads
 -----------------------
 

@@ -38,3 +38,47 @@ bench-pull-port-bad:
 	$(call pull_port_run,$(PULL_PORT_OUT)/bad/rtl,$(PULL_PORT_OUT)/bad)
 	grep -q "^BENCH FAIL" $(PULL_PORT_OUT)/bad/run.log
 	grep -m 1 "^BENCH ERROR" $(PULL_PORT_OUT)/bad/run.log | grep -E "cycle [0-9]+: (stuck|time-out): "
+
+# The survivors' bench: the stale entry case at every queue place of every slice
+SURVIVORS_OUT ?= build/bench_survivors
+SURVIVORS_RTL ?= rtl
+
+# Each patch with the place that its first error must name
+SURVIVORS_KILLS = survivor_queue_entry9:9 survivor_queue_fields7:7 survivor_queue_update15:15
+
+.PHONY: bench-survivors bench-survivors-bad
+
+define survivors_run
+	mkdir -p $(2)
+	{ grep -E '^(rtl|sim)/' tb/files.f | sed "s#^rtl/#$(1)/#"; grep -E '^tb/' tests/bench/files.f; \
+		echo tests/bench/survivors_tb.sv; echo $(PULL_PORT_CELLS); } > $(2)/files.f
+	timeout 300 $(subst {top},survivors_tb,$(subst {files},$(2)/files.f,$(CHECK_SIMULATE))) +test=stale_entry \
+		> $(2)/run.log 2>&1; echo $$? > $(2)/status
+	grep -E "^(FIGURE|BENCH (PASS|FAIL))" $(2)/run.log || true
+endef
+
+bench-survivors:
+	rm -rf $(SURVIVORS_OUT)/pass
+	$(call survivors_run,$(SURVIVORS_RTL),$(SURVIVORS_OUT)/pass)
+	grep -qx 0 $(SURVIVORS_OUT)/pass/status
+	grep -qx "BENCH PASS" $(SURVIVORS_OUT)/pass/run.log
+	! grep -q "^BENCH \(FAIL\|ERROR\)" $(SURVIVORS_OUT)/pass/run.log
+
+# Each mutant's patch must apply exactly, and its run must fail first on a late answer at the
+# mutated place
+define survivors_bad
+	rm -rf $(SURVIVORS_OUT)/$(1)
+	mkdir -p $(SURVIVORS_OUT)/$(1)
+	cp -r $(SURVIVORS_RTL) $(SURVIVORS_OUT)/$(1)/rtl
+	patch -d $(SURVIVORS_OUT)/$(1) -p1 --fuzz=0 --no-backup-if-mismatch < tests/mutants/$(1).patch \
+		> $(SURVIVORS_OUT)/$(1)/patch.log
+	! grep -E "offset|fuzz" $(SURVIVORS_OUT)/$(1)/patch.log
+	$(call survivors_run,$(SURVIVORS_OUT)/$(1)/rtl,$(SURVIVORS_OUT)/$(1))
+	grep -q "^BENCH FAIL" $(SURVIVORS_OUT)/$(1)/run.log
+	grep -m 1 "^BENCH ERROR" $(SURVIVORS_OUT)/$(1)/run.log \
+		| grep -E "^BENCH ERROR stale_entry slice 0 place $(2): cycle [0-9]+: late: "
+
+endef
+
+bench-survivors-bad:
+	$(foreach kill,$(SURVIVORS_KILLS),$(call survivors_bad,$(word 1,$(subst :, ,$(kill))),$(word 2,$(subst :, ,$(kill)))))
