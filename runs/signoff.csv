@@ -21,19 +21,19 @@ snoop_responder,bench_wake_data_latency_cycles,9
 snoop_responder,bench_wake_rsp_latency_cycles,6
 snoop_responder,bench_workload_end_ns,2715
 snoop_responder,bench_workload_start_ns,315
-snoop_responder,cell_area_um2,3999.67
-snoop_responder,cell_power_mw,14.5978
+snoop_responder,cell_area_um2,3748.11
+snoop_responder,cell_power_mw,14.1592
 snoop_responder,core_area_um2,141816
 snoop_responder,die_area_um2,143332
 snoop_responder,excepted_endpoints,0
 snoop_responder,exceptions,9
-snoop_responder,hold_slack_ns,0.013308
+snoop_responder,hold_slack_ns,0.011329
 snoop_responder,period_ns,1
-snoop_responder,power_mw,132.371
-snoop_responder,setup_slack_ns,0.01785
+snoop_responder,power_mw,131.933
+snoop_responder,setup_slack_ns,0.024909
 snoop_responder,synth_cells,14792
 snoop_responder,timed_endpoints,45744
-snoop_responder,wire_length_um,873575
+snoop_responder,wire_length_um,870005
 snoop_responder_eco,bench_burst_data_rate_pct,100
 snoop_responder_eco,bench_burst_end_ns,415
 snoop_responder_eco,bench_burst_snoop_rate_pct,100
