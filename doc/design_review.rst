@@ -464,8 +464,9 @@ into them. The section was rewritten with each fix. The results come from the la
      - on release 1.2.1's layouts the earliest launch came 48.1 ps after the early register mean at
        FF and 112.1 ps at SS; with 30 ps the slice's hold buffers fell from 1,601 to 653 on the
        same netlist, 433 of them at inputs; flat timing meets hold on every path into the slices
-       at SS and FF in every mode, and misses it by 2.4 ps at FF on one top port path
-       (``scan_in[155]`` to a top chain's first flop), which is open
+       at SS and FF in every mode; on the first release 2.0 top it missed hold by 2.4 ps at FF on
+       one top port path (``scan_in[155]`` to a top chain's first flop), which the top's hold
+       recovery closed (+5.3 ps at FF in the shift mode, the worst of every mode)
    * - R23
      - medium
      - Per-entry flag gates opened by the entry's messages stay closed when a flag changes with
@@ -509,9 +510,9 @@ into them. The section was rewritten with each fix. The results come from the la
      - the power runs of the three workloads on the release 2.0 layouts (``make check-power``,
        ``make power-groups``), with ratios by level and for the block, and the table of savings
        by change (Snoop responder power report)
-     - 37.0% for the block at quarter load (35.9% a slice, 39.2% the top's own cells), 6.2% at
+     - 37.0% for the block at quarter load (35.9% a slice, 39.4% the top's own cells), 6.3% at
        idle; the slices' gates saved 39.7% as much at quarter load as at full load, the beat bus
-       25%, and the power report tabulates every change
+       25%, the top's hold recovery 33%, and the power report tabulates every change
    * - R26
      - medium
      - The block's power figure (146.5 mW) counts each SRAM twice, by its Liberty power and by
@@ -522,7 +523,6 @@ into them. The section was rewritten with each fix. The results come from the la
        4.4 mW in a slice and 14.5 mW in the top's own cells.
      - sign-off's ``goals`` at both levels; ``make power-reconcile``, which adds sign-off's
        figure up from standard cells, SRAM Liberty power and the IR figures
-     - the slice's 3.855 mW meets its goal in sign-off; the top's own cells draw 14.598 mW and miss
-       theirs by 0.10 mW, which stands in the pending list; the parts add up to sign-off's
-       figures (14.722 = 3.855 + 5.666 + 5.200 mW for the slice, 132.371 = 14.598 + 8 x 14.722
-       for the top)
+     - the slice's 3.855 mW and the top's 14.159 mW meet their goals in the whole sign-off runs;
+       the parts add up to sign-off's figures (14.722 = 3.855 + 5.666 + 5.200 mW for the slice,
+       131.933 = 14.159 + 8 x 14.722 for the top)

@@ -7,9 +7,10 @@ memory of its own. The chip places the block once for each x16 CXL port, between
 layer on its west side and the accelerator's cache controller on its east side. Ports, messages
 and registers are specified in the Snoop responder interface, which these notes do not repeat.
 
-The delivered layout is release 2.0, built from the sources alone: the slice by ``make signoff``
-in a clean checkout of commit e9d5591 and the top in the same build at commit 8ba3914, whose
-``make views`` wrote the views listed below on 21 December at 20:32 UTC.
+The delivered layout is release 2.0, built from the sources alone by ``make all`` in a clean
+checkout of commit 5f985f2. ``make signoff`` there, after a pull to commit ee4e557 that only
+empties the pending list, signed both levels off and wrote the views listed below with ``make
+views`` on 21 December at 23:37 UTC.
 Release 2.0 changes the slice's outline and cells, the top's outline and both clock trees, so
 every figure here was measured on release 2.0's layouts unless it says otherwise, and views of
 earlier releases must not be mixed with these. Every rebuilt layout needs a new ``make views``,
@@ -347,17 +348,17 @@ the same checks on a hand-made case and passes only if both reject it. The run a
 ========================================= ======== ======== ======== ==========================
 arc of the top's views, no load (ps)      SS       TT       FF       note
 ========================================= ======== ======== ======== ==========================
-``clk`` to ``d2h_rsp_valid``              773.7    581.3    470.2
-``clk`` to ``cc_rel_valid``               610.9    451.6    363.8
-``clk`` to ``s_axi_rdata[0]``             640.2    469.4    375.7
-``clk`` to ``s_axi_rdata[16]``            812.3    588.7    463.5    the latest output at SS
-setup of ``h2d_req_valid``                -151.7   -132.9   -120.2
-hold of ``h2d_req_valid``                 277.6    223.4    195.0
-setup of ``cc_wb_data[0]``                -172.3   -159.3   -148.5
-hold of ``cc_wb_data[0]``                 268.3    230.6    209.9
-setup of ``axi_phase``                    20.5     12.8     4.1
-hold of ``axi_phase``                     84.8     65.0     60.3
-hold of ``scan_en``                       336.5    256.7    217.6    the largest hold at SS
+``clk`` to ``d2h_rsp_valid``              774.1    581.2    470.1
+``clk`` to ``cc_rel_valid``               611.2    451.9    364.1
+``clk`` to ``s_axi_rdata[0]``             640.3    469.5    375.8
+``clk`` to ``s_axi_rdata[16]``            812.0    588.5    463.5    the latest output at SS
+setup of ``h2d_req_valid``                -152.1   -133.2   -120.5
+hold of ``h2d_req_valid``                 278.0    223.7    195.2
+setup of ``cc_wb_data[0]``                -172.7   -159.7   -148.8
+hold of ``cc_wb_data[0]``                 268.7    231.1    210.3
+setup of ``axi_phase``                    19.4     11.9     3.3
+hold of ``axi_phase``                     85.7     65.9     61.1
+hold of ``scan_en``                       336.7    256.8    217.7    the largest hold at SS
 ========================================= ======== ======== ======== ==========================
 
 Every timed port of the top read back at all three corners, and each output's clock-to-output
@@ -365,8 +366,8 @@ falls from SS to TT to FF; the check passed 31 of 31 items. The 29 unread inputs
 The setup and hold figures count from the clock port and include the block's insertion delay,
 which the chip's launching flops, balanced to it, also have, so a negative setup means the data
 may come after the clock edge at the port. The views were written from the top's database of
-20:28 and the slice's of 19:39; the manifest notes the commit with changes, which were the run
-record alone.
+22:57 and the slice's of 22:54. The top's views changed by at most 1 ps against those of its
+layout before the hold recovery.
 
 The checks do not cover LVS of the netlists against the GDS, DRC of the merged GDS, or the
 accuracy of the timing models against flat timing.
@@ -425,7 +426,7 @@ negative slack and one without the ``clk_en`` section, and passes only if it rej
 
 Port paths read differently flat. The constraints count port delays from the mean register clock
 arrival, and flat that mean takes in the slices' registers, which sit earlier on the tree than the
-top's own (390.1 ps against 400.2 ps at SS and 252.3 against 267.1 ps at FF on the release 2.0
+top's own (390.1 ps against 400.5 ps at SS and 252.3 against 267.3 ps at FF on the release 2.0
 layouts). Every input path therefore gains and every output path loses about that difference
 against the top's timing on the views, and the reverse for hold. The ``constraints`` section gives
 both means.
@@ -435,42 +436,41 @@ given the same files in runs of an earlier layout, loaded the egress buffer of `
 with the slice's part of its net alone (0.58 fF in place of 7.17 fF) and read that path 43 ps
 better, so its flat figures are no check on nets across the slice pins.
 
-The run in ``make checks`` of the release 2.0 build (20:32 to 20:53 on 21 December), on the
-slice's final database of 19:39 and the top's of 20:28, gave:
+The run in ``make checks`` of that ``make signoff`` (00:09 on 22 December), on the release 2.0
+layouts with the top's hold recovery, gave:
 
 ===== ====== ========== ======== ========================================== ================== ==============
 mode  corner worst (ps) TNS (ps) worst end                                  clk_en slack (ps)  ``used`` (ps)
 ===== ====== ========== ======== ========================================== ================== ==============
-func  SS     -4.83      -4.83    output ``scan_out[67]``, from a column 1   +399.9 to +459.7   131.8 to 191.8
-                                 slice's last chain flop
-func  FF     -1.30      -1.30    ``scan_in[155]`` to the top chain's first  +196.3 to +221.6   62.6 to 92.0
-                                 flop, ``u_ingress.cc_req_ready``
-shift SS     +8536.39   0        an AXI register                            +9399.9 to +9459.7 not judged
-shift FF     -2.37      -2.37    the same link as in ``func`` at FF         +196.3 to +221.6   not judged
-mbist SS     -4.83      -4.83    the same output as in ``func`` at SS       +399.9 to +459.7   131.8 to 191.8
-mbist FF     -1.30      -1.30    the same link as in ``func`` at FF         +196.3 to +221.6   62.6 to 92.0
+func  SS     +35.72     0        ``cc_rel_ready`` to a release queue's      +399.9 to +459.7   130.3 to 191.8
+                                 count
+func  FF     +6.15      0        ``cc_wb_data[113]`` to the ingress's       +195.7 to +221.7   62.2 to 92.1
+                                 write-back data register
+shift SS     +8536.25   0        an AXI register                            +9399.9 to +9459.7 not judged
+shift FF     +5.27      0        the same input as in ``func`` at FF        +195.7 to +221.7   not judged
+mbist SS     +35.72     0        the same path as in ``func`` at SS         +399.9 to +459.7   130.3 to 191.8
+mbist FF     +6.15      0        the same input as in ``func`` at FF        +195.7 to +221.7   62.2 to 92.1
 ===== ====== ========== ======== ========================================== ================== ==============
 
-Hold at SS is at least +28.8 ps in every mode. Both misses are at the top's test ports, whose
+Hold at SS is at least +36.3 ps in every mode. The worst hold paths are input-port paths, whose
 budgets flat timing counts from the block's mean, 10 ps (SS) and 15 ps (FF) earlier than the top's
-own from which sign-off counts; sign-off's top run has +52.9 ps of output setup at ``scan_out[67]``
-and +42.1 ps of hold from ``scan_in[155]`` at SS. Every path into and out of the slices, and every
-``clk_en`` check and budget, was met. The misses are open (Snoop responder design plan, section
+own from which sign-off counts. The top's first release 2.0 layout missed flat timing at two test
+ports (setup at ``scan_out[67]`` by 4.8 ps at SS, hold from ``scan_in[155]`` by 2.4 ps at FF); the
+hold recovery after routing keeps 25 ps on input-port paths at the top and took out the six hold
+buffers on the way to ``scan_out[67]``, which closed both (Snoop responder design plan, section
 Power recovery for release 2.0).
 
 Open items
 ----------
 
-The slice's whole sign-off run of ``make signoff`` from a clean checkout of commit e9d5591 (19:43
-to 19:55 on 21 December) gave SIGNOFF PASS. The top's whole run in the same build at commit
-8ba3914 (20:32 to 21:05) passed every check but the goal on its own cells' power, 14.598 mW
-against 14.5. Quarter-load power is 37.0% of full load and idle 6.2%, within the specification's
-40% and 15% (Snoop responder power, Against the specification).
+The whole sign-off runs of that ``make signoff`` gave SIGNOFF PASS at both levels (slice 22:59
+to 23:07, top 23:07 to 23:36 on 21 December), the top's own cells drawing 14.159 mW at full load
+against the goal of 14.5. Quarter-load power is 37.0% of full load
+and idle 6.3%, within the specification's 40% and 15% (Snoop responder power, Against the
+specification).
 
 These points are open for the chip:
 
-* The top's own cells miss their power goal of 14.5 mW by 0.10 mW at full load.
-* Flat timing misses two test-port paths, above, by 4.8 ps of setup and 2.4 ps of hold.
 * The SRAMs have typical timing views and no layout. Paths through them are estimates at every
   corner, and their layouts must come with the chip's GDS.
 * The extraction rules have one model, so the views have no RC corners.

@@ -954,6 +954,12 @@ Changes
    30 ps (below), which took the slice's hold buffers from 1,601 to 653 on the same netlist.
 6. Outlines. The floorplan script derives the slice's outline for 54% starting utilization from
    the new netlist again, and the top's from the slice (below).
+7. Hold recovery. The top's hold repairs run before the detailed route on estimated wires, and
+   the global-route estimate puts the top's gated registers up to 100 ps later than the routed
+   wires do, so most of their buffers sat on paths with far more slack than they needed. After
+   the detailed route, the top's flow measures the hold slack through every hold buffer on
+   extracted wires, one corner a session, takes out the buffers that leave at least 15 ps on
+   every path (25 ps on paths from input ports) and routes the touched nets again (below).
 
 Boundary hold budget
 ~~~~~~~~~~~~~~~~~~~~
@@ -994,16 +1000,36 @@ the hold by input port at both corners after the tree and before repair
 included, so a top that launches earlier fails there.
 
 Flat timing counts the top's own ports from the mean arrival over every register of the block.
-On the release 2.0 layouts that mean came 15 ps ahead of the top's own registers at FF and 10 ps
-at SS, because the slices' registers now sit a little earlier than the top's, while the top's
-repair and sign-off count from the top's own registers. The functional ports keep enough slack
-for that, but two test ports do not: flat timing misses hold at a top chain's first flop by its
-``scan_in[155]`` port by 2.4 ps at FF, and setup at ``scan_out[67]``, the way out of a slice
-chain of column 1, by 4.8 ps at SS in the functional mode. Three ways of closing them in the
-layout did not hold the top's other targets: a hold margin of 20 ps on every path met flat
-timing but took the top's cells over their power goal, and tightening the flow's budgets of
-every port or of the test ports alone left setup misses at the scan outputs of column 1, whose
-slices are clocked earliest. The misses stay open (run record "Power recovery for release 2.0").
+On the release 2.0 layouts that mean comes 15 ps ahead of the top's own registers at FF and 10 ps
+at SS, because the slices' registers sit a little earlier than the top's, while sign-off counts
+from the top's own registers. The hold recovery therefore keeps 25 ps on paths from input ports
+and gives input-port paths under 20 ps a buffer before their endpoint, which took flat timing's
+two misses at test ports (hold at the first flop behind ``scan_in[155]`` by 2.4 ps at FF, and
+setup at ``scan_out[67]`` by 4.8 ps at SS, through six hold buffers) to +5.3 and +35.7 ps.
+
+Hold recovery
+~~~~~~~~~~~~~
+
+The top's tree and global-route stages repair hold on estimated wires, with both corners in one
+session. The global-route estimate puts the top's registers behind clock gates later than the
+routed wires do: on one path from a slice output to a data-merge queue register the register's
+clock read 108 ps later and the slice's clock pin 48 ps later than on the extracted layout, so
+the path showed 80 ps of hold slack where the layout has 137 ps. With both corners loaded, the
+generated ``axi_clk`` also takes the slow corner's latency at the fast one. On release 2.0's
+first routed top the 4,828 hold buffers all sat on paths with at least 22.8 ps of slack at FF,
+and the 2,617 on slice outputs on paths with a median of about 110 ps.
+
+The stage after the detailed route (``make top-hold-recovery``) times the routed top with
+extracted wires and the constraints sourced anew, one corner a session. It walks each tree of
+hold buffers from its root and takes out a buffer where, at SS and at FF, the delay already taken
+out above it plus its own stays within the worst hold slack through it less 15 ps, and within
+the worst slack from an input port through it less 25 ps. The margin of 15 ps covers the 4 to
+6 ps by which hold inside a block reads worse in flat timing, and the changed wires. The port
+margin adds the 10 to 15 ps by which flat timing reads the ports earlier. Input-port paths under
+20 ps get a buffer before their endpoint. The loads of each buffer taken out move to its input
+net, only the touched nets are routed again, and the stage measures both corners once more and
+stops on any hold miss. On release 2.0's top it took out 3,037 buffers, added 5 and left
++13.6 ps of hold at FF, and the top's own cells drew 0.44 mW less.
 
 Outline
 ~~~~~~~
@@ -1044,11 +1070,11 @@ slice, gates and below       0.669 / 0.250         0.520 / 0.197
 slice, flops                 1.179 / 0.405         0.951 / 0.305
 slice, logic                 0.830 / 0.264         0.729 / 0.230
 slice, each                  5.489 / 2.028         3.855 / 1.386
-top, clock                   2.239 / 1.682         2.318 / 1.760
-top, flops                   3.663 / 1.557         3.560 / 1.438
-top, logic                   9.555 / 2.703         8.720 / 2.521
-top, own cells               15.456 / 5.942        14.598 / 5.719
-whole block                  59.37 / 22.17         45.44 / 16.81
+top, clock                   2.239 / 1.682         2.320 / 1.761
+top, flops                   3.663 / 1.557         3.558 / 1.437
+top, logic                   9.555 / 2.703         8.282 / 2.374
+top, own cells               15.456 / 5.942        14.159 / 5.573
+whole block                  59.37 / 22.17         45.00 / 16.66
 ============================ ===================== =====================
 
 Quarter-load arithmetic
@@ -1058,8 +1084,9 @@ Removing power whose own quarter-to-full share lies below the block's ratio rais
 The slices' gates save 12.25 mW at full load and 4.86 mW at quarter load (39.7%), the beat bus
 1.38 and 0.35 mW (25%), and the slices' boundary budget and smaller netlist 0.81 and 0.27 mW
 (34%), while the top's other units drew 0.56 and 0.23 mW more. With release 1.2.1 at 37.3%, the
-plan expected about 37.7% and aims at 38%, two points under the 40% limit. The built layouts
-give 37.0% for the block (35.9% for a slice, 39.2% for the top's own cells) and 6.2% at idle.
+plan expected about 37.7% and aims at 38%, two points under the 40% limit. The hold recovery then
+took 0.44 and 0.15 mW (33%) out of the top. The built layouts give 37.0% for the block (35.9% for
+a slice, 39.4% for the top's own cells) and 6.3% at idle.
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
@@ -1068,15 +1095,14 @@ Targets and results
 target                                           bound             release 2.0
 ================================================ ================= ========================
 standard cells of a slice, full load             at most 4.4 mW    3.855 mW
-standard cells of the top's own cells, full load at most 14.5 mW   14.598 mW, open
+standard cells of the top's own cells, full load at most 14.5 mW   14.159 mW
 quarter load, block                              at most 40%       37.0% (aim 38%)
-idle, block                                      at most 15%       6.2%
+idle, block                                      at most 15%       6.3%
 setup and hold, both levels, sign-off            at least 0        met
-flat timing, every mode, SS and FF               at least 0        two test-port paths open
+flat timing, every mode, SS and FF               at least 0        met, +5.3 ps worst
 ================================================ ================= ========================
 
-The top's own cells miss their goal by 0.10 mW. Three layouts of the top on the final slice drew
-14.60, 14.93 and 14.86 mW with hold margins of 5, 20 and 0 ps, and the top's first layout, on the
-slice before its boundary budget, drew 13.86 mW. The top's hold buffers rose from 2,504 to 4,828,
-2,223 of them on the slices' outputs into its queues and merges, where the top's queues alone
-draw 0.33 mW more than in release 1.2.1. The item stands in the pending list with that figure.
+Before the hold recovery the top's own cells missed their goal by 0.10 mW. Three layouts of the
+top on the final slice drew 14.60, 14.93 and 14.86 mW with hold margins of 5, 20 and 0 ps in the
+flow's repairs, whose buffers were the cause. The recovery took 3,037 of them out after routing,
+and the top's own cells drew 14.159 mW in its whole sign-off run.

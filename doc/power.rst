@@ -8,7 +8,7 @@ below it one gate for each register group of up to 32 flops that loads together.
 runs whenever ``clk`` does, with gates of up to 32 flops below it. The 16 SRAMs, two in each
 slice, are selected only on access. The figures here are for the release 2.0 layouts at 1 GHz,
 built from the sources in a clean checkout (README, section Release 2.0); the slice's layout is
-slice-route-10 and the top's that of top-route-15 with its port buffer (runs table).
+slice-route-10 and the top's top-route-21, with its hold recovery after routing (runs table).
 
 Workloads
 ---------
@@ -80,19 +80,19 @@ Power in mW, with release 1.2.1's figures for comparison:
 workload level       clock  flops logic total  release 1.2.1
 ======== =========== ====== ===== ===== ====== ==============
 full     slice, each 2.176  0.951 0.729 3.855  5.489
-         top, own    2.318  3.560 8.720 14.598 15.456
-         whole block 19.73  11.17 14.55 45.44  59.37
+         top, own    2.320  3.558 8.282 14.159 15.456
+         whole block 19.73  11.16 14.11 45.00  59.37
 quarter  slice, each 0.851  0.305 0.230 1.386  2.028
-         top, own    1.760  1.438 2.521 5.719  5.942
-         whole block 8.57   3.88  4.36  16.81  22.17
-idle     slice, each 0.013  0.003 0.053 0.068  0.087
-         top, own    1.561  0.631 0.092 2.284  2.300
-         whole block 1.66   0.66  0.52  2.83   3.00
+         top, own    1.761  1.437 2.374 5.573  5.942
+         whole block 8.57   3.87  4.22  16.66  22.17
+idle     slice, each 0.012  0.003 0.053 0.068  0.087
+         top, own    1.562  0.631 0.092 2.284  2.300
+         whole block 1.66   0.65  0.52  2.83   3.00
 ======== =========== ====== ===== ===== ====== ==============
 
 The clock column is the root and tree, the buffers below the gates and the gates, as the unit
 split counts them (``make power-groups``). The slice meets its goal of 4.4 mW with 0.55 mW to
-spare. The top's own cells miss theirs, 14.5 mW, by 0.10 mW, and the item is open.
+spare, and the top's own cells meet theirs, 14.5 mW, with 0.34 mW to spare.
 
 SRAMs
 -----
@@ -103,8 +103,8 @@ state for the accesses of the simulation. The SRAM figures are therefore estimat
 ======== ============== ========= ================= ========== ===========
 workload SRAMs, a slice SRAMs, x8 sign-off, a slice difference whole block
 ======== ============== ========= ================= ========== ===========
-full     5.666          45.33     10.866            5.200      90.77
-quarter  2.386          19.09     7.586             5.200      35.90
+full     5.666          45.33     10.866            5.200      90.33
+quarter  2.386          19.09     7.586             5.200      35.75
 idle     0.258          2.06      5.458             5.200      4.89
 ======== ============== ========= ================= ========== ===========
 
@@ -124,15 +124,15 @@ the sum is off by more than 0.001 mW. At full load, in mW:
 =============================== ========= ===================================================
 part                            slice     top
 =============================== ========= ===================================================
-standard cells                  3.855     14.598 (own cells)
+standard cells                  3.855     14.159 (own cells)
 SRAMs by Liberty                5.666     --
 SRAMs for IR (limits)           5.200     --
 slices (each at its own run)    --        117.774 (8 x 14.722)
-sign-off's ``power_mw``         14.722    132.371
+sign-off's ``power_mw``         14.722    131.933
 =============================== ========= ===================================================
 
-So the block's 132.4 mW count each SRAM twice, once by its Liberty power and once by the 5.2 mW a
-slice that the IR figures take, and the block's standard cells are 45.44 mW of it.
+So the block's 131.9 mW count each SRAM twice, once by its Liberty power and once by the 5.2 mW a
+slice that the IR figures take, and the block's standard cells are 45.00 mW of it.
 
 Against the specification
 -------------------------
@@ -143,8 +143,8 @@ responder design plan, Power), and the plan aims quarter load at 38% (Design rev
 ======== =================== ================== ===== ====== ========== ==========
 workload standard cells (mW) share of full load limit aim    slice      top
 ======== =================== ================== ===== ====== ========== ==========
-quarter  16.81               37.0%              40%   38%    35.9%      39.2%
-idle     2.83                6.2%               15%   --     1.8%       15.6%
+quarter  16.66               37.0%              40%   38%    35.9%      39.4%
+idle     2.83                6.3%               15%   --     1.8%       16.1%
 ======== =================== ================== ===== ====== ========== ==========
 
 Both limits and the aim are met for the block, and ``make check-power`` passes on these six
@@ -170,37 +170,40 @@ segmented beat bus (the top's steering logic)  -1.38      -0.35      25.1%
 top gates (credits, MBIST)                     -0.04      -0.11      --
 top's other units (queues, merges, ports,      +0.56      +0.23      --
 tree), hold buffers and placement
-block                                          -13.93     -5.36      38.5%
+hold recovery after routing (the top's hold    -0.44      -0.15      33.3%
+buffers in the data merge, queues and ingress)
+block                                          -14.37     -5.51      38.3%
 ============================================== ========== ========== ===================
 
 The last column is the saving at quarter load as a share of the saving at full load. A change
 whose share lies below the block's ratio raises the ratio. The slices' gates save a larger share
 than the block's 37.3% and so lower it; the beat bus and the boundary budget save mostly at full
-load and raise it, and the top's other units drew more at both loads. Together the ratio fell to
-37.0%.
+load and raise it, and the top's other units drew more at both loads. The hold recovery takes
+out buffers on data paths that switch with the load, a third as much at quarter load as at full.
+Together the ratio fell to 37.0%.
 
 Where quarter-load power sits
 -----------------------------
 
-At quarter load, as shares of the block's 16.81 mW:
+At quarter load, as shares of the block's 16.66 mW:
 
 ===== ===================== =============== =====
 level unit                  mW in the block share
 ===== ===================== =============== =====
-slice write buffer and data 3.17            18.9%
-slice snoop queue           2.50            14.9%
-slice slice table           2.42            14.4%
-slice clock tree, shared    2.03            12.1%
-slice other units           0.95            5.6%
-slice all                   11.09           66.0%
+slice write buffer and data 3.17            19.0%
+slice snoop queue           2.50            15.0%
+slice slice table           2.42            14.5%
+slice clock tree, shared    2.03            12.2%
+slice other units           0.96            5.7%
+slice all                   11.09           66.6%
 top   clock tree, shared    1.09            6.5%
-top   queues                1.01            6.0%
 top   steering              1.01            6.0%
-top   ingress               0.76            4.5%
+top   queues                0.99            5.9%
+top   ingress               0.75            4.5%
 top   ports and slice pins  0.59            3.5%
-top   data merge            0.55            3.3%
-top   other units           0.72            4.3%
-top   all                   5.72            34.0%
+top   data merge            0.44            2.6%
+top   other units           0.71            4.3%
+top   all                   5.57            33.5%
 ===== ===================== =============== =====
 
 Each slice's root gate was open in 39.4% of the window. While it is open the slice's tree runs
@@ -222,7 +225,7 @@ run, so the top's power is that of the whole block, with the SRAMs at sign-off's
 level power (mW) VDD    VSS    worst (mV) worst at x1.25 share at x1.25
 ===== ========== ====== ====== ========== ============== ==============
 slice 14.72      0.377% 0.307% 2.64       0.47%          0.75%
-top   132.37     0.856% 0.797% 5.99       1.07%          2.25%
+top   131.93     0.855% 0.797% 5.99       1.07%          2.25%
 sum                                       1.54%          3.00%
 ===== ========== ====== ====== ========== ============== ==============
 
@@ -240,18 +243,19 @@ Runs behind the figures
 =============================== ====================================================
 figures                         run
 =============================== ====================================================
-power by level, group and SRAM  sign-off's power checks in ``make checks``, 20:33 to
-                                20:51 on 21 December
-power by unit                   ``make power-groups`` at 20:53, on the same reports;
+power by level, group and SRAM  sign-off's power checks in ``make checks``, 23:37 on 21
+                                December to 00:12 on 22 December
+power by unit                   ``make power-groups`` at 00:15, on the same reports;
                                 release 1.2.1's on its power runs of 21 December
-IR drop, slice                  the slice's release run, 21:08 to 21:25
-IR drop, top                    the top's whole sign-off run, 20:32 to 21:05
+IR drop, slice                  the slice's whole sign-off run, 22:59 to 23:07
+IR drop, top                    the top's whole sign-off run, 23:07 to 23:36
 =============================== ====================================================
 
-Every run was on the release 2.0 layouts in one build: both levels laid out by ``make signoff``
-in a clean checkout of commit e9d5591 (19:37), the slice's whole run there giving SIGNOFF PASS,
-and the top laid out again at commit 8ba3914 after its port buffer fix (20:27 to 20:32). The
-check behind ``make check-power`` passed on the six reports at 20:51.
+Every run was on the release 2.0 layouts in one build: ``make all`` in a clean checkout of commit
+5f985f2 (22:53 to 22:57), then ``make signoff`` there after a pull to commit ee4e557, which only
+empties the pending list. The check behind ``make check-power`` passed on the six
+reports at 00:12. The hold recovery's saving is read from the unit split of this build against
+that of the top's layout before the stage (top-route-20, power runs of 20:33 to 20:51).
 
 What was not measured
 ---------------------

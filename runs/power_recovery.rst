@@ -125,12 +125,67 @@ hook now puts a buffer back in front of any input port that meets a gate, and on
 ``h2d_rsp_valid`` took one. In the same build at commit 8ba3914 the top's whole run (20:32 to
 21:05) passed every check but the goal on its cell power.
 
+Hold recovery after routing
+---------------------------
+
+The kept top's hold buffers were measured again on extracted wires, each corner in a session of
+its own with the constraints sourced on the routed layout, as sign-off reads them
+(``flow/scripts/top_hold_slack.tcl``, 22:47 on 21 December, on top-route-20's routed database).
+Every one of the 4,828 buffers sat on paths with at least 22.8 ps of hold slack at FF and
+58.9 ps at SS, and half of them on paths with more than 93.6 ps at FF. By class, from the groups
+of ``make hold-groups``:
+
+=============================== ========= ==================== ====================
+class                           buffers   median slack through median slack through
+                                          them, FF (ps)        them, SS (ps)
+=============================== ========= ==================== ====================
+slice output to top register    2,223     112.0                275.8
+input port to top register      1,812     30.0                 101.9
+slice output to output port     394       109.1                256.8
+top register to top register    398       82.0                 186.0
+=============================== ========= ==================== ====================
+
+The buffers came from the repairs of the tree and global-route stages, which time estimated
+wires with both corners in one session. On one slice-to-queue path of that layout
+(``g_column[1].g_slice[0].u_slice/data_data[202]`` to ``u_data_merge.u_queue.storage[472]``) the
+hold slack at FF read 136.6 ps on extracted wires and 137.9 ps on the placement estimate, but
+80.3 ps on the global-route estimate, which put the queue register's clock 108 ps later (397.8
+against 290.2 ps) and the slice's clock pin only 48 ps later (169.1 against 120.8 ps). The global
+route's hold repair inserted 3,253 buffers on that estimate, after the tree stage's 1,581.
+Besides, with both corners loaded the generated ``axi_clk`` took the slow corner's latency at the
+fast corner, and paths from ``clk`` registers into the register block read -80.0 ps at FF, where
+FF alone gave +14.8 ps for the worst path of the layout.
+
+The top's flow now has a stage after the detailed route (``make top-hold-recovery``). Each
+corner's session gives every hold buffer's delay and the worst hold slack through it, and the
+worst through it from an input port. ``scripts/hold_recovery.py`` walks each tree of hold buffers
+from its root and takes a buffer out where, at both corners, the delay taken out above it plus
+its own stays within the slack through it less 15 ps, and within the slack from an input port
+less 25 ps, since flat timing reads the ports up to 15 ps earlier than the top does. Input-port
+paths under 20 ps at either corner get buffers before their endpoint. The loads of each buffer
+taken out go to its input net, the touched nets are routed again with every other wire kept, and
+both corners are measured once more and must show no hold miss.
+
+On top-route-20's database the stage took out 3,037 buffers (2,180 of the slice-to-register
+class, all 394 of the slice-to-port class, 73 behind input ports), added 5 before the endpoints of
+``scan_in[155]`` and four AXI inputs, and routed 1,025 nets again in five passes of the detailed
+router, ending with no violation and no antenna (top-route-21). Measured again, the worst hold
+slack was +13.6 ps at FF and +32.7 ps at SS, and no input-port path was under 20 ps. The flow's
+final report read +22.6 ps of functional setup. With 24,522 cells in place of 27,558 the top's
+own cells drew 14.159 mW at full load in a power run (22:49), 0.439 mW less, and flat timing
+passed in every mode: setup +35.7 ps at SS, hold +6.2 ps (functional) and +5.3 ps (shift) at FF
+and at least +36.3 ps at SS. ``make all`` in a clean checkout of commit 5f985f2 (22:53) built both
+levels again with the same DEFs, byte for byte. There, after a pull to commit ee4e557, which
+empties the pending list, ``make signoff`` gave SIGNOFF PASS in the whole runs of both levels
+(slice 22:59 to 23:07, top 23:07 to 23:36), with the top at +24.9 ps of setup, +11.3 ps of hold and
+14.159 mW in its own cells, and every project check passed (to 00:13).
+
 Before and after
 ----------------
 
-============================================ ===================== =====================
+============================================ ===================== ===============================
 figure                                       release 1.2.1         release 2.0
-============================================ ===================== =====================
+============================================ ===================== ===============================
 slice cells, synthesized                     25,418                24,534
 slice clock gates                            1,287                 350
 slice flops behind the root gate alone       544                   77
@@ -139,21 +194,25 @@ slice hold buffers                           1,479                 653
 slice die                                    98.874 x 126.360 um   97.848 x 124.740 um
 top cells, synthesized                       13,720                14,572
 top flops without a fine-grained gate        566                   475
-top placed cells                             25,423                27,566
-top hold buffers                             2,504                 4,828
+top placed cells                             25,423                24,526
+top hold buffers                             2,504                 1,796 (4,828 before recovery)
 top die                                      451.44 x 322.38 um    447.984 x 319.950 um
 slice setup / hold, sign-off                 +53.8 / +5.0 ps       +50.4 / +13.5 ps
-top setup / hold, sign-off                   +35.7 / +12.6 ps      +17.9 / +13.3 ps
-flat setup / hold at FF                      +29.2 / +13.1 ps      -4.8 / -2.4 ps (open)
+top setup / hold, sign-off                   +35.7 / +12.6 ps      +24.9 / +11.3 ps
+flat setup at SS / hold at FF                +29.2 / +13.1 ps      +35.7 / +5.3 ps
 slice standard cells, full load              5.489 mW              3.855 mW (goal 4.4)
-top standard cells, full load                15.456 mW             14.598 mW (goal 14.5, open)
-============================================ ===================== =====================
+top standard cells, full load                15.456 mW             14.159 mW (goal 14.5)
+============================================ ===================== ===============================
 
 What was not checked
 --------------------
 
 The trial with a setup margin was judged at the flow's final report and not signed off. The
 hold buffers are counted by name (``hold`` followed by a number), so a hold fix made by resizing
-is not in the counts. The top's clock balance between its own registers and the slices',
-which sets the offset, was not changed: the top's tree builder balances to the slices' timing
-views, and no setting of it was tried.
+is not in the counts, and neither are the 5 buffers that the hold recovery adds before input-port
+endpoints (``hold_port`` followed by a number). The top's clock balance between its own registers
+and the slices', which sets the flat offset, was not changed: the top's tree builder balances to
+the slices' timing views, and no setting of it was tried. The hold recovery's margins (15 ps, and
+25 ps on input-port paths) were set from the flat offset and the 4 to 6 ps by which hold inside a
+block reads worse flat; other margins were not tried. Skipping the global route's hold repair,
+which made most of the spare buffers, was not tried either.

@@ -52,6 +52,7 @@ top-route-17 (18:40)      top          GDS            +37.2 (5)  0          +19.
 top-route-18 (19:28)      top          GDS            -3.7 (5)   -3.7       +8.8 (5)  --         --        4,084
 top-route-19 (19:33)      top          GDS            -18.2 (9)  -121.2     +7.6 (5)  --         --        4,036
 top-route-20 (20:27)      top          GDS            +17.9 (4)  0          +13.3 (4) --         0         4,000
+top-route-21 (22:47)      top          GDS            +24.9 (4)  0          +11.3 (4) --         0         3,748
 ========================= ============ ============== ========== ========== ========= ========== ========= ==========
 
 Notes on the table:
@@ -102,6 +103,13 @@ for byte, and the slice's whole run gave SIGNOFF PASS. The top's whole run faile
 electrical check on a port whose buffer the repairs had taken into a gate, so the top was laid out
 again in the same build at commit 8ba3914, with the buffer put back (top-route-20, 20:27), and its
 whole run (20:32 to 21:05) failed only the goal on the top's cell power, 14.598 mW against 14.5.
+top-route-21 is top-route-20's routed database after the new hold recovery stage, which took out
+3,037 of its 4,828 hold buffers (run record "Power recovery for release 2.0", section Hold recovery
+after routing). ``make all`` in a clean checkout of commit 5f985f2 with a fresh build folder (22:53
+to 22:57) built both levels again with the same DEFs as top-route-21's build, byte for byte. There,
+after a pull to commit ee4e557, which only empties the pending list, ``make signoff`` ran the whole
+runs with ``--record`` and gave SIGNOFF PASS at both levels (slice 22:59 to 23:07, top 23:07 to
+23:36): the top's own cells drew 14.159 mW.
 
 Release 1.1: ``make signoff`` in a clean checkout of commit b4adc1b (23:30) rebuilt both levels
 with DEFs equal byte for byte to slice-route-7's and top-route-12's, and its whole runs gave
@@ -134,3 +142,4 @@ Records:
 * `Functional ECO for the last-beat case <eco_last_beat.rst>`_
 * `Protocol models within four minutes <model_time.rst>`_
 * `Power recovery for release 2.0 <power_recovery.rst>`_
+* `Tests for the slice's surviving mutants <survivor_tests.rst>`_

@@ -1,5 +1,5 @@
 Tests for the slice's surviving mutants
-======================================
+=======================================
 
 Sign-off's mutants check of the slice, in the slice's whole run of 21 December (21:08 to 21:21),
 left six mutants alive. Four were drawn from all the slice's logic and two from its control logic:
