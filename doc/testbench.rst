@@ -459,6 +459,14 @@ mutant change                         why it stands
                                       controller never allocates.
 ====== ============================== ====================================================
 
+The top's whole run of release 2.0 caught 29 of 30 mutants and 18 of 20 in control logic. Its
+survivors are slot 2's ``slot_free_ready`` in a slice copy (the mutant above whose assertion
+``slot_pull_release_apart`` is proved as a step), ``fields_load`` of place 7 stuck at 1 in the
+copy ``g_column[3].g_slice[0]``, and the inverted ``sequencer_reset`` branch of the MBIST
+sequencer's ``second_step``. ``survivors_tb`` passes on a copy with place 7's ``fields_load``
+stuck at 1, so the stale-entry case does not kill that mutant. The last two were not studied
+further.
+
 Pulls under snoop reads
 -----------------------
 

@@ -109,7 +109,8 @@ after routing). ``make all`` in a clean checkout of commit 5f985f2 with a fresh 
 to 22:57) built both levels again with the same DEFs as top-route-21's build, byte for byte. There,
 after a pull to commit ee4e557, which only empties the pending list, ``make signoff`` ran the whole
 runs with ``--record`` and gave SIGNOFF PASS at both levels (slice 22:59 to 23:07, top 23:07 to
-23:36): the top's own cells drew 14.159 mW.
+23:36): the top's own cells drew 14.159 mW. The release runs on commit 21d70ff, which adds the
+record, passed at both levels (slice 00:14 to 00:26, top 00:26 to 00:59 on 22 December).
 
 Release 1.1: ``make signoff`` in a clean checkout of commit b4adc1b (23:30) rebuilt both levels
 with DEFs equal byte for byte to slice-route-7's and top-route-12's, and its whole runs gave

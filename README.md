@@ -11,46 +11,47 @@ and MBIST.
 
 ![The top, routed: eight slices in two mirrored rows about the spine](runs/snoop_responder.png)
 
-**Status: release 2.0; the slice is signed off, the top open on its cell-power goal.**
+**Status: release 2.0, signed off at both levels.**
 Release 2.0 is release 1.2.1 with a power recovery and new layouts of both levels: one clock gate
 per register group of up to 32 flops in the slice, the slice's entry flags gated per entry, gates
 for the top's credit counters and MBIST registers, a write-back beat bus cut at the columns, a
-minimum input delay for the slice's inputs from the top's real launch, and outlines derived again
-for 54% starting utilization (Snoop responder design plan, section Power recovery for release
-2.0). Standard-cell power at full load fell from 59.4 to 45.4 mW. The last-beat ECO of
-release 1.2 is folded into `rtl/` and the bench.
+minimum input delay for the slice's inputs from the top's real launch, outlines derived again
+for 54% starting utilization, and a hold recovery on the routed top that takes out the hold
+buffers that the extracted wires show to be spare (Snoop responder design plan, section Power
+recovery for release 2.0). Standard-cell power at full load fell from 59.4 to 45.0 mW. The
+last-beat ECO of release 1.2 is folded into `rtl/` and the bench.
 
 ## Targets and results
 
-The figures come from one build on 21 December. `make signoff` in a clean checkout of commit
-e9d5591 with a fresh `build/` laid out both levels (19:37 to 19:43) and ran the slice's whole
-sign-off with `--record` (19:43 to 19:55). The top was laid out again in that build at commit
-8ba3914, after a port-buffer fix, and its whole run with `--record` (20:32 to 21:05), the hand-off
-views and the project's own checks (20:32 to 20:53) ran there; `runs/signoff.csv` holds both
-records (section Release 2.0). Paths through the SRAMs rest on their typical-only timing views,
-and SRAM power on their Liberty, so both are estimates, as sign-off notes.
+The figures come from one build on 21 and 22 December. `make all` in a clean checkout of commit
+5f985f2 with a fresh `build/` laid out both levels (22:53 to 22:57). After a pull to commit
+ee4e557, which only empties the pending list, `make signoff` there ran the whole sign-off of both
+levels with `--record` (22:59 to 23:36), the hand-off views and the project's own checks (23:36 to
+00:13); `runs/signoff.csv` holds both records (section Release 2.0). Paths through the SRAMs rest
+on their typical-only timing views, and SRAM power on their Liberty, so both are estimates, as
+sign-off notes.
 
 | target | limit | slice | top | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +50.4 ps (1.2.1: +53.8) | +17.9 ps (1.2.1: +35.7) | sign-off `slack`, every mode |
-| hold at FF (8 ps uncertainty), every clock gate's check included | >= 0 | +13.5 ps (1.2.1: +5.0) | +13.3 ps (1.2.1: +12.6) | sign-off `slack` |
-| setup and hold flat across the hierarchy, hold at SS and FF | >= 0 | -- | setup -4.8 ps, hold -2.4 ps at FF and +28.8 ps at SS; the misses are at two test ports (open), every path into and out of the slices meets | `make flat-timing`, every mode, shift included |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +50.4 ps (1.2.1: +53.8) | +24.9 ps (1.2.1: +35.7) | sign-off `slack`, every mode |
+| hold at FF (8 ps uncertainty), every clock gate's check included | >= 0 | +13.5 ps (1.2.1: +5.0) | +11.3 ps (1.2.1: +12.6) | sign-off `slack` |
+| setup and hold flat across the hierarchy, hold at SS and FF | >= 0 | -- | setup +35.7 ps, hold +5.3 ps at FF and +36.3 ps at SS | `make flat-timing`, every mode, shift included |
 | `clk_en` at each slice's root gate | top side <= 250 ps | -- | 191.8 ps at most, gate check +399.9 ps | `make flat-timing` |
-| standard-cell power at full load (release 2.0 goal) | <= 4.4 / 14.5 mW | 3.855 mW (1.2.1: 5.49) | 14.598 mW in its own cells, open (1.2.1: 15.46) | sign-off `goals`, `power_mw - macro_power_mw` |
-| quarter-load power, standard cells | <= 40% of full (aim 38%) | 35.9% | 39.2%; block 37.0% (1.2.1: 37.3%) | `make check-power` |
-| idle power, standard cells | <= 15% of full | 1.8% | 15.6%; block 6.2% | `make check-power` |
-| full-load power, sign-off's figure | -- | 14.72 mW (10.87 in SRAMs) | 132.37 mW with the slices | sign-off `power`, `make power-reconcile` |
+| standard-cell power at full load (release 2.0 goal) | <= 4.4 / 14.5 mW | 3.855 mW (1.2.1: 5.49) | 14.159 mW in its own cells (1.2.1: 15.46) | sign-off `goals`, `power_mw - macro_power_mw` |
+| quarter-load power, standard cells | <= 40% of full (aim 38%) | 35.9% | 39.4%; block 37.0% (1.2.1: 37.3%) | `make check-power` |
+| idle power, standard cells | <= 15% of full | 1.8% | 16.1%; block 6.3% | `make check-power` |
+| full-load power, sign-off's figure | -- | 14.72 mW (10.87 in SRAMs) | 131.93 mW with the slices | sign-off `power`, `make power-reconcile` |
 | snoop to response | <= 8 cycles | -- | 6 | bench `+test=latency` |
 | snoop to first data beat | <= 10 cycles | -- | 9 | bench `+test=latency` |
 | first chunk, snoop in its line's last beat's cycle | <= 10 cycles | 9 | 9 | bench `last_beat_data_cycles`, every slice, clock running and stopped |
 | snoop and data rates, full load | >= 97% | -- | 100% / 100% | bench `+test=workload` |
 | cells (synthesized; limit is twice the estimate) | 46,000 / 26,000 | 24,532 (23,000 planned) | 14,792 own (13,000 planned) | sign-off `size` |
-| placed cells, whole block | about 197,000 estimated | 28,868 each | 27,566 own, 258,510 in all | `make cell-classes` |
+| placed cells, whole block | about 197,000 estimated | 28,868 each | 24,534 own, 255,478 in all | `make cell-classes` |
 | die area (goal: the frozen outline's, as a ceiling) | 12,494 / 145,536 um2 | 97.848 x 124.740 um (12,206) | 447.984 x 319.950 um, 1.400 | sign-off `goals` |
 | starting utilization after the scan swap | 54% | 54.00% | -- | `make check-floorplan` |
 | channels between slices | <= 12 um | -- | 11.880 um (spine 49.95 um) | top outline script |
 | static IR drop at full load | 0.6% / 1.8% | 0.38% | 0.86%, fed at the 63 bumps | sign-off `ir` |
-| SLVT share | <= 35% | 8.7% (1.2.1: 12.0%) | 14.6% (1.2.1: 9.0%) | `make check-gating` |
+| SLVT share | <= 35% | 8.7% (1.2.1: 12.0%) | 16.4% (1.2.1: 9.0%) | `make check-gating` |
 | flops behind clock gates, whole block | >= 92% | 100% (root gate), 99.0% below it | 99.3% of the block's 68,363 flops | `make check-gating` |
 | scan chains | <= 600 flops | 18 of 437-438 | 12 of 448-449, 156 in all | `make check-scan` (flush through every chain) |
 | no unknown control output after reset | every output | pass | pass | `make check-reset` (RTL and final netlists) |
@@ -62,11 +63,19 @@ and SRAM power on their Liberty, so both are estimates, as sign-off notes.
 ## Closed and open
 
 Closed:
-- The power recovery: standard cells at full load 3.855 mW a slice, under its goal of 4.4 mW, and
-  45.4 mW for the block against release 1.2.1's 59.4; the top's own cells draw 14.598 mW (goal
-  14.5, open below). Quarter load 37.0% of full load (aim 38%, limit 40%),
-  idle 6.2% (limit 15%), with every register at its reset value (Snoop responder power, and
-  the run record "Power recovery for release 2.0").
+- The power recovery: standard cells at full load 3.855 mW a slice and 14.159 mW in the top's own
+  cells, under their goals of 4.4 and 14.5 mW, and 45.0 mW for the block against release 1.2.1's
+  59.4. Quarter load 37.0% of full load (aim 38%, limit 40%), idle 6.3% (limit 15%), with every
+  register at its reset value (Snoop responder power, and the run record "Power recovery for
+  release 2.0").
+- The top's hold recovery after routing (`make top-hold-recovery`, run by `make top`): the
+  repairs before the detailed route had buffered hold on estimated wires, and on extracted wires,
+  a corner a session, all 4,828 of the top's hold buffers sat on paths with 22.8 ps or more to
+  spare at FF. The stage takes out the buffers that leave 15 ps on every path and 25 ps on
+  input-port paths, buffers input-port paths under 20 ps, routes the touched nets again and
+  measures both corners once more. It took out 3,037 buffers and 0.44 mW, and closed flat
+  timing's two misses at test ports. `make hold-recovery-bad` (in CI) checks its choice on a small
+  case and its final check on two bad tables.
 - The slice's gates: 349 gates of up to 32 flops below the root gate, where release 1.2.1 had
   1,287, and the entry flags gated per entry by the OR of their bits' enables. The release proof
   shows the slice's RTL equal to release 1.2's register by register with every gate taken as its
@@ -84,6 +93,9 @@ Closed:
 - Outlines derived again from the new netlist: the slice 97.848 x 124.740 um at 54.00%, the top
   447.984 x 319.950 um at 1.400, channels 11.880 um, spine 49.95 um, with pins, macros, grid and
   bumps by query (`make check-floorplan` in CI).
+- Three of the slice's six surviving mutants (23, 100 and 105) are killed by the project's own
+  bench `survivors_tb` (`make bench-survivors`, and `make bench-survivors-bad` on their patches,
+  both in CI); the other three stand with their reasons (Testbench, Surviving mutants).
 - The last-beat ECO folded into `rtl/` and the bench, which now equals its locked copy; the ECO's
   method stays with rules that take a folder of patches.
 - Plan, review table with R22 to R26 and their tests, the power report with the savings by change
@@ -93,32 +105,23 @@ Closed:
   minutes").
 
 Open, and weaknesses:
-- The top's own cells draw 14.598 mW at full load against the goal of 14.5 mW, so the top's whole
-  run fails `goals` on that item alone, and it stands in `signoff/pending`. Three layouts of the
-  top on the final slice drew 14.60, 14.93 and 14.86 mW with hold margins of 5, 20 and 0 ps. The
-  beat bus took 1.38 mW out of the steering logic, but the queues, the data merge and the ports
-  drew 0.60 mW more than in release 1.2.1, where most of the top's hold buffers sit; the top's
-  first layout, on the slice before its boundary budget, had drawn 13.86 mW (run record "Power
-  recovery for release 2.0").
-- Flat timing misses two test-port paths on the kept layout: hold at FF from `scan_in[155]` to
-  the top chain's first flop (`u_ingress.cc_req_ready`) by 2.4 ps in the shift mode and 1.3 ps in
-  the functional one, and setup at SS from a column 1 slice's last chain flop to `scan_out[67]` by
-  4.8 ps in the functional and MBIST modes. Flat timing counts the top's ports from the mean over
-  every register of the block, which on these layouts is 15 ps (FF) and 10 ps (SS) ahead of the
-  top's own registers, from which sign-off and the repair count. Three layouts that closed them
-  missed another target (the top's cell power with a 20 ps hold margin) or left setup misses at
-  the scan outputs of column 1. The item stands in `signoff/pending`.
-- The top's quarter-load ratio alone is 39.2%, above the aim of 38%, which the block meets; the
-  beat-bus change saves about four times as much at full load as at quarter load.
+- The slice's mutant score is 86.7% (26 of 30 caught) against a bar of 85%, where release 1.2's
+  runs caught every mutant drawn. Sign-off's check runs the locked bench alone, so the three
+  mutants that `survivors_tb` kills still count as survivors there. Mutant 8 was proved
+  equivalent only on a copy with a shadow register; mutants 12 and 19 stand on reasoning
+  (Testbench, Surviving mutants). The top's run (96.7% and 90%) leaves place 7's `fields_load`
+  stuck at 1 in one slice copy and a branch of the MBIST sequencer alive, which were not studied.
+- The top's quarter-load ratio alone is 39.4% and its idle ratio 16.1%, above the aim of 38% and
+  the limit of 15% that the block meets (37.0% and 6.3%); the top's tree runs at every load.
 - 475 top flops and 77 slice flops still load in every cycle; the plan gives the reasons (section
-  Power recovery for release 2.0, Changes). Synthesis gives no gate where an enable reads a slice's output or the link's ready and
-  the register takes the core reset.
-- The top's hold buffers rose from 2,504 to 4,828: 2,223 on the slices' outputs into the top's
-  registers and 1,812 behind its input ports (`make hold-groups`).
+  Power recovery for release 2.0, Changes). Synthesis gives no gate where an enable reads a
+  slice's output or the link's ready and the register takes the core reset.
+- The top's flow still inserts hold buffers on the global route's estimate and takes most of them
+  out after routing; the estimate puts the top's gated registers up to 108 ps later than the
+  extracted wires do, and skipping that repair was not tried. 1,739 of the 1,791 buffers left sit
+  behind the top's input ports.
 - The beat-bus change is not covered by an equivalence proof: the proof takes the segments from
   a patch of release 1.2's RTL, and the bench covers them.
-- The slice's mutant score in its release run is 86.7% (26 of 30 caught) against a bar of 85%,
-  where release 1.2's runs caught every mutant drawn; the survivors of this draw were not studied.
 - Place 6 of the slice's queue still survives as a control mutant (Testbench, Surviving mutants).
 - The model's second counterexample reaches its hazard in the bench only with the slice's grants a
   cycle earlier than the model's trace.
@@ -128,31 +131,28 @@ Open, and weaknesses:
 
 ## Release 2.0
 
-Release 2.0 is commit 5cad4d1, tagged `v2.0`. It is not signed off at the top: the top's own cells
-draw 14.598 mW at full load against the goal of 14.5, and flat timing misses two test-port paths.
-Both stand in `signoff/pending` with their figures and causes. The build that made it, on 21
-December:
-- `make signoff` in a clean checkout of commit e9d5591 with a fresh `build/` (19:37) laid out both
-  levels and ran the slice's whole sign-off with `--record`: SIGNOFF PASS (19:43 to 19:55, 27
-  checks passed). The top's whole run then failed sign-off's `electrical` check: the repairs had
-  taken the buffer of the input port `h2d_rsp_valid` into an AND2.
-- The top's global route hook now puts such a buffer back (commit 31b5bcc). In the same build, a
-  checkout of commit 8ba3914 laid the top out again (20:27 to 20:32), ran its whole sign-off with
-  `--record` (20:32 to 21:05: 28 checks passed, `goals` failed on `cell_power_mw` alone), wrote
-  the hand-off views (20:32) and ran the project's own checks (20:32 to 20:53). Every check
-  passed except flat timing, on the two test-port paths.
-- The record of both whole runs is in `runs/signoff.csv` at commit 5cad4d1, which adds the pending
-  rows and the pictures. Sign-off's release runs on that commit, in a clean checkout on the same
-  build: SIGNOFF PASS for `snoop_slice` (21:08 to 21:25, 29 checks passed, the record 37 of 37);
-  SIGNOFF FAIL for `snoop_responder` (21:25 to 22:10, 29 checks passed, the record 37 of 37), on
-  the goal `cell_power_mw` alone, which a release run allows nowhere open. Excerpts are in
-  `runs/signoff/`.
-- CI (`.ci/run` on a clean clone of 5cad4d1 with an empty `HOME`): 13 passed, 0 failed, in 38
-  minutes (21:08 to 21:46) beside the release runs; its survivor proof on the broken copy took 546
-  s.
+Release 2.0 is commit 21d70ff, tagged `v2.0`, signed off at both levels. The commits after it
+change only documents. The build that made it:
+- `make all` in a clean checkout of commit 5f985f2 with a fresh `build/` (22:53 to 22:57 on 21
+  December) laid out both levels, with DEFs equal byte for byte to those of the main build's
+  layouts that set the flow (runs table, top-route-21).
+- In the same checkout, after a pull to commit ee4e557, which only empties the pending list, `make
+  signoff` ran the whole sign-off of both levels with `--record`: SIGNOFF PASS for `snoop_slice`
+  (22:59 to 23:07, 28 checks passed) and for `snoop_responder` (23:07 to 23:36, 29 checks passed).
+  It then wrote the hand-off views and ran the project's own checks, which all passed (23:36 to
+  00:13 on 22 December).
+- Commit 21d70ff adds the record of both whole runs to `runs/signoff.csv` and the top's picture.
+  Sign-off's release runs on that commit, in a clean checkout on the same build: SIGNOFF PASS for
+  `snoop_slice` (00:14 to 00:26, 29 checks passed, the record 37 of 37) and for `snoop_responder`
+  (00:26 to 00:59, 30 checks passed, the record 37 of 37). Excerpts are in `runs/signoff/`.
+- CI (`.ci/run` on a clean clone of commit e9e2f35 with an empty `HOME`): 15 passed, 0 failed, in
+  36 minutes (23:42 to 00:18) beside the whole runs' checks; the commits after it change only the
+  record, the picture and documents.
 
-The run record "Power recovery for release 2.0" follows the layouts that set the flow's
-settings and the trials that were not kept.
+The top of release 2.0's first build (commit 5cad4d1, 21 December) drew 14.598 mW in its own cells
+and missed flat timing at two test ports; the hold recovery after routing closed both. The run
+record "Power recovery for release 2.0" follows the layouts that set the flow's settings, the
+trials that were not kept, and the hold recovery.
 
 ## Earlier releases
 
@@ -176,7 +176,7 @@ power goals, so the lock check and the power goals of a rebuilt release 1.2.1 fa
 | `constraints/` | SDC by level and mode (func, shift, mbist) |
 | `flow/` | the layout flow's settings and hook scripts for both levels |
 | `tools/` | everything that names the team's tools, with their versions (`tools/README.rst`) |
-| `scripts/` | the project's own checks (scan flush, four-state reset, gating and SLVT shares, power ratios and reconciliation, flat timing, boundary launch, hold buffers by group, floorplan) |
+| `scripts/` | the project's own checks (scan flush, four-state reset, gating and SLVT shares, power ratios and reconciliation, flat timing, boundary launch, hold buffers by group, floorplan) and the hold recovery's choice of buffers |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | the plan, the interface specification, the review table, the models, the power report, integration notes |
 | `runs/` | the run table, run records, sign-off excerpts and layout pictures |
@@ -193,9 +193,9 @@ the project's sign-off. `make model` also needs the `rumur` package, which it in
 |---|---|
 | `make ci` | the test command: CI runs it through `.ci/run` |
 | `make synth-slice`, `make synth-top` | synthesis of each level |
-| `make slice`, `make top` | each level from netlist to GDS; the slice also writes the views the top reads |
+| `make slice`, `make top` | each level from netlist to GDS; the slice also writes the views the top reads, and the top's stages end with the hold recovery on the routed database |
 | `make model` | both protocol models (outside CI, about 1.5 minutes) |
-| `make bench`, `make bench-pull-port` | the locked testbench's runs; the extra bench of pulls under snoop reads |
+| `make bench`, `make bench-pull-port`, `make bench-survivors` | the locked testbench's runs; the extra benches of pulls under snoop reads and of held snoops with a stale entry |
 | `make equiv-release-slice`, `make equiv-release-top` | the RTL of both levels against release 1.2's, register by register with gates as enables |
 | `make checks` | the project's own checks on the layouts, power runs and flat timing included |
 | `make boundary-launch`, `make hold-groups`, `make power-reconcile` | the top's launch into the slice's inputs at SS and FF, hold buffers by register group, sign-off's power figure by part |
