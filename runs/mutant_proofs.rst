@@ -152,6 +152,14 @@ The same target proves ``release_credit_out`` on the first broken copy with a bu
 passes only on a counterexample. It found one after 34 s. The proof on the broken copy for
 ``dirty_go_ends_entry`` found one after 19 s, with a trace of 9 steps.
 
+With the assertion written as a step from the slice's first reset (below), the default engine
+took 546 s to find the trace in one CI run of 21 December and found none within 1,200 s in another
+of 22 December. The target now runs that proof with k-induction (``SURVIVOR_ENGINE=smtbmc``,
+budget 600 s), whose base case checks every trace from reset up to 20 steps: it found a trace of
+7 steps in 5 to 10 s. On the unbroken RTL the same engine passed the base case to 20 steps in 7 s and
+gave no answer in the induction within a budget of 120 s, so the bad case fails for the break
+alone.
+
 The assertions leave the slice's netlist unchanged. The slice synthesized with and without them
 gave the same netlist byte for byte (25,174 cells, 7,873 flops), the same register record and the
 same reference for the equivalence check. With them, all thirteen runs of the bench passed in the

@@ -185,7 +185,8 @@ check-mutant-proof-bad:
 
 # The assertions on the surviving mutants' arguments, each on a copy of the RTL that breaks it.
 # The bench's random run must stop with that assertion's report first, and the proof of the first
-# assertion must find a trace.
+# assertion must find a trace. That proof runs with k-induction, whose bounded base case finds the
+# 7-step trace in seconds, where the default engine took from 9 to over 20 minutes.
 SURVIVOR_BAD_OUT := build/survivors/bad
 
 define survivor_bad_case
@@ -207,7 +208,7 @@ check-survivor-assertions-bad:
 	$(call survivor_bad_case,dirty_go_ends_entry)
 	$(call survivor_bad_case,slot_pull_release_apart)
 	mkdir -p $(CHECK_OUT)
-	! SURVIVOR_BUDGET_S=1200 tools/survivor_proofs.sh release_credit_out \
+	! SURVIVOR_ENGINE=smtbmc SURVIVOR_BUDGET_S=600 tools/survivor_proofs.sh release_credit_out \
 		tests/cases/survivor_release_credit_out.patch > $(CHECK_OUT)/survivor_proof_bad.log 2>&1
 	grep "^survivor_release_credit_out: counterexample" $(CHECK_OUT)/survivor_proof_bad.log
 
