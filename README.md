@@ -132,7 +132,8 @@ Open, and weaknesses:
 ## Release 2.0
 
 Release 2.0 is commit 21d70ff, tagged `v2.0`, signed off at both levels. The commits after it
-change only documents. The build that made it:
+change documents and the engine of one CI bad case, not the design or its flow. The build that
+made it:
 - `make all` in a clean checkout of commit 5f985f2 with a fresh `build/` (22:53 to 22:57 on 21
   December) laid out both levels, with DEFs equal byte for byte to those of the main build's
   layouts that set the flow (runs table, top-route-21).
@@ -145,9 +146,11 @@ change only documents. The build that made it:
   Sign-off's release runs on that commit, in a clean checkout on the same build: SIGNOFF PASS for
   `snoop_slice` (00:14 to 00:26, 29 checks passed, the record 37 of 37) and for `snoop_responder`
   (00:26 to 00:59, 30 checks passed, the record 37 of 37). Excerpts are in `runs/signoff/`.
-- CI (`.ci/run` on a clean clone of commit e9e2f35 with an empty `HOME`): 15 passed, 0 failed, in
-  36 minutes (23:42 to 00:18) beside the whole runs' checks; the commits after it change only the
-  record, the picture and documents.
+- CI (`.ci/run` on a clean clone with an empty `HOME`): on commit e9e2f35, 15 passed, 0 failed in
+  36 minutes (23:42 to 00:18) beside the whole runs' checks. On commit 3e73336 the survivor proof's
+  bad case found no answer within its 1,200 s budget and `checks-bad` failed, so that bad case now
+  runs with k-induction, which finds its trace in seconds (run record "Sequential proofs of the
+  surviving mutants"). On commit a9f4b81: 15 passed, 0 failed in 18 minutes (02:06 to 02:24).
 
 The top of release 2.0's first build (commit 5cad4d1, 21 December) drew 14.598 mW in its own cells
 and missed flat timing at two test ports; the hold recovery after routing closed both. The run
