@@ -108,19 +108,20 @@ Every flop of the block has a synchronous reset or none. ``clk`` must therefore 
 ``rst_n`` is low, and ``axi_phase`` must toggle as well while ``s_axi_aresetn`` is low.
 
 ``rst_n`` is the core reset, low active and synchronous to ``clk``. It clears every table, queue
-and pipeline, and the MBIST results, and leaves the registers and error counters alone. Let R be
-the first edge at which ``rst_n`` is sampled high. The block's readies stay low up to and
-including R+3, and R+4 is the first edge at which a transfer can happen. A snoop accepted before
-the reset is never answered, so the link layer must not wait for its response.
+and pipeline, and the MBIST results, and leaves the registers and error counters alone. It may be
+low for a single edge. Let R be the first edge at which ``rst_n`` is sampled high. The block's
+readies stay low up to and including R+3, and R+4 is the first edge at which a transfer can
+happen. A snoop accepted before the reset is never answered, so the link layer must not wait
+for its response.
 
 ``s_axi_aresetn`` is the register reset, low active and synchronous to ``axi_clk``. It must stay
 low across at least two ``axi_clk`` edges. It returns the registers to their defaults and clears
 the error counters, while traffic goes on.
 
 The two resets are independent and may be asserted together or alone, in any order. Released
-together, traffic starts at R+4 and AXI at the first ``axi_clk`` edge after the release. Leaving
-MBIST runs the core reset inside the block, with R the first edge at which ``mbist_mode`` is
-sampled low.
+together, traffic starts at R+4 and AXI at the ``axi_clk`` edge after the first one at which
+``s_axi_aresetn`` is sampled high. Leaving MBIST runs the core reset inside the block, with R the
+first edge at which ``mbist_mode`` is sampled low.
 
 Port budgets
 ------------
@@ -194,8 +195,11 @@ The link layer must:
 * give every H2D Rsp to the cache controller as well as to the responder
 * deliver a GO no later than any snoop to the same line that the host sent after it
 * hold ``valid`` and its fields until the transfer, on every channel
-* take a line's chunk 0 and chunk 1 in consecutive transfers, and accept responses and data of
-  different lines in any order, with a response possibly ahead of its data
+* take a line's chunk 0 and chunk 1 in consecutive transfers, and drop a chunk 0 taken at the
+  first edge at which ``rst_n`` is sampled low or ``mbist_mode`` high, because its chunk 1 never
+  follows
+* accept responses and data of different lines in any order, and a snoop's response and line in
+  either order
 
 Messages accepted in one cycle on two of H2D Rsp, ``cc_req`` and ``cc_wb`` that touch the same
 entry or slot take effect in either order, so neither side may rely on one order. ``h2d_rsp_ready``

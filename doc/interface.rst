@@ -178,8 +178,10 @@ AXI4-Lite slave
 ``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
 ``s_axi_araddr[7:0]``, ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``,
 ``s_axi_rresp[1:0]``, all on ``axi_clk``. The slave takes one write and one read at a time. An
-address whose bits 1 to 0 are not zero gets SLVERR (``2'b10``), an address with no register gets
-DECERR (``2'b11``); neither changes anything. Writes honour ``s_axi_wstrb``.
+address whose bits 1 to 0 are not zero gets SLVERR (``2'b10``) whether or not a register is there,
+and any other address with no register gets DECERR (``2'b11``). Neither changes anything. A write
+to a read-only register is ignored with OKAY, and a read of ``COMMAND`` returns 0 with OKAY.
+Writes honour ``s_axi_wstrb``.
 
 Registers
 ---------
@@ -192,7 +194,8 @@ offset   name          access reset          fields
                                              slice goes idle; [8] ``GATE_EN``: 1 lets idle slices stop
 ``0x08`` ``COMMAND``   WO     --             [0] ``CLEAR_ERRORS``: writing 1 clears the error counters once
 ``0x0C`` ``STATUS``    RO     --             [0] ``MBIST_DONE``, [1] ``MBIST_FAIL``, [2] ``CORE_RESET``
-                                             (some stage of the core reset is active),
+                                             (some stage of the core reset is active, or
+                                             ``mbist_mode`` is high),
                                              [15:8] slice clock enables, [23:16] slice busy flags
 ``0x10`` ``MBIST``     RO     --             [15:0] sticky fail per memory: bit 2s the write-back SRAM of
                                              slice s, bit 2s+1 its request SRAM
@@ -217,7 +220,9 @@ Request entries
 An allocation writes the entry named by ``cc_req_cqid[4:0]`` in slice ``cc_req_cqid[7:5]``. The
 entry then has its line address and two flags, GO and completion, both clear. A GO sets the GO
 flag, a completion sets the completion flag. The entry ends as the opcode table says, and is then
-released on ``cc_rel``.
+released on ``cc_rel``. An entry is free from the edge at which it ends, and a slot from the edge
+at which the slice releases it, although the release may still wait for ``cc_rel``. A completion
+for an entry that has ended is therefore counted in ``ERR_CMP``.
 
 A DirtyEvict names its write-back slot. From its allocation the slot, not the request entry,
 answers snoops for the line, and the request entry takes part in no snoop lookup. Its slot must
@@ -239,7 +244,8 @@ These are errors, counted in ``ERR_GO`` and otherwise ignored: any GO for a free
 GO, a GO for RdCurr, GO_WritePull or GO_WritePull_Drop for an entry that is no DirtyEvict, and a
 plain GO for a DirtyEvict. A completion for a free entry, a second completion, or a completion of
 a DirtyEvict is counted in ``ERR_CMP`` and ignored. An allocation whose ``cc_req_cqid[7:5]``
-differs from ``cc_req_addr[2:0]`` is counted in ``ERR_CQID`` and ignored.
+differs from ``cc_req_addr[2:0]`` is counted in ``ERR_CQID`` alone, whatever other rule it breaks,
+and ignored.
 
 The cache controller keeps these rules, which the responder relies on and does not check:
 
@@ -274,8 +280,8 @@ forwarded                                               and the slot is marked f
                                                         SnpCur: RspVFwdV and the line
 a DirtyEvict slot still missing a chunk                 held until both chunks are written
 a slot already forwarded                                RspIHitI
-a slot whose GO_WritePull or GO_WritePull_Drop has      RspIHitI
-been accepted
+only a slot whose GO_WritePull or GO_WritePull_Drop     RspIHitI
+has been accepted
 ======================================================= ============================================
 
 A held snoop is looked up again on every change of state, and answered from the new state. A
@@ -283,11 +289,13 @@ snoop held for a missing chunk and a GO_WritePull accepted while it is held may 
 and the order is free: the snoop gets RspIFwdM and the pulled line is bogus, or the snoop gets
 RspIHitI and the pull carries the line. The
 controller keeps at most one live request entry (DirtyEvict aside) and one live slot for a line.
-If a line has both a slot and a request entry, the slot decides.
+If a line has both a slot that still answers snoops and a request entry, the slot decides. Once
+the slot's GO_WritePull or GO_WritePull_Drop has been accepted, the request entry decides.
 
 The response leaves on ``d2h_rsp`` and the line, if any, on ``d2h_data`` with the snoop's UQID,
-chunk 0 first, ``bogus`` low. The response may leave before the data. Responses to snoops for the
-same line leave in the order the snoops were accepted. Responses for different lines, and data for
+chunk 0 first, ``bogus`` low. The response and the line of one snoop may leave in either order.
+Responses to snoops for the same line leave in the order the snoops were accepted, and so do their
+lines. A pull's line may leave before or after them. Responses for different lines, and data for
 different lines, may leave in any order.
 
 Write-back slots
@@ -306,7 +314,9 @@ slot is released only once every snoop forward and pull of it has read the SRAM,
 is allocated again can never lend its new data to an older snoop.
 
 When snoop data and pull data of one slice wait together, the slice sends them a line at a time in
-turn. The top takes lines from the slices in round-robin order.
+turn. The top grants lines in round-robin order over the slices that have a line ready at the
+grant, and lines leave in the order of their grants, so after a stall of D2H Data the lines
+granted before it leave first.
 
 Order
 ~~~~~
@@ -345,10 +355,12 @@ Port timing
 
 The link layer's ports have 400 ps of the cycle outside the block, the cache controller's 550 ps,
 and the AXI4-Lite ports 900 ps of the 2 ns ``axi_clk`` cycle, counted from the mean clock arrival
-at the block's registers. ``rst_n`` and ``axi_phase`` come from the clock source on the west
-edge with the same 400 ps as the link. The test ports (``test_mode``, ``scan_en``, ``scan_in``,
-``mbist_mode``, ``mbist_start``, ``scan_out``, ``mbist_done`` and ``mbist_fail``) have 500 ps in
-every mode, in scan shift too, where the ``scan_clk`` cycle is 10 ns.
+at the block's registers. ``rst_n`` comes from the clock source on the west edge with the same
+400 ps as the link. ``axi_phase`` comes from there too but has 250 ps, because it ends at the
+``axi_clk`` gate, a root clock gate that is clocked ahead of the registers. The test ports
+(``test_mode``, ``scan_en``, ``scan_in``, ``mbist_mode``, ``mbist_start``, ``scan_out``,
+``mbist_done`` and ``mbist_fail``) have 500 ps in every mode, in scan shift too, where the
+``scan_clk`` cycle is 10 ns.
 
 The 500 ps hold because the chip's test controller launches every test input from a register
 clocked by the block's clock source and captures every test output in one, beside the south edge.
@@ -373,18 +385,22 @@ the first edge at which a transfer can happen. ``d2h_rsp_valid``, ``d2h_data_val
 ``cc_rel_valid`` are low from the first edge at which ``rst_n`` is sampled low until traffic
 resumes. A snoop accepted before the reset is never answered after it.
 
-Entering reset, every ``ready`` falls within two edges of the first edge at which ``rst_n`` is
-sampled low, and every transfer from that edge on is discarded. The same holds for
-``mbist_mode``.
+``rst_n`` may be low for a single edge. Let L be the first edge at which ``rst_n`` is sampled
+low, or ``mbist_mode`` high. Every ``ready`` falls within two edges of L, and every functional
+input transfer from L on is discarded. An output transfer at L is a normal transfer, so a line
+whose chunk 0 leaves at L has no chunk 1, and the link layer drops it. The error of a message
+accepted fewer than four edges before L is not counted, except in ``ERR_CQID``, which counts at
+the top. Every error of a message accepted four or more edges before L is counted.
 
 Register reset
 ~~~~~~~~~~~~~~
 
 ``s_axi_aresetn`` low, for at least two ``axi_clk`` edges, returns every register to its reset
 value and clears the error counters, while traffic goes on. ``s_axi_bvalid`` and ``s_axi_rvalid``
-are low from the first ``axi_clk`` edge after ``s_axi_aresetn`` is sampled low. ``s_axi_awready``, ``s_axi_wready``
-and ``s_axi_arready`` are low while ``s_axi_aresetn`` is sampled low and rise at the first
-``axi_clk`` edge after it is sampled high. A transfer in progress is abandoned.
+are low from the first ``axi_clk`` edge after ``s_axi_aresetn`` is sampled low. ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` are low while ``s_axi_aresetn`` is sampled low. The first
+transfer can happen at the ``axi_clk`` edge after the first one at which ``s_axi_aresetn`` is
+sampled high. A transfer in progress is abandoned.
 
 Clock gating of slices
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -393,8 +409,10 @@ With ``GATE_EN`` set, a slice's clock stops when the slice has been idle for ``H
 cycles and no message is on its way to it. A message to a stopped slice starts its clock with no
 loss of latency. Gating is invisible at the ports, except in power.
 
-``HYSTERESIS`` resets to 0. Waking a slice costs no latency, so a clock kept on after the slice's
-work ends only draws power, and the power targets hold with every register at its reset value.
+``HYSTERESIS`` resets to 0. A new value takes effect in a slice with its next message, or sooner
+while the slice is busy, and a count already running finishes. Waking a slice costs no latency,
+so a clock kept on after the slice's work ends only draws power, and the power targets hold with
+every register at its reset value.
 
 Memory test
 ~~~~~~~~~~~
@@ -403,13 +421,13 @@ Memory test
 ``valid`` low, and gives the 16 SRAMs to the memory test. ``mbist_start`` sampled high while
 ``mbist_mode`` is high and no test runs starts a March C- test of every SRAM: write 0 up; read 0
 and write 1 up; read 1 and write 0 up; read 0 and write 1 down; read 1 and write 0 down; read 0.
-``mbist_done`` rises when it ends and stays high until the next start or a core reset.
-``mbist_fail`` is high when some memory returned a wrong word. The test steps through 64 word
-addresses. The request SRAMs take part only at addresses 0 to 31, each element of the test
-touching them in the same order. When ``mbist_mode`` falls, the
+``mbist_done`` rises when it ends. ``mbist_fail`` is high when some memory returned a wrong
+word. The test steps through 64 word addresses. The request SRAMs take part only at addresses 0
+to 31, each element of the test touching them in the same order. When ``mbist_mode`` falls, the
 core reset runs as if ``rst_n`` had just risen (edge R is the first edge at which ``mbist_mode``
-is sampled low), and the MBIST results stay. Snoops accepted before ``mbist_mode`` rose are not
-answered.
+is sampled low). ``mbist_done``, ``mbist_fail`` and ``MBIST`` keep their values through that
+reset, and clear when a test starts or ``rst_n`` is low. Snoops accepted before ``mbist_mode``
+rose are not answered.
 
 Scan
 ~~~~
@@ -422,7 +440,8 @@ The slice
 ---------
 
 The slice ``snoop_slice`` is hardened once and placed eight times. Its ports are registered on
-both sides of its boundary, except the data merge and ``clk_en``.
+both sides of its boundary, except the data merge and ``clk_en``. Until its reset has acted, the
+slice's outputs are undefined, and the top ignores them while its reset pipeline runs.
 
 ====================== ===== ======= =========================================================
 port                   dir   width   meaning
@@ -490,12 +509,13 @@ port                   dir   width   meaning
 
 Credits. The top holds 16 snoop credits and 6 write buffer credits for each slice, and the slice
 holds 4 response and 2 release credits, all full at reset. A sender spends one credit a message
-and gets it back on the matching ``*_credit`` pulse.
+and gets it back on the matching ``*_credit`` pulse. The top holds the slice's ``clk_en`` high
+while it owes the slice a credit or a grant.
 
 Data. ``data_request`` pulses once for each line whose first SRAM read into the slice's line buffer
-has started. The top answers each pulse with one ``data_grant`` pulse, one or more cycles later. The slice
-samples the grant at edge g in its input register, holds chunk 0 in its egress register from edge
-g+1 and chunk 1 from edge g+2, with ``data_valid`` high for exactly those two cycles. The top's
-merge takes them without a handshake, from the slice's egress register straight into its own
-output stage. The 32-word request SRAM
-answers only releases; the 64-word write-back SRAM holds slot s in words 2s and 2s+1.
+has started. The top answers each pulse with one ``data_grant`` pulse, one or more cycles later,
+and gives a slice at most one grant every two cycles. The slice samples the grant at edge g in its
+input register, holds chunk 0 in its egress register from edge g+1 and chunk 1 from edge g+2,
+with ``data_valid`` high for exactly those two cycles. The top's merge takes them without a
+handshake, from the slice's egress register straight into its own output stage. The 32-word
+request SRAM answers only releases; the 64-word write-back SRAM holds slot s in words 2s and 2s+1.

@@ -175,7 +175,7 @@ credited instead:
      - 16
      - top
      - a place for a snoop in the slice until it is answered
-     - about 5 cycles, and 2 more for the registered ready, so 7
+     - 6 cycles, and 2 more for the registered ready, so 8
    * - write buffer
      - 6
      - top
@@ -190,14 +190,16 @@ credited instead:
      - 2
      - slice
      - a place in the top's release queue of the slice
-     - about 4 cycles, so one release every other cycle
+     - about 6 cycles, so two releases every six cycles from one slice, against an eighth of a
+       release a cycle at full load
 
 The snoop credits are sized for the worst case, in which every snoop goes to one slice. A snoop
-that is answered at once spends its credit at e1 and gives it back through the slice's
-``snoop_credit`` flop at e4 and the top's counter at e5, about five cycles. Because
-``h2d_req_ready`` is a flop, two more snoops can be accepted after the top decides to drop it.
-A slice therefore needs about seven credits to take a snoop every cycle, and sixteen leave nine
-places for held snoops before that slice slows the ingress.
+that is answered at once spends its credit at e1. The slice counts the credit as owed at e4 and
+sets its ``snoop_credit`` flop at e5, and the top registers the return at e6 and adds it to its
+counter at e7, six cycles after the charge. Because ``h2d_req_ready`` is a flop, two more snoops
+can be accepted after the top decides to drop it. A slice therefore needs eight credits to take a
+snoop every cycle, and sixteen leave eight places for held snoops before that slice slows the
+ingress.
 
 ``h2d_req_ready`` and ``cc_wb_ready`` are high only while every slice has at least two credits
 left, one for a message that may be taken at the coming edge and one for the next. The ready
@@ -290,9 +292,9 @@ Register reset alone
    ports).
 
 Both together
-   The two are independent. Released together, traffic starts at R+4 and AXI at the first
-   ``axi_clk`` edge after the release. ``axi_clk`` runs throughout, so every AXI flop sees its
-   reset.
+   The two are independent. Released together, traffic starts at R+4 and AXI at the ``axi_clk``
+   edge after the first one at which ``s_axi_aresetn`` is sampled high. ``axi_clk`` runs
+   throughout, so every AXI flop sees its reset.
 
 MBIST exit
    MBIST overwrites both memories of every slice, so the match array and the entry states no
