@@ -83,7 +83,7 @@ check-floorplan: check-floorplan-slice check-floorplan-bad
 # The steps run in this order, one make call each, so that CI can count the ones that ran
 CI_STEPS := ci-lock ci-slice ci-top place-slice check-supply-bad equiv-slice-placed equiv-release-slice early \
 	check-floorplan checks-bad bench-bad bench-pull-port bench-pull-port-bad bench-survivors \
-	bench-survivors-bad
+	bench-survivors-bad bench-starvation bench-starvation-bad
 
 ci:
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done

@@ -157,7 +157,12 @@ supply a line every two cycles, since a line is two reads of its write-back SRAM
 are pipelined, so lines leave back to back. The top grants the slices in round-robin order, and a
 slice with both snoop lines and pull lines waiting sends them in turn. The write-back SRAM's port
 serves snoop and pull reads first, and the write buffer takes the port before a new line once it
-holds two or more of its six beats, so neither side starves.
+holds two or more of its six beats, or once a line read has started while it held one. A lone
+beat therefore waits for one line read at most, and a stream of snoop reads can't hold back the
+last beat of a line that a snoop or pull waits for. Every other choice in the slice is round robin
+from the last one taken: the pull among the slots whose pull is ready, the release among the
+ended entries and among the freed slots, and between entry and slot releases, which take turns
+while both wait. No request is passed over by the same requester twice.
 
 No ready crosses the spine combinationally. The queues on either side of the slice boundary are
 credited instead:
@@ -615,8 +620,9 @@ Known risks
    * - GO, completion and held snoops race in the pipeline.
      - Held snoops are checked again every cycle on the current state. Pipeline model.
    * - The write-back SRAM port is shared by writes, snoop reads and pull reads.
-     - Reads first, with the write buffer taking the port once it holds two beats. Releases wait
-       for reads (D2) and pulls wait for both beats (D4).
+     - Reads first, with the write buffer taking the port once it holds two beats or after one
+       line read with a beat buffered. Releases wait for reads (D2) and pulls wait for both beats
+       (D4).
    * - Eight 256-bit data paths converge on the spine under the M8 and M9 straps.
      - One-hot multiplexer along the spine on M4 and M6, M8 and M9 kept to power, one spare
        register allowed within the latency limit. The spine was widened to about 48 um after

@@ -162,6 +162,8 @@ type
     heldCount: HeldCount;
     buffer: array [BufferIndex] of Beat;
     bufferCount: BufferCount;
+    -- a read started while a beat was buffered, so the next free edge writes
+    writeOwed: boolean;
     job: array [JobIndex] of ReadJob;
     jobCount: JobCount;
     -- the first lines jobs have started their reads, the newest has captured rows of its line
@@ -952,6 +954,7 @@ begin
   s.match.valid := false;
   s.heldCount := 0;
   s.bufferCount := 0;
+  s.writeOwed := false;
   s.jobCount := 0;
   s.lines := 0;
   s.rows := 0;
@@ -1014,9 +1017,11 @@ ruleset newRequest: RequestChoice; grant: boolean do
       words: array [Chunk] of Row;
       jobCount: JobCount;
       bufferCount: BufferCount;
+      writeOwed: boolean;
       beat: Beat;
       portFree: boolean;
       direct: boolean;
+      owedFirst: boolean;
       unwritten: ChunkCount;
       capture: boolean;
       start: boolean;
@@ -1047,6 +1052,7 @@ ruleset newRequest: RequestChoice; grant: boolean do
     jobCount := s.jobCount;
     job := s.job[0];
     bufferCount := s.bufferCount;
+    writeOwed := s.writeOwed;
     beat := s.buffer[0];
     for e: Entry do
       if s.entry[e].valid then s.entry[e].goApplied := false; end;
@@ -1081,6 +1087,7 @@ ruleset newRequest: RequestChoice; grant: boolean do
     -- buffered. Otherwise it waits in the queue until both rows are written.
     portFree := lines < 2 & !(lines > 0 & rows = 0);
     direct := false;
+    owedFirst := false;
     if match.valid then
       i := match.id;
       if resolved | HeldFor(snoop[i].line) | match.decision = Hold then
@@ -1093,13 +1100,16 @@ ruleset newRequest: RequestChoice; grant: boolean do
           result.epoch := match.epoch;
           direct := portFree & jobCount = lines & bufferCount < WRITE_FIRST
             & !exists u: Slot do PullReady(slot[u]) end;
+          -- a beat that waited for the last read is written first, and the snoop's read queues
+          owedFirst := direct & writeOwed;
+          direct := direct & !writeOwed;
 
           t := match.slot;
           unwritten := (slot[t].written[0] ? 0 : 1) + (slot[t].written[1] ? 0 : 1);
           cover "read at once with the buffer empty" direct & bufferCount = 0;
           cover "read at once for a snoop in its line's last beat's cycle" direct & match.lastBeat;
-          cover "read at once with the line's beat accepted a cycle earlier still buffered"
-            direct & !match.lastBeat & unwritten = 1;
+          cover "read held back for its line's beat, which waited for the last read"
+            owedFirst & !match.lastBeat & unwritten = 1;
           cover "read at once while another line waits for its grant" direct & lines = 1;
         end;
         Resolve(i, result);
@@ -1132,12 +1142,12 @@ ruleset newRequest: RequestChoice; grant: boolean do
         result.decision = Hold & exists u: Slot do SlotMatches(u, snoop[snoopIn.id].line) end;
     end;
 
-    -- SRAM port, reads first unless the write buffer is filling
+    -- SRAM port, reads first unless the write buffer is filling or a beat has waited for a read
     -- A started read holds the port for two edges and captures its rows on the next two. A row
     -- whose beat is at the head of the write buffer is taken from there instead of the SRAM.
     capture := lines > 0 & rows < 2;
     start := direct
-      | portFree & jobCount > lines & bufferCount < WRITE_FIRST
+      | portFree & jobCount > lines & bufferCount < WRITE_FIRST & !writeOwed
         & (s.job[lines].pull | BothWritten(slot[s.job[lines].slot]));
     if capture then
       k := lines - 1;
@@ -1166,6 +1176,7 @@ ruleset newRequest: RequestChoice; grant: boolean do
       assert s.slot[t].valid "SRAM read of a released slot";
       s.lines := lines + 1;
       s.rows := 0;
+      s.writeOwed := bufferCount > 0;
       if s.job[lines].pull then
         s.slot[t].releasePending := true;
       end;
@@ -1184,6 +1195,9 @@ ruleset newRequest: RequestChoice; grant: boolean do
       end;
       s.bufferCount := s.bufferCount - 1;
       undefine s.buffer[s.bufferCount];
+      s.writeOwed := false;
+      cover "a lone beat written ahead of a waiting read"
+        writeOwed & bufferCount = 1 & portFree & jobCount > lines;
     end;
 
     -- data egress

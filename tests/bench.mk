@@ -50,8 +50,8 @@ SURVIVORS_KILLS = survivor_queue_entry9:9 survivor_queue_fields7:7 survivor_queu
 
 define survivors_run
 	mkdir -p $(2)
-	{ grep -E '^(rtl|sim)/' tb/files.f | sed "s#^rtl/#$(1)/#"; grep -E '^tb/' tests/bench/files.f; \
-		echo tests/bench/survivors_tb.sv; echo $(PULL_PORT_CELLS); } > $(2)/files.f
+	{ echo +define+PLACE_PROBES; grep -E '^(rtl|sim)/' tb/files.f | sed "s#^rtl/#$(1)/#"; \
+		grep -E '^tb/' tests/bench/files.f; echo tests/bench/survivors_tb.sv; echo $(PULL_PORT_CELLS); } > $(2)/files.f
 	timeout 300 $(subst {top},survivors_tb,$(subst {files},$(2)/files.f,$(CHECK_SIMULATE))) +test=stale_entry \
 		> $(2)/run.log 2>&1; echo $$? > $(2)/status
 	grep -E "^(FIGURE|BENCH (PASS|FAIL))" $(2)/run.log || true
@@ -82,3 +82,48 @@ endef
 
 bench-survivors-bad:
 	$(foreach kill,$(SURVIVORS_KILLS),$(call survivors_bad,$(word 1,$(subst :, ,$(kill))),$(word 2,$(subst :, ,$(kill)))))
+
+# The starvation bench: a line, pull or release of one slice behind the same slice's churn
+STARVATION_OUT ?= build/bench_starvation
+STARVATION_RTL ?= rtl
+
+# Each patch with the test that must fail first on it
+STARVATION_KILLS = starve_port_reads_first:port starve_pull_lowest_first:pull \
+	starve_release_lowest_first:release
+
+.PHONY: bench-starvation bench-starvation-bad
+
+define starvation_run
+	mkdir -p $(2)
+	{ grep -E '^(rtl|sim)/' tb/files.f | sed "s#^rtl/#$(1)/#"; grep -E '^tb/' tests/bench/files.f; \
+		echo tests/bench/starvation_tb.sv; echo $(PULL_PORT_CELLS); } > $(2)/files.f
+	timeout 300 $(subst {top},starvation_tb,$(subst {files},$(2)/files.f,$(CHECK_SIMULATE))) +test=$(3) \
+		> $(2)/run.log 2>&1; echo $$? > $(2)/status
+	grep -E "^(FIGURE|BENCH (PASS|FAIL))" $(2)/run.log || true
+endef
+
+bench-starvation:
+	rm -rf $(STARVATION_OUT)/pass
+	$(call starvation_run,$(STARVATION_RTL),$(STARVATION_OUT)/pass,all)
+	grep -qx 0 $(STARVATION_OUT)/pass/status
+	grep -qx "BENCH PASS" $(STARVATION_OUT)/pass/run.log
+	! grep -q "^BENCH \(FAIL\|ERROR\)" $(STARVATION_OUT)/pass/run.log
+
+# Each patch brings back one old choice. It must apply exactly, and the matching test must fail
+# first on a wait past its bound or on its budget.
+define starvation_bad
+	rm -rf $(STARVATION_OUT)/$(1)
+	mkdir -p $(STARVATION_OUT)/$(1)
+	cp -r $(STARVATION_RTL) $(STARVATION_OUT)/$(1)/rtl
+	patch -d $(STARVATION_OUT)/$(1) -p1 --fuzz=0 --no-backup-if-mismatch < tests/cases/$(1).patch \
+		> $(STARVATION_OUT)/$(1)/patch.log
+	! grep -E "offset|fuzz" $(STARVATION_OUT)/$(1)/patch.log
+	$(call starvation_run,$(STARVATION_OUT)/$(1)/rtl,$(STARVATION_OUT)/$(1),$(2))
+	grep -q "^BENCH FAIL" $(STARVATION_OUT)/$(1)/run.log
+	grep -m 1 "^BENCH ERROR" $(STARVATION_OUT)/$(1)/run.log \
+		| grep -E "^BENCH ERROR $(2): cycle [0-9]+: (wait|time-out): "
+
+endef
+
+bench-starvation-bad:
+	$(foreach kill,$(STARVATION_KILLS),$(call starvation_bad,$(word 1,$(subst :, ,$(kill))),$(word 2,$(subst :, ,$(kill)))))

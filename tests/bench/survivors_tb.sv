@@ -125,7 +125,9 @@ module survivors_tb;
 
   snoop_responder dut (.*);
 
-  // Queue places of every slice, for the case's own setup check only
+  // Queue places of every slice, for the case's own setup check only. Sign-off runs the bench on
+  // designs whose inside it can't name, so the check needs PLACE_PROBES, which make's rules give.
+`ifdef PLACE_PROBES
   logic [SNOOP_QUEUE-1:0] place_valid [SLICES];
   logic [SNOOP_QUEUE-1:0] place_resolved [SLICES];
   logic [ID_W-1:0] place_uqid [SLICES][SNOOP_QUEUE];
@@ -137,6 +139,7 @@ module survivors_tb;
       assign place_uqid[s][k] = dut.g_column[s / 2].g_slice[s % 2].u_slice.u_queue.queue_uqid[k];
     end
   end
+`endif
 
   snoop_ref_model model;
   snoop_scoreboard board;
@@ -552,8 +555,10 @@ module survivors_tb;
     target = send_snoop(SNP_INV, line);
     wait_idle();
     tick(8);
+`ifdef PLACE_PROBES
     if (!(place_valid[slice][place] && !place_resolved[slice][place] && place_uqid[slice][place] == target))
       fail($sformatf("%scycle %0d: setup: snoop UQID %03h is not held at the place", where(), cycle, target));
+`endif
 
     // The read ends, and its entry is allocated again to a read of another line that owns it
     send_completion(slice, READ_ENTRY);
