@@ -18,11 +18,19 @@ cd "$work"
 rm -rf release new in paired reset
 mkdir -p release new in/release in/new paired reset
 
-# Release RTL
+# Release RTL, with RELEASE_PATCH applied exactly when it is given
 git -C "$root" archive "$base" rtl | tar -x -C release
 if [ ! -f release/rtl/snoop_slice.sv ]; then
     echo "no rtl/snoop_slice.sv at $base" >&2
     exit 4
+fi
+if [ -n "${RELEASE_PATCH:-}" ]; then
+    if ! patch -d release -p1 --fuzz=0 --no-backup-if-mismatch < "$root/$RELEASE_PATCH" > release/patch.log 2>&1 \
+            || grep -q "offset\|fuzz" release/patch.log; then
+        cat release/patch.log >&2
+        exit 4
+    fi
+    echo "release RTL patched with $RELEASE_PATCH"
 fi
 
 # Netlists

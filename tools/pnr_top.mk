@@ -157,7 +157,8 @@ top-hold-recovery:
 	$(call top_hold_slack,ff,$(TOP_RESULTS)/5_route.odb,$(TOP_HOLD_DIR)/after_ff.tsv)
 	$(call top_hold_slack,ss,$(TOP_RESULTS)/5_route.odb,$(TOP_HOLD_DIR)/after_ss.tsv)
 	python3 -B scripts/hold_recovery.py --corner ff $(TOP_HOLD_DIR)/after_ff.tsv \
-		--corner ss $(TOP_HOLD_DIR)/after_ss.tsv $(TOP_HOLD_MARGINS) | tee $(TOP_HOLD_DIR)/after.txt
+		--corner ss $(TOP_HOLD_DIR)/after_ss.tsv $(TOP_HOLD_MARGINS) > $(TOP_HOLD_DIR)/after.txt; \
+		status=$$?; cat $(TOP_HOLD_DIR)/after.txt; exit $$status
 
 top-finish:
 	$(TOP_FLOW) do-finish

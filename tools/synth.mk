@@ -56,9 +56,12 @@ equiv-slice-placed: $(SLICE_PLACED) $(SLICE_SYNTH)/snoop_slice.v
 		> build/snoop_slice/equiv_placed.log 2>&1 || { tail -20 build/snoop_slice/equiv_placed.log; exit 1; }
 	grep Verdict build/snoop_slice/equiv_placed.log
 
-# The slice's RTL against a release's, register by register, through a netlist of each
+# The slice's RTL against a release's, register by register, through a netlist of each. The
+# golden is release 1.2 with the fair picks patched in, which change the slice's function.
 RELEASE_BASE ?= 4fc4002
+RELEASE_PATCH ?= tests/cases/release_fair_picks.patch
 RELEASE_EQUIV := build/release_equiv
+export RELEASE_PATCH
 
 .PHONY: equiv-release-slice equiv-release-slice-bad
 
