@@ -8,13 +8,15 @@ session, constraints sourced on the routed layout) and writes:
   added.txt    input pins that get buffers, with the number of buffers
   summary.txt  counts, the margins used and the slack left
 
-The hold buffers form trees below the cell that drives the first of them. Taking out a buffer
-makes every path through it earlier by its delay, so the trees are walked from their roots with
-the delay already taken out above each buffer: a buffer goes when, at every corner, that delay
-plus its own stays within the worst hold slack through it less the margin, and within the worst
-slack of a path from an input port through it less the port margin. Each path then keeps at
-least the margin, as the last buffer taken out on it was checked against a slack no larger than
-the path's own.
+The hold buffers form trees below the cell that drives the first of them, and trees can follow
+one another on a path behind logic. Taking out a buffer makes every path through it earlier by
+its delay, so the buffers are taken in the order of their arrival, upstream first. A buffer goes
+when, at every corner, its delay plus that of the buffers already taken out above it in its tree
+and on the worst paths through it stays within the worst hold slack through it less the margin,
+and within the worst slack of a path from an input port through it less the port margin. The
+worst paths are those of the table, one through each buffer and one from an input port, with the
+other hold buffers on them. A path that is no buffer's worst can still lose more, and the check
+on the changed layout catches that.
 
 Input-port paths below the port target at either corner get buffers before their endpoint pin.
 
@@ -23,7 +25,6 @@ Any unreadable or inconsistent input stops the script with an error.
 import argparse
 import math
 import sys
-from collections import defaultdict
 
 
 class InputError(Exception):
@@ -48,8 +49,8 @@ def read_table(path):
         for line_number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
             where = f"{path}:{line_number}"
-            if fields[0] == "buffer" and len(fields) == 7:
-                name, cell, slack, delay, parent, port_slack = fields[1:]
+            if fields[0] == "buffer" and len(fields) == 9:
+                name, cell, slack, delay, parent, port_slack, arrival, peers = fields[1:]
                 if name in buffers:
                     raise InputError(f"{where}: {name} twice")
                 buffers[name] = {
@@ -58,6 +59,8 @@ def read_table(path):
                     "delay": number(delay, where),
                     "parent": parent,
                     "port_slack": number(port_slack, where),
+                    "arrival": number(arrival, where),
+                    "peers": [] if peers == "-" else peers.split(","),
                 }
             elif fields[0] == "short" and len(fields) == 5:
                 start, end, slack, setup = fields[1:]
@@ -78,18 +81,32 @@ def read_table(path):
 
 
 def choose(corners, keep, port_keep):
-    """Buffers to take out, walked from the roots of the buffer trees."""
-    names = sorted(corners[0][1])
-    children = defaultdict(list)
-    for name in names:
-        parent = corners[0][1][name]["parent"]
-        children[parent if parent in corners[0][1] else None].append(name)
+    """Buffers to take out, upstream first."""
+    first = corners[0][1]
+    for _, table in corners:
+        for name, entry in table.items():
+            unknown = [peer for peer in entry["peers"] if peer not in table]
+            if unknown:
+                raise InputError(f"{name} names hold buffers that the table lacks: {', '.join(unknown)}")
+
+    def ancestors(name):
+        found = []
+        parent = first[name]["parent"]
+        while parent in first and parent not in found:
+            found.append(parent)
+            parent = first[parent]["parent"]
+        return found
+
+    # Untimed buffers stay and come last; a parent always arrives before its children
+    def order(name):
+        arrival = first[name]["arrival"]
+        return (arrival is None, arrival if arrival is not None else 0.0, len(ancestors(name)), name)
+
     removed = []
-    stack = [(name, tuple(0.0 for _ in corners)) for name in sorted(children[None], reverse=True)]
-    while stack:
-        name, above = stack.pop()
+    taken = set()
+    for name in sorted(first, key=order):
         fits = True
-        for index, (_, table) in enumerate(corners):
+        for _, table in corners:
             entry = table[name]
             if entry["slack"] is None or entry["delay"] is None:
                 fits = False
@@ -97,14 +114,14 @@ def choose(corners, keep, port_keep):
             limit = entry["slack"] - keep
             if entry["port_slack"] is not None:
                 limit = min(limit, entry["port_slack"] - port_keep)
-            if above[index] + entry["delay"] > limit:
+            above = set(ancestors(name)) | set(entry["peers"])
+            lost = sum(table[peer]["delay"] for peer in above & taken)
+            if lost + entry["delay"] > limit:
                 fits = False
                 break
         if fits:
             removed.append(name)
-            above = tuple(above[index] + table[name]["delay"] for index, (_, table) in enumerate(corners))
-        for child in sorted(children[name], reverse=True):
-            stack.append((child, above))
+            taken.add(name)
     return removed
 
 

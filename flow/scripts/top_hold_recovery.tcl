@@ -58,9 +58,16 @@ foreach name [read_lines $::env(HOLD_RECOVERY_REMOVED)] {
   if {$in_net eq "NULL" || $out_net eq "NULL"} {
     error "hold buffer $name has no input or no output net"
   }
-  # A buffer between two ports' nets, or on a net held by the flow, stays
+  # A buffer between two ports' nets, on a net held by the flow, or before a cell held by the flow
+  # (the clk_en flops by the slices' pins), stays
+  set held_load 0
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst && [[$iterm getInst] isDoNotTouch]} {
+      set held_load 1
+    }
+  }
   if {([llength [$in_net getBTerms]] > 0 && [llength [$out_net getBTerms]] > 0)
-      || [$in_net isDoNotTouch] || [$out_net isDoNotTouch]} {
+      || [$in_net isDoNotTouch] || [$out_net isDoNotTouch] || $held_load} {
     incr kept
     continue
   }
@@ -81,10 +88,19 @@ foreach name [read_lines $::env(HOLD_RECOVERY_REMOVED)] {
 }
 note "hold buffers taken out $removed, kept for their nets $kept"
 
-# Buffers before the endpoints of short input-port paths, beside the endpoint's cell
+# Buffers before the endpoints of short input-port paths, beside the endpoint's cell. A pin on a
+# net held by the flow (the scan enable's tree) gets none, and the check after this stage still
+# wants its hold met.
 set added 0
+set buffered {}
 foreach line [read_lines $::env(HOLD_RECOVERY_ADDED)] {
   lassign [split $line "\t"] pin_name count
+  set held_net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
+  if {[$held_net isDoNotTouch]} {
+    note "no buffer before $pin_name, on the held net [$held_net getName]"
+    continue
+  }
+  lappend buffered $pin_name
   for {set i 0} {$i < $count} {incr i} {
     set pin [get_pins $pin_name]
     set net [get_nets -of_objects $pin]
@@ -124,8 +140,7 @@ global_connect
 
 # Setup at the pins that got buffers, on estimated wires for the new nets
 estimate_parasitics -placement
-foreach line [read_lines $::env(HOLD_RECOVERY_ADDED)] {
-  set pin_name [lindex [split $line "\t"] 0]
+foreach pin_name $buffered {
   set setup [get_property [get_pins $pin_name] slack_max]
   note "setup slack at $pin_name after its buffers: [format %.1f $setup] ps"
   if {$setup < $::env(HOLD_RECOVERY_SETUP_KEEP)} {

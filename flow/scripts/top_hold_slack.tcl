@@ -88,11 +88,36 @@ foreach cell [get_cells -quiet hold*] {
   # The worst hold path through the buffer from an input port, which flat timing counts from the
   # block's mean register arrival rather than the top's own
   set port_slack -
-  foreach path [find_timing_paths -path_delay min -from $inputs -through $output \
-                  -group_path_count 1 -endpoint_path_count 1] {
+  set port_paths [find_timing_paths -path_delay min -from $inputs -through $output \
+                    -group_path_count 1 -endpoint_path_count 1]
+  foreach path $port_paths {
     set port_slack [format %.2f [get_property $path slack]]
   }
-  row buffer $name [get_property $cell ref_name] $slack $delay $parent $port_slack
+  # The other hold buffers on the worst path through this one and on its worst port path. Buffers
+  # of separate trees can sit in series behind logic, and what is taken out of one is gone from
+  # the others' paths too.
+  set peers {}
+  foreach path [concat $port_paths [find_timing_paths -path_delay min -through $output \
+                                       -group_path_count 1 -endpoint_path_count 1]] {
+    foreach point [get_property $path points] {
+      if {[regexp {^(hold[0-9]+)/} [plain [get_property $point pin]] -> peer]
+          && $peer ne $name && $peer ni $peers} {
+        lappend peers $peer
+      }
+    }
+  }
+  set start -
+  foreach edge {rise fall} {
+    set at_input [arrival $input $edge]
+    if {$at_input ne "" && ($start eq "-" || $at_input < $start)} {
+      set start $at_input
+    }
+  }
+  if {$start ne "-"} {
+    set start [format %.2f $start]
+  }
+  row buffer $name [get_property $cell ref_name] $slack $delay $parent $port_slack $start \
+    [expr {[llength $peers] ? [join [lsort $peers] ,] : "-"}]
   incr buffers
 }
 
