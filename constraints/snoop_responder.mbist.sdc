@@ -1,8 +1,8 @@
 # Snoop responder, memory test at speed
 
 # Memory test
-# mbist_mode stays high for the whole memory test, so the SRAMs take the broadcast address and data.
-set_case_analysis 1 [get_ports mbist_mode]
+# mbist_mode is left free. The chip raises and lowers it with clk running, so its edges are timed
+# with the test ports' 500 ps, together with every path that either of its values selects.
 # The chip holds test_mode low outside scan test.
 set_case_analysis 0 [get_ports test_mode]
 # scan_en is low whenever test_mode is.

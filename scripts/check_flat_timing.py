@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 RUNS = [f"{mode}_{corner}" for mode in ("func", "shift", "mbist") for corner in ("ss", "ff")]
-SECTIONS = ["run", "parasitics", "constraints", "slack", "endpoints", "clk_en", "finish"]
+SECTIONS = ["run", "parasitics", "constraints", "slack", "endpoints", "clk_en", "mbist_mode", "finish"]
 CLOCKS = {"func": ["axi_clk", "clk"], "mbist": ["axi_clk", "clk"], "shift": ["scan_clk"]}
 # Setup at SS, hold at both corners; clk_en is judged late at SS and early at FF
 CHECKS = {"ss": ["setup", "hold"], "ff": ["hold"]}
@@ -45,6 +45,11 @@ LINES = {
         ("budget", rf"budget (?P<value>{NUMBER})"),
         ("gate", rf"(?P<copy>{COPY}) gate (?P<gate>\S+) cell (?P<cell>\S+) slack (?P<slack>{NUMBER}) "
                  rf"used (?P<used>{NUMBER}) registers (?P<registers>\d+)"),
+    ],
+    "mbist_mode": [
+        ("from", rf"from mbist_mode (?P<check>setup|hold) endpoints (?P<endpoints>\d+) "
+                 rf"slack (?P<slack>{NUMBER}) to (?P<endpoint>\S+)"),
+        ("held", r"held"),
     ],
     "finish": [
         ("finish", rf"finish (?P<time>{TIME})"),
@@ -193,6 +198,18 @@ def check_run(path, expected, faults):
             faults.append(f"{path}: clk_en of {gate['copy']} arrives {gate['used']} ps before the "
                           f"slice's mean register clock")
 
+    # mbist_mode is free in the memory test alone, whose runs must time its edges for every check
+    transitions = {entry["check"]: entry for entry in entries(found, "mbist_mode", "from")}
+    if mode == "mbist":
+        if entries(found, "mbist_mode", "held") or sorted(transitions) != sorted(CHECKS[corner]):
+            faults.append(f"{path}: mbist_mode's edges are not timed for every check at {corner}")
+        for check, entry in transitions.items():
+            if int(entry["endpoints"]) == 0 or float(entry["slack"]) < 0:
+                faults.append(f"{path}: mbist_mode {check} slack {entry['slack']} ps over "
+                              f"{entry['endpoints']} endpoints")
+    elif transitions or len(entries(found, "mbist_mode", "held")) != 1:
+        faults.append(f"{path}: mbist_mode is not held constant in mode {mode}")
+
     one(found, "run", "start", path, faults)
     one(found, "finish", "finish", path, faults)
     status = "fail" if len(faults) > before else "pass"
@@ -202,6 +219,9 @@ def check_run(path, expected, faults):
              for check in CHECKS[corner] if (check, "wns") in worst and (check, "tns") in worst]
     if not lines:
         return []
+    for check, entry in sorted(transitions.items()):
+        lines.append(f"      mbist_mode {check} slack {float(entry['slack']):+.1f} ps over "
+                     f"{entry['endpoints']} endpoints")
     slacks = {gate["copy"]: gate for gate in gates}
     if not slacks:
         return lines + ["      clk_en checks missing"]

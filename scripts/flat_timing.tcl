@@ -29,6 +29,10 @@ proc last_number {text} {
   return $value
 }
 
+proc plain {object} {
+  string map {\\ {}} [get_full_name $object]
+}
+
 proc ps {value} {
   format %.2f $value
 }
@@ -209,6 +213,31 @@ foreach copy $copies {
     slack [ps [get_property $enable slack_$side]] used [ps $used] \
     registers [lindex [dict get $arrivals $copy] 0]
   report_checks -to $enable -path_delay $side -fields {slew cap input_pin net} -digits 2 >> $paths
+}
+
+# Transitions of mbist_mode
+# The memory test's constraints leave mbist_mode free, so its edges are timed from the port with the
+# test ports' budget. The other modes hold it constant, and no path starts there. The worst slack is
+# the port's own, the endpoints those that it reaches.
+section mbist_mode
+set port [get_ports mbist_mode]
+set reached [llength [get_fanout -from $port -endpoints_only]]
+set found 0
+foreach check $checks {
+  set delay [dict get {setup max hold min} $check]
+  set ends [find_timing_paths -from $port -path_delay $delay -sort_by_slack \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    continue
+  }
+  incr found
+  note from mbist_mode $check endpoints $reached slack [ps [get_property $port slack_$delay]] \
+    to [plain [get_property [lindex $ends 0] endpoint]]
+  report_checks -from $port -path_delay $delay -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap input_pin net} -digits 2 >> $paths
+}
+if {$found == 0} {
+  note held
 }
 
 section finish
