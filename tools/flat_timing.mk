@@ -76,3 +76,5 @@ check-flat-timing-bad:
 	grep "^FAIL.*negative" $(FLAT_DIR)/bad_negative.log
 	! python3 scripts/check_flat_timing.py $(FLAT_BAD)_no_clk_en/func_ss.rpt > $(FLAT_DIR)/bad_no_clk_en.log 2>&1
 	grep "^FAIL.*clk_en" $(FLAT_DIR)/bad_no_clk_en.log
+	! python3 scripts/check_flat_timing.py $(FLAT_BAD)_mbist_held/mbist_ss.rpt > $(FLAT_DIR)/bad_mbist_held.log 2>&1
+	grep "^FAIL.*mbist_mode's edges are not timed" $(FLAT_DIR)/bad_mbist_held.log
