@@ -127,3 +127,36 @@ reason = "CQID bits 11 to 8 are ignored on a GO, and no register has a writable 
 [[goal]]
 figure = "bench_last_beat_data_cycles"
 max = 10
+
+# The project's own benches beside the locked one: pulls under snoop reads, the stale-entry case at
+# every queue place, and the three starvation cases. Whole runs count them for coverage and
+# mutants, and a release run counts the locked bench alone.
+[[extra_bench]]
+top = "pull_port_tb"
+files = [
+  "tb/snoop_ref_model.sv",
+  "tb/snoop_scoreboard.sv",
+  "tests/bench/pull_port_tb.sv"
+]
+plusargs = ["+seed=1"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "survivors_tb"
+files = [
+  "tb/snoop_ref_model.sv",
+  "tb/snoop_scoreboard.sv",
+  "tests/bench/survivors_tb.sv"
+]
+plusargs = ["+test=stale_entry"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "starvation_tb"
+files = [
+  "tb/snoop_ref_model.sv",
+  "tb/snoop_scoreboard.sv",
+  "tests/bench/starvation_tb.sv"
+]
+plusargs = ["+test=all"]
+timescale = "1ns/1ps"

@@ -80,3 +80,75 @@ reason = "scan flops, the chains and the inferred clock gates' test enables are 
 [[goal]]
 figure = "bench_last_beat_data_cycles"
 max = 10
+
+# The project's own benches beside the locked one: pulls under snoop reads, the stale-entry case at
+# every queue place, and the three starvation cases. Whole runs count them for coverage and
+# mutants, and a release run counts the locked bench alone.
+[[extra_bench]]
+top = "pull_port_tb"
+files = [
+  "rtl/top_round_robin.sv",
+  "rtl/top_queue.sv",
+  "rtl/top_reset.sv",
+  "rtl/top_ingress.sv",
+  "rtl/top_steering.sv",
+  "rtl/top_clock_enable.sv",
+  "rtl/top_response_merge.sv",
+  "rtl/top_data_merge.sv",
+  "rtl/top_release_merge.sv",
+  "rtl/top_registers.sv",
+  "rtl/top_error_counters.sv",
+  "rtl/top_mbist.sv",
+  "rtl/snoop_responder.sv",
+  "tb/snoop_ref_model.sv",
+  "tb/snoop_scoreboard.sv",
+  "tests/bench/pull_port_tb.sv"
+]
+plusargs = ["+seed=1"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "survivors_tb"
+files = [
+  "rtl/top_round_robin.sv",
+  "rtl/top_queue.sv",
+  "rtl/top_reset.sv",
+  "rtl/top_ingress.sv",
+  "rtl/top_steering.sv",
+  "rtl/top_clock_enable.sv",
+  "rtl/top_response_merge.sv",
+  "rtl/top_data_merge.sv",
+  "rtl/top_release_merge.sv",
+  "rtl/top_registers.sv",
+  "rtl/top_error_counters.sv",
+  "rtl/top_mbist.sv",
+  "rtl/snoop_responder.sv",
+  "tb/snoop_ref_model.sv",
+  "tb/snoop_scoreboard.sv",
+  "tests/bench/survivors_tb.sv"
+]
+plusargs = ["+test=stale_entry"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "starvation_tb"
+files = [
+  "rtl/top_round_robin.sv",
+  "rtl/top_queue.sv",
+  "rtl/top_reset.sv",
+  "rtl/top_ingress.sv",
+  "rtl/top_steering.sv",
+  "rtl/top_clock_enable.sv",
+  "rtl/top_response_merge.sv",
+  "rtl/top_data_merge.sv",
+  "rtl/top_release_merge.sv",
+  "rtl/top_registers.sv",
+  "rtl/top_error_counters.sv",
+  "rtl/top_mbist.sv",
+  "rtl/snoop_responder.sv",
+  "tb/snoop_ref_model.sv",
+  "tb/snoop_scoreboard.sv",
+  "tests/bench/starvation_tb.sv"
+]
+plusargs = ["+test=all"]
+timescale = "1ns/1ps"
