@@ -62,6 +62,7 @@ $(TOP_STAMP): $(TOP_INPUTS)
 	$(MAKE) top-grt
 	$(MAKE) top-route
 	$(MAKE) top-hold-recovery
+	$(MAKE) top-setup-swap
 	$(MAKE) top-finish
 	$(MAKE) top-ir
 	touch $@
