@@ -160,6 +160,31 @@ top-hold-recovery:
 		--corner ss $(TOP_HOLD_DIR)/after_ss.tsv $(TOP_HOLD_MARGINS) > $(TOP_HOLD_DIR)/after.txt; \
 		status=$$?; cat $(TOP_HOLD_DIR)/after.txt; exit $$status
 
+# Setup recovery by threshold swap on the routed top: the cells of every path under the target at
+# SS, on extracted wires, move to their SLVT twins, which keep every cell's place and wire. Hold is
+# measured again at both corners and must still be met.
+TOP_SWAP_DIR := $(TOP_PNR)/setup_swap
+TOP_SWAP_TARGET ?= 20
+TOP_SWAP_ROUNDS ?= 5
+
+top-setup-swap:
+	rm -rf $(TOP_SWAP_DIR)
+	mkdir -p $(TOP_SWAP_DIR)
+	rm -f $(TOP_RESULTS)/5_route_swap.odb
+	SWAP_LIBS="$(top_view_libs_ss) $(TOP_SLICE_VIEWS)/snoop_slice_ss.lib" SWAP_DB=$(TOP_RESULTS)/5_route.odb \
+	SWAP_SDC=$(CURDIR)/constraints/snoop_responder.mbist.sdc SWAP_REPORT=$(TOP_SWAP_DIR)/swap.txt \
+	SWAP_TARGET=$(TOP_SWAP_TARGET) SWAP_ROUNDS=$(TOP_SWAP_ROUNDS) SWAP_OUT=$(TOP_RESULTS)/5_route_swap.odb \
+	RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	$(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(CURDIR)/flow/scripts/top_setup_swap.tcl \
+		> $(TOP_SWAP_DIR)/swap.log 2>&1 && grep -q '^SETUP_SWAP' $(TOP_SWAP_DIR)/swap.log \
+		|| { tail -20 $(TOP_SWAP_DIR)/swap.log; exit 1; }
+	mv $(TOP_RESULTS)/5_route_swap.odb $(TOP_RESULTS)/5_route.odb
+	$(call top_hold_slack,ff,$(TOP_RESULTS)/5_route.odb,$(TOP_SWAP_DIR)/after_ff.tsv)
+	$(call top_hold_slack,ss,$(TOP_RESULTS)/5_route.odb,$(TOP_SWAP_DIR)/after_ss.tsv)
+	python3 -B scripts/hold_recovery.py --corner ff $(TOP_SWAP_DIR)/after_ff.tsv \
+		--corner ss $(TOP_SWAP_DIR)/after_ss.tsv $(TOP_HOLD_MARGINS) > $(TOP_SWAP_DIR)/after.txt; \
+		status=$$?; cat $(TOP_SWAP_DIR)/swap.txt $(TOP_SWAP_DIR)/after.txt; exit $$status
+
 top-finish:
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
