@@ -21,19 +21,19 @@ snoop_responder,bench_wake_data_latency_cycles,9
 snoop_responder,bench_wake_rsp_latency_cycles,6
 snoop_responder,bench_workload_end_ns,2715
 snoop_responder,bench_workload_start_ns,315
-snoop_responder,cell_area_um2,3748.11
-snoop_responder,cell_power_mw,14.1592
-snoop_responder,core_area_um2,141816
-snoop_responder,die_area_um2,143332
+snoop_responder,cell_area_um2,3782.52
+snoop_responder,cell_power_mw,14.0787
+snoop_responder,core_area_um2,142970
+snoop_responder,die_area_um2,144492
 snoop_responder,excepted_endpoints,0
-snoop_responder,exceptions,9
-snoop_responder,hold_slack_ns,0.011329
+snoop_responder,exceptions,8
+snoop_responder,hold_slack_ns,0.011434
 snoop_responder,period_ns,1
-snoop_responder,power_mw,131.933
-snoop_responder,setup_slack_ns,0.024909
-snoop_responder,synth_cells,14792
-snoop_responder,timed_endpoints,45744
-snoop_responder,wire_length_um,870005
+snoop_responder,power_mw,132.906
+snoop_responder,setup_slack_ns,0.005263
+snoop_responder,synth_cells,14789
+snoop_responder,timed_endpoints,45803
+snoop_responder,wire_length_um,874292
 snoop_responder_eco,bench_burst_data_rate_pct,100
 snoop_responder_eco,bench_burst_end_ns,415
 snoop_responder_eco,bench_burst_snoop_rate_pct,100
@@ -90,19 +90,19 @@ snoop_slice,bench_wake_data_latency_cycles,9
 snoop_slice,bench_wake_rsp_latency_cycles,6
 snoop_slice,bench_workload_end_ns,2715
 snoop_slice,bench_workload_start_ns,315
-snoop_slice,cell_area_um2,5177.01
-snoop_slice,cell_power_mw,3.8555
-snoop_slice,core_area_um2,11729.4
-snoop_slice,die_area_um2,12205.6
+snoop_slice,cell_area_um2,5229.06
+snoop_slice,cell_power_mw,3.98906
+snoop_slice,core_area_um2,11821
+snoop_slice,die_area_um2,12299
 snoop_slice,excepted_endpoints,0
-snoop_slice,exceptions,9
-snoop_slice,hold_slack_ns,0.013538
+snoop_slice,exceptions,8
+snoop_slice,hold_slack_ns,0.010199
 snoop_slice,period_ns,1
-snoop_slice,power_mw,14.7217
-snoop_slice,setup_slack_ns,0.050447
-snoop_slice,synth_cells,24532
-snoop_slice,timed_endpoints,50294
-snoop_slice,wire_length_um,249741
+snoop_slice,power_mw,14.8534
+snoop_slice,setup_slack_ns,0.060848
+snoop_slice,synth_cells,24875
+snoop_slice,timed_endpoints,50701
+snoop_slice,wire_length_um,237632
 snoop_slice_eco,bench_burst_data_rate_pct,100
 snoop_slice_eco,bench_burst_end_ns,415
 snoop_slice_eco,bench_burst_snoop_rate_pct,100
