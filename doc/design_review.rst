@@ -526,3 +526,72 @@ into them. The section was rewritten with each fix. The results come from the la
      - the slice's 3.855 mW and the top's 14.159 mW meet their goals in the whole sign-off runs;
        the parts add up to sign-off's figures (14.722 = 3.855 + 5.666 + 5.200 mW for the slice,
        131.933 = 14.159 + 8 x 14.722 for the top)
+
+Findings after release 2.0
+--------------------------
+
+Four faults were shown on release 2.0 with input sequences that keep every rule of the interface
+and of the integration notes. Three are starvations in the slice, where a choice that always
+prefers one side holds a request back for as long as traffic comes for the other. The fourth is a
+timing check weaker than the interface promises. Release 2.1 mends all four (Snoop responder
+design plan, section Throughput, and the modes in section Clocks, resets and modes). The results
+come from the runs named in the last column; the README gives the commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 28 25 22 12
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+     - result
+   * - R27
+     - high
+     - A SnpCur hit to a dirty line in every cycle keeps the slice's write-back SRAM port reading a
+       line every other cycle. The last beat of a new DirtyEvict then stays in the write buffer,
+       since the buffer took the port only at two beats, and the line of a snoop or pull of that
+       DirtyEvict waits for as long as the stream lasts.
+     - A line read that starts while the buffer holds a beat leaves the port owed to that beat,
+       which the next cycle without a read writes, so a lone beat waits for one line read at most.
+       Reads still start only with one beat buffered at most, and the 6, 9 and 9 cycles stand.
+     - ``starvation_tb`` case ``port`` in three variants (``make bench-starvation``), and the
+       patch that brings back the old rule (``make bench-starvation-bad``); the pipeline model
+       with the owed write
+     - the line after 13, 16 and 11 cycles under the stream; release 2.0's RTL and the patch
+       never send it within 200 cycles
+   * - R28
+     - high
+     - With D2H Data ready one cycle in eight and slots 0 to 3 pulled again and again, the pull
+       pick took the lowest slot with a ready pull, so slot 15's pulled line waited while 250
+       lines of the lower slots left.
+     - The pull pick goes round robin over the slots with a ready pull, from the last slot whose
+       pull started.
+     - ``starvation_tb`` case ``pull``, and its patch
+     - slot 15's line after 104 cycles; release 2.0's RTL and the patch never within 400
+   * - R29
+     - high
+     - With ``cc_rel_ready`` high one cycle in four and entries 0 to 3 churned, the slice released
+       the lowest ended entry first and a slot only when no entry release was taken, and the slot
+       pick took the lowest freed slot, so entry 21's and slot 15's releases never left.
+     - Entry and slot releases each go round robin from the last one released, and take turns
+       while both wait.
+     - ``starvation_tb`` case ``release``, and its patch
+     - the releases of entries 20 and 21 and slot 15 after 19, 22 and 14 cycles; release 2.0's
+       RTL and the patch never within 200
+   * - R30
+     - medium
+     - Every sign-off mode held ``mbist_mode`` by case analysis, so no path from the port was
+       timed, although the interface gives its edges exact cycles and 500 ps outside the block,
+       the chip raises it with ``clk`` running, and ``port_reset`` takes it to the readies,
+       valids, reset pipeline and MBIST flops without a register.
+     - The memory test's constraints of both levels leave ``mbist_mode`` free, so sign-off's
+       ``mbist`` mode and flat timing time its edges, with the paths that either value selects.
+     - sign-off's ``slack`` in ``mbist`` at both levels; ``make flat-timing``, whose ``mbist``
+       runs give the port's worst slack and fail where it is held or negative
+       (``make check-flat-timing-bad``)
+     - at the top, ``mbist_mode`` reaches 100 endpoints with setup +52.2 ps at SS and hold
+       +24.7 ps (SS) and +28.5 ps (FF) in flat timing; at the slice, 3 endpoints with +151.1 ps
+       and +28.7 and +27.7 ps in a timing session of the slice's own; sign-off's ``mbist`` mode
+       passes at both levels

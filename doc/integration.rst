@@ -147,14 +147,15 @@ ports                                 func and mbist   shift (``scan_clk``, 10 n
 The test ports' 500 ps in every mode, shift included, rest on the chip's test controller
 registering them beside the south edge (Snoop responder interface, section Port timing). The
 driver is BUFx4_ASAP7_75t_R on every input. Uncertainty is 30 ps for setup and 8 ps for hold
-on every clock, with 5% on-chip variation. The modes hold the test inputs by case analysis:
+on every clock, with 5% on-chip variation. The modes hold the test inputs by case analysis, except
+``mbist_mode`` in ``mbist``, which is left free so that its edges are timed with their 500 ps:
 
 ====== ============= =========== ==============
 mode   ``test_mode`` ``scan_en`` ``mbist_mode``
 ====== ============= =========== ==============
 func   0             0           0
 shift  1             1           0
-mbist  0             0           1
+mbist  0             0           free
 ====== ============= =========== ==============
 
 ``h2d_req_ready`` and ``cc_wb_ready`` are high only while every slice has room for two more
@@ -408,6 +409,8 @@ slack         worst slack and total negative slack of the corner's check, in ps
 endpoints     unconstrained endpoints and warnings of the constraint check
 clk_en        for each copy, its root clock gate, the slack of the gate's enable check and the
               time that the top side of ``clk_en`` takes
+mbist_mode    in ``mbist``, the endpoints that ``mbist_mode`` reaches and its worst slack for the
+              corner's checks, with the worst end; in the other modes, that it is held
 finish        end time
 ============= ==============================================================================
 
@@ -422,11 +425,13 @@ one. In ``shift``, ``test_mode`` holds every root gate open and the budget is no
 and total negative slack, and the ``clk_en`` slack and ``used`` of each copy. It fails on a
 negative slack, a path marked violated, a missing report or section, a line that it cannot parse,
 an unconstrained endpoint or any warning of the constraint check, a loaded driver without
-parasitics, a missing ``clk_en`` check of any copy, a budget exceeded, and a log line that tells of
-an error or of a name not found. Every unconstrained endpoint counts, because sign-off wants the
+parasitics, a missing ``clk_en`` check of any copy, a budget exceeded, a run of ``mbist`` that
+does not time ``mbist_mode`` for every check or gives it a negative slack, a run of another mode in
+which the port is not held, and a log line that tells of an error or of a name not found. Every unconstrained endpoint counts, because sign-off wants the
 constraint check clean in every mode at both levels, so each endpoint of the flat design is timed
-there. ``make check-flat-timing-bad`` runs the checker on two hand-written reports, one with a
-negative slack and one without the ``clk_en`` section, and passes only if it rejects both.
+there. ``make check-flat-timing-bad`` runs the checker on three hand-written reports, one with a
+negative slack, one without the ``clk_en`` section and one of ``mbist`` that held
+``mbist_mode``, and passes only if it rejects each for its fault.
 
 Port paths read differently flat. The constraints count port delays from the mean register clock
 arrival, and flat that mean takes in the slices' registers, which sit earlier on the tree than the
@@ -440,38 +445,38 @@ given the same files in runs of an earlier layout, loaded the egress buffer of `
 with the slice's part of its net alone (0.58 fF in place of 7.17 fF) and read that path 43 ps
 better, so its flat figures are no check on nets across the slice pins.
 
-The run in ``make checks`` of that ``make signoff`` (00:09 on 22 December), on the release 2.0
-layouts with the top's hold recovery, gave:
+The run in ``make checks`` of release 2.1's ``make signoff`` (01:22 on 23 December, clean
+checkout of commit 89d644b), on slice-route-11 and top-route-24, gave:
 
-===== ====== ========== ======== ========================================== ================== ==============
-mode  corner worst (ps) TNS (ps) worst end                                  clk_en slack (ps)  ``used`` (ps)
-===== ====== ========== ======== ========================================== ================== ==============
-func  SS     +35.72     0        ``cc_rel_ready`` to a release queue's      +399.9 to +459.7   130.3 to 191.8
-                                 count
-func  FF     +6.15      0        ``cc_wb_data[113]`` to the ingress's       +195.7 to +221.7   62.2 to 92.1
-                                 write-back data register
-shift SS     +8536.25   0        an AXI register                            +9399.9 to +9459.7 not judged
-shift FF     +5.27      0        the same input as in ``func`` at FF        +195.7 to +221.7   not judged
-mbist SS     +35.72     0        the same path as in ``func`` at SS         +399.9 to +459.7   130.3 to 191.8
-mbist FF     +6.15      0        the same input as in ``func`` at FF        +195.7 to +221.7   62.2 to 92.1
-===== ====== ========== ======== ========================================== ================== ==============
+===== ====== ================= ======== ==================== ================
+mode  corner worst (ps)        TNS (ps) clk_en slack (ps)    ``used`` (ps)
+===== ====== ================= ======== ==================== ================
+func  SS     setup +26.28,     0        +431.6 to +507.7     137.0 to 193.3
+             hold +10.87
+func  FF     hold +7.37        0        +156.6 to +194.1     43.6 to 79.9
+shift SS     setup +8522.99,   0        +9431.5 to +9507.7   not judged
+             hold +10.36
+shift FF     hold +8.53        0        +156.6 to +194.1     not judged
+mbist SS     setup +26.28,     0        +431.6 to +507.7     137.0 to 193.3
+             hold +10.87
+mbist FF     hold +7.37        0        +156.6 to +194.1     43.6 to 79.9
+===== ====== ================= ======== ==================== ================
 
-Hold at SS is at least +36.3 ps in every mode. The worst hold paths are input-port paths, whose
-budgets flat timing counts from the block's mean, 10 ps (SS) and 15 ps (FF) earlier than the top's
-own from which sign-off counts. The top's first release 2.0 layout missed flat timing at two test
-ports (setup at ``scan_out[67]`` by 4.8 ps at SS, hold from ``scan_in[155]`` by 2.4 ps at FF); the
-hold recovery after routing keeps 25 ps on input-port paths at the top and took out the six hold
-buffers on the way to ``scan_out[67]``, which closed both (Snoop responder design plan, section
-Power recovery for release 2.0).
+In ``mbist`` the port ``mbist_mode`` reaches 100 endpoints, with setup +52.2 ps at SS and hold
++24.7 ps at SS and +28.5 ps at FF. The worst hold paths are input-port paths, whose budgets flat
+timing counts from the block's mean, 10 ps (SS) and 15 ps (FF) earlier than the top's own from
+which sign-off counts. The hold recovery after routing keeps 25 ps on input-port paths at the top
+where a buffer's worst path sets the figure, and four paths from ``h2d_rsp_cqid[7]`` into the
+ingress keep 12.3 to 13.5 ps at FF in its own check (run record "Fair picks and mbist_mode timing
+for release 2.1").
 
 Open items
 ----------
 
-The whole sign-off runs of that ``make signoff`` gave SIGNOFF PASS at both levels (slice 22:59
-to 23:07, top 23:07 to 23:36 on 21 December), the top's own cells drawing 14.159 mW at full load
-against the goal of 14.5. Quarter-load power is 37.0% of full load
-and idle 6.3%, within the specification's 40% and 15% (Snoop responder power, Against the
-specification).
+The whole sign-off runs of release 2.1 gave SIGNOFF PASS at both levels (README, section Release
+2.1), the top's own cells drawing 14.079 mW at full load against the goal of 14.5. Quarter-load
+power is 37.1% of full load and idle 6.1%, within the specification's 40% and 15% (Snoop
+responder power, Release 2.1).
 
 These points are open for the chip:
 

@@ -222,7 +222,10 @@ entry then has its line address and two flags, GO and completion, both clear. A 
 flag, a completion sets the completion flag. The entry ends as the opcode table says, and is then
 released on ``cc_rel``. An entry is free from the edge at which it ends, and a slot from the edge
 at which the slice releases it, although the release may still wait for ``cc_rel``. A completion
-for an entry that has ended is therefore counted in ``ERR_CMP``.
+for an entry that has ended is therefore counted in ``ERR_CMP``. A slice releases its ended
+entries in round-robin order from the last one released, and its freed slots likewise, and entry
+and slot releases take turns while both wait, so no release waits for more than one release of
+each other entry and slot of its slice.
 
 A DirtyEvict names its write-back slot. From its allocation the slot, not the request entry,
 answers snoops for the line, and the request entry takes part in no snoop lookup. Its slot must
@@ -307,16 +310,19 @@ and dropped.
 
 GO_WritePull sets the line's data to be pulled and stops the slot from answering snoops. Once both
 chunks of the slot are written, its line leaves on ``d2h_data`` with the GO_WritePull's UQID and
-with ``bogus`` high if a snoop has forwarded the line before the GO_WritePull took effect. Then
-the slot is released. GO_WritePull_Drop stops the slot from answering snoops and releases it once both chunks have
-been written, so the controller sends both beats of every DirtyEvict, dropped or not. A
-slot is released only once every snoop forward and pull of it has read the SRAM, so a slot that
-is allocated again can never lend its new data to an older snoop.
+with ``bogus`` high if a snoop has forwarded the line before the GO_WritePull took effect. Then the
+slot is released. GO_WritePull_Drop stops the slot from answering snoops and releases it once both
+chunks have been written, so the controller sends both beats of every DirtyEvict, dropped or not. A
+slot is released only once every snoop forward and pull of it has read the SRAM, so a slot that is
+allocated again can never lend its new data to an older snoop.
 
 When snoop data and pull data of one slice wait together, the slice sends them a line at a time in
-turn. The top grants lines in round-robin order over the slices that have a line ready at the
-grant, and lines leave in the order of their grants, so after a stall of D2H Data the lines
-granted before it leave first.
+turn. Pulls that are ready together start in round-robin order of their slots from the last slot
+pulled, so a pull waits for at most one pull of each other slot. Whenever its write buffer holds a
+beat, the slice gives the SRAM port to the buffer after at most one line read, so a stream of snoop
+reads can't hold back a line whose last beat is still buffered. The top grants lines in round-robin
+order over the slices that have a line ready at the grant, and lines leave in the order of their
+grants, so after a stall of D2H Data the lines granted before it leave first.
 
 Order
 ~~~~~

@@ -106,7 +106,8 @@ later  SRAM port, which starts a line read or writes the oldest buffered beat on
 ====== =================================================================================
 
 The SRAM port follows the RTL. A read starts only while the write buffer holds at most one beat,
-holds the port on its start edge and the next, and captures row 0 and row 1 on the two edges
+and not while a beat waits that was buffered when the last read started, which the next free
+edge writes instead. A read holds the port on its start edge and the next, and captures row 0 and row 1 on the two edges
 after the start. A new read may start on the edge that captures row 1, and writes take every
 edge on which no read starts or captures row 0. Pulls and queued snoop reads are served in the
 order they were queued, a pull once both beats of its slot are written and a snoop's read once
@@ -133,7 +134,7 @@ lines                   2
 request entries         2
 write-back slots        2
 snoops in flight        2 (snoop queue of 2)
-write buffer            4 beats, writes take the port at 2
+write buffer            4 beats, writes take the port at 2 or after one read
 read jobs               4, two line buffers
 new work                2 reads and 2 snoops between idle states (3 snoops with
                         ``--wide``)
@@ -149,7 +150,8 @@ Last write-back beat
 The pipeline model holds the functional ECO of the slice as patched after release 1.1. A snoop
 that resolves from the match register with a forward starts its read on that edge, without
 waiting for the slot's SRAM writes, when no read is in its row 0 edge, a line buffer is free, no
-queued read or ready pull waits and the write buffer holds at most one beat. Otherwise it is
+queued read or ready pull waits and the write buffer holds at most one beat, which has not waited
+for a read. Otherwise it is
 queued, and its read waits for both rows to be written as in release 1.1. At most one row of the
 line can then still be unwritten, and it is the beat at the buffer's head, which stays there
 because no write takes the port before row 1 is captured. Each capture takes the head beat in
@@ -168,8 +170,9 @@ small. It can only turn a stale row into an unwritten one, which fails the same 
 
 The covers reached by ``make model`` include these cases of the ECO:
 
-* the read at once with the buffer empty, with the line's last beat accepted in the snoop's
-  cycle, and with a beat accepted a cycle earlier still buffered
+* the read at once with the buffer empty and with the line's last beat accepted in the snoop's
+  cycle, and a read held back for its line's beat, which waited for the last read
+* a lone beat written ahead of a waiting read
 * row 0 and row 1 taken from the write buffer, so that either chunk can be the missing one, and
   row 1 taken on the edge that writes its beat
 * a snoop matched ahead of its line's last beat, held, then forwarding the line from the queue
@@ -223,7 +226,7 @@ the others in the slice's RTL.
 Results
 -------
 
-The figures come from runs on 21 December 2026 with rumur 2025.02.02 and 4 verifier threads, on
+The figures come from runs on 22 December 2026 with rumur 2025.02.02 and 4 verifier threads, on
 the shared 15-core machine while layout and sign-off jobs ran beside them. Each load average is
 the one-minute figure, sampled every 10 s during the run, and includes the run's own threads.
 Times are UTC.
@@ -232,18 +235,20 @@ Times are UTC.
 model                   states     rules fired check  result
 ======================= ========== =========== ====== =======================================
 messages                1,556,105  8,871,627   20 s   no error, every cover reached
-pipeline                1,458,157  4,354,737   16 s   no error, every cover reached
-pipeline_wide           4,044,462  12,564,471  53 s   no error, every cover reached
-pipeline_no_forward     119,640    259,272     1 s    fails: line read's data
-pipeline_two_beats      2,296,441  6,203,243   21 s   fails: line read's data
-model_early_read        19,156     63,785      0 s    fails: one owner of a line
-model_no_bypass         10,401     14,615      0 s    fails: one owner of a line
-model_pull_keeps_memory 78,501     323,413     1 s    fails: peer reads stale memory
-model_stale_evict       132,038    285,808     1 s    fails: forwarded line is not the latest
+pipeline                1,454,473  4,338,433   15 s   no error, every cover reached
+pipeline_wide           4,043,238  12,547,719  43 s   no error, every cover reached
+pipeline_no_forward     175,707    374,680     1 s    fails: line read's data
+pipeline_two_beats      2,714,824  7,582,793   26 s   fails: line read's data
+model_early_read        22,517     74,655      0 s    fails: one owner of a line
+model_no_bypass         9,005      12,188      0 s    fails: one owner of a line
+model_pull_keeps_memory 73,938     300,090     1 s    fails: peer reads stale memory
+model_stale_evict       117,727    233,925     1 s    fails: forwarded line is not the latest
 ======================= ========== =========== ====== =======================================
 
-The check times are those of the runs started at 16:57:33 (``make model``), 16:40:20 (``--wide``)
-and 17:32:57 (``make model-broken``). The correct models give the same counts on every run. A
+The counts are those of ``make model``, ``make model-broken`` and ``sh model/run.sh --wide``
+(started at 23:19:46, 1 min 23 s with its build) on the model with the owed write. The
+wall-clock table below is from 21 December, on the model before it. The correct models give the
+same counts on every run. A
 broken model stops at its first error, which the threads reach after a varying number of states.
 Two of the patches show that the data checks still see stale values after the inversion described
 in `What both models check`_. ``model_pull_keeps_memory`` lets the host keep its old memory when a

@@ -309,8 +309,12 @@ MBIST exit
    at a test's start and in every core reset outside ``mbist_mode``.
 
 The modes are ``func``, ``shift`` (``test_mode`` = 1, ``scan_en`` = 1, ``scan_clk`` on ``clk``)
-and ``mbist`` (``mbist_mode`` = 1, clocks as in ``func``). Each has its own constraints and is
-timed at the slow and fast corners with 5% OCV, 30 ps setup and 8 ps hold uncertainty.
+and ``mbist`` (clocks as in ``func``). Each has its own constraints and is timed at the slow and
+fast corners with 5% OCV, 30 ps setup and 8 ps hold uncertainty. ``mbist`` leaves ``mbist_mode``
+free rather than at 1, because the chip raises and lowers it with ``clk`` running and
+``port_reset`` takes it to the readies, valids, reset pipeline and MBIST flops without a
+register. Its edges are therefore timed with the test ports' 500 ps, and the mode times the paths
+that either value selects.
 
 Slice clock gating
 ------------------
@@ -600,8 +604,8 @@ The run records give each step. After the power change the slice's hold is held 
 whose payload registers now sit behind gates, and the top's by a scan link between two of its
 wider gates (run record "Closure after the power change").
 
-Setup is given for functional paths, leaving out those from ``test_mode``, ``scan_en`` and
-``mbist_mode``, which every sign-off mode holds constant. Flat timing across the hierarchy meets
+Setup is given for functional paths, leaving out those from ``test_mode`` and ``scan_en``, which
+every sign-off mode holds constant. Flat timing across the hierarchy meets
 setup by 31.0 ps and hold by 6.5 ps in every mode. Quarter-load power is 38.3% of full load
 against the limit of 40%.
 
@@ -1028,16 +1032,29 @@ first routed top the 4,828 hold buffers all sat on paths with at least 22.8 ps o
 and the 2,617 on slice outputs on paths with a median of about 110 ps.
 
 The stage after the detailed route (``make top-hold-recovery``) times the routed top with
-extracted wires and the constraints sourced anew, one corner a session. It walks each tree of
-hold buffers from its root and takes out a buffer where, at SS and at FF, the delay already taken
-out above it plus its own stays within the worst hold slack through it less 15 ps, and within
-the worst slack from an input port through it less 25 ps. The margin of 15 ps covers the 4 to
+extracted wires and the constraints sourced anew, one corner a session. It takes the hold buffers
+in the order of their arrival, upstream first, and takes out a buffer where, at SS and at FF, its
+own delay plus that of the buffers already taken out above it stays within the worst hold slack
+through it less 15 ps, and within the worst slack from an input port through it less 25 ps.
+Above it means in its own tree and on those two worst paths, because trees can follow one another
+behind logic: on the first top of release 2.1 one port path passed four trees, and walked one
+tree at a time they took out 153 ps of its 137 ps. The margin of 15 ps covers the 4 to
 6 ps by which hold inside a block reads worse in flat timing, and the changed wires. The port
 margin adds the 10 to 15 ps by which flat timing reads the ports earlier. Input-port paths under
 20 ps get a buffer before their endpoint. The loads of each buffer taken out move to its input
 net, only the touched nets are routed again, and the stage measures both corners once more and
-stops on any hold miss. On release 2.0's top it took out 3,037 buffers, added 5 and left
-+13.6 ps of hold at FF, and the top's own cells drew 0.44 mW less.
+stops on any hold miss. A buffer whose load is a cell that the flow holds (a ``clk_en`` flop by a
+slice's pins) stays, and a held net (the scan enable's tree) gets no buffer. On release 2.0's top
+it took out 3,037 buffers, added 5 and left +13.6 ps of hold at FF, and the top's own cells drew
+0.44 mW less.
+
+A setup swap follows it (``make top-setup-swap``). The flow's final report reads the top's setup
+with its own parasitics, and on release 2.1's first top sign-off read a path from
+``d2h_rsp_ready`` 10 ps worse, 4.4 ps short. The stage times the routed top at SS on extracted
+wires with the memory test's constraints, which time every functional path and ``mbist_mode``'s
+edges, and moves each RVT or LVT cell other than registers and clock gates on a path under 20 ps
+to its SLVT twin. The twins share outline and pins, so no cell moves and no wire changes. The
+stage then measures hold at both corners again and stops on a miss.
 
 Outline
 ~~~~~~~

@@ -9,6 +9,7 @@ runs whenever ``clk`` does, with gates of up to 32 flops below it. The 16 SRAMs,
 slice, are selected only on access. The figures here are for the release 2.0 layouts at 1 GHz,
 built from the sources in a clean checkout (README, section Release 2.0); the slice's layout is
 slice-route-10 and the top's top-route-21, with its hold recovery after routing (runs table).
+Release 2.1's figures follow in their own section, at the end of the measured ones.
 
 Workloads
 ---------
@@ -256,6 +257,29 @@ Every run was on the release 2.0 layouts in one build: ``make all`` in a clean c
 empties the pending list. The check behind ``make check-power`` passed on the six
 reports at 00:12. The hold recovery's saving is read from the unit split of this build against
 that of the top's layout before the stage (top-route-20, power runs of 20:33 to 20:51).
+Release 2.1
+-----------
+
+Release 2.1 adds the slice's fair picks (a flop that owes the SRAM port to a waiting beat and the
+places of the round-robin picks, 66 flops a slice) and lays both levels out again, with a setup
+swap that moved 33 of the top's cells to SLVT. The same runs as above, on slice-route-11 and
+top-route-24 in the clean checkout of commit 89d644b (``make check-power``, 00:50 to 01:22 on 23
+December, and the whole sign-off runs):
+
+======== ============ ============ ============ ===================== ==================
+workload slice (mW)   top (mW)     block (mW)   share of full load    release 2.0
+======== ============ ============ ============ ===================== ==================
+full     3.989        14.079       45.991       --                    45.00 mW
+quarter  1.438        5.542        17.046       37.1% (limit 40%)     37.0%
+idle     0.068        2.253        2.800        6.1% (limit 15%)      6.3%
+======== ============ ============ ============ ===================== ==================
+
+The slice's standard cells drew 0.134 mW more at full load than release 2.0's, against its goal
+of 4.4 mW, and the top's own cells 0.080 mW less, against 14.5 mW. The slice's share at quarter
+load is 36.0% and at idle 1.7%, the top's 39.4% and 16.0%. Sign-off's whole figures are 14.853 mW
+for a slice and 132.906 mW for the top with the slices, and the static drop at full load 0.358%
+in a slice and 0.870% at the top, fed at the 63 bumps of the new outline.
+
 
 What was not measured
 ---------------------

@@ -467,6 +467,41 @@ sequencer's ``second_step``. ``survivors_tb`` passes on a copy with place 7's ``
 stuck at 1, so the stale-entry case does not kill that mutant. The last two were not studied
 further.
 
+Release 2.1's slice
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's fair picks change the slice's expressions, so sign-off draws a different set. On
+its RTL the locked bench alone catches 25 of 30 mutants over all modules (83.3%) and 18 of 20 in
+control logic, one proved equivalent in each draw. The slice's and the top's sign-off
+configurations therefore count the project's three own benches (``pull_port_tb``,
+``survivors_tb`` with ``stale_entry``, ``starvation_tb``) as extra benches, with which the slice
+catches 26 of 30 and 19 of 20. A release run counts the locked bench alone, and there the slice
+stays at 83.3%, under the bar of 85%. ``survivors_tb`` reads the queue places for its setup check
+only under ``PLACE_PROBES``, which make's rules set and sign-off's build does not, because
+sign-off's benches may not reach inside the design.
+
+``survivors_tb`` kills mutant 23 (place 9's ``queue_entry``, as in release 2.0) and mutant 106
+(place 15's ``update``, release 2.0's 105). Mutants 9, 13 and 20 are release 2.0's 8, 12 and 19
+and stand for the reasons above. Two are new:
+
+====== ====================================== ================================================
+mutant change                                 why it stands
+====== ====================================== ================================================
+14     the ``read_active`` term of            A freed slot is released on the edge of its
+       ``slot_free_ready`` stuck at 0, so a   line's second SRAM read instead of the edge
+       slot can be released while its         after. The row is read on that edge, and the
+       second row is read                     controller can allocate the slot again only
+                                              once the release has reached it, cycles later,
+                                              so only the release's cycle changes. The
+                                              interface gives no cycle for it.
+98     ``entry_above`` loads on every edge,   The round-robin place also moves on edges that
+       not only at a release (control)        take no release, so the pick turns while the
+                                              release credits are out. Every ended entry is
+                                              still reached within one turn, which the
+                                              starvation bench's release case shows, and the
+                                              interface fixes no order.
+====== ====================================== ================================================
+
 Pulls under snoop reads
 -----------------------
 
@@ -543,3 +578,58 @@ see the SRAM port, so the copy with the late beat stands in for that check. Its 
 opens for a beat written at the first free cycle and misses only a write held back by reads, and
 the run loses one in the first DirtyEvicts of slice 1. The locked bench's ``directed`` and
 ``random`` runs fail on that copy as well, and ``workload`` passes.
+
+Starvation cases
+----------------
+
+A choice that always prefers one side can hold a request back for as long as traffic comes for
+the other. ``starvation_tb`` in ``tests/bench/`` drives the responder's ports as ``pull_port_tb``
+does, hands every transfer to the locked reference model and scoreboard, and runs three cases in
+slice 5, each from its own core reset (``+test=port``, ``pull``, ``release`` or ``all``):
+
+* ``port``: every output ready, a dirty line A in slot 1, and from case cycle 0 a SnpCur to A in
+  every cycle, so the slice starts a line read every other cycle. At cycle 300 a DirtyEvict of
+  line L in slot 6, its beats at 302 and 303 and a SnpData to L at 310. The same again with the
+  SnpData between the two beats, and with GO_WritePull in place of the snoop.
+* ``pull``: ``d2h_data_ready`` high one cycle in eight, slots 0 to 3 churned by DirtyEvicts
+  pulled at once, and at cycle 300 a DirtyEvict in slot 15, pulled with UQID ``0x7F0``.
+* ``release``: ``cc_rel_ready`` high one cycle in four, RdCurr entries 0 to 3 churned, and at
+  cycle 300 a completed RdCurr on entry 20 and a dropped DirtyEvict on entry 21 and slot 15.
+
+Each awaited line or release must come within its bound from the cycle the reference model makes
+it due: 200 cycles for the port and release cases and 400 for the pull case, several times the
+waits that the specification's figures give (42, 32 and 112 cycles). The churn runs until every
+awaited item has come and then 400 cycles more, and a case in which no churn item passes in that
+time fails too, so a pass can't come from a churn that stopped. A wait past its bound stops the
+case with a ``wait:`` error, and each case prints its waits and the churn items that passed
+meanwhile as figures.
+
+``make bench-starvation`` runs all three on ``rtl/``. ``make bench-starvation-bad`` applies each
+of ``tests/cases/starve_port_reads_first.patch``, ``starve_pull_lowest_first.patch`` and
+``starve_release_lowest_first.patch``, each of which brings back one of release 2.0's choices, to
+a copy of ``rtl/``, refusing fuzz and offsets, and passes only when its own case fails first with
+a ``wait:`` or ``time-out:`` error. Both run in CI. These runs were made on 22 December:
+
+=============================== ================================================================
+sources                         ``starvation_tb``
+=============================== ================================================================
+``rtl/`` (release 2.1)          pass, 5108 cycles: the line after 13 cycles under the SnpCur
+                                stream (16 with the snoop between the beats, 11 pulled), slot
+                                15's pulled line after 104, the releases of entries 20 and 21
+                                and slot 15 after 19, 22 and 14
+release 2.0's ``rtl/``          fails every case: L's line not within 200 cycles while 100
+(commit 21d70ff)                stream lines passed, in all three variants, the pulled line not
+                                within 400 while 25 churn pulls passed, entry 21's release not
+                                within 200 while 48 churn releases passed
+``starve_port_reads_first``     fails at cycle 537, first on L's line (``wait: port_line``)
+``starve_pull_lowest_first``    fails at cycle 720, first on slot 15's line (``wait: pull_line``)
+``starve_release_lowest_first`` fails at cycle 518, first on entry 20's release
+                                (``wait: release_read``)
+=============================== ================================================================
+
+On release 2.0's RTL the response to L still leaves in 6 to 7 cycles, so only the line shows the
+port's fault. The SnpCur stream leaves about 13 snoops waiting in the slice for line-buffer room,
+and ``h2d_req_ready`` falls to one snoop in two cycles for every slice, which the specification
+allows. The order of lines for snoops to one line is checked neither by the locked scoreboard nor
+by this bench.
+

@@ -5,55 +5,59 @@ Every run that decided something, in order. Times are the machine's on the day o
 Setup is the worst slack at SS with 5% derates and 30 ps uncertainty, hold the worst at FF. A
 stage before the clock tree is timed with ideal clocks. Area is standard-cell area without fill.
 
-========================= ============ ============== ========== ========== ========= ========== ========= ==========
-run                       level        stage reached  setup WNS  setup TNS  hold WNS  overflow   router    cell area
-                                                      (ps)       (ps)       (ps)                 DRC       (um2)
-========================= ============ ============== ========== ========== ========= ========== ========= ==========
-slice-synth-wb32 (05:22)  slice        synthesis      -349 (1)   -100,800   --        --         --        5,008
-slice-place-1 (05:27)     slice        placement      -79.0      -3,204.7   --        --         --        5,008 (2)
-slice-synth-wb16 (05:36)  slice        synthesis      -235 (1)   -52,790    --        --         --        4,285
-slice-place-2 (05:38)     slice        placement      -4.8       -7.0       --        --         --        4,285 (2)
-top-place-1 (06:15)       top          placement      -5.7 (3)   -5.7       -4        --         --        --
-top-route-1 (07:15)       top          GDS            -64.4 (3)  -83.6      +10.2     561 edges  0         3,740
-slice-route-1 (07:28)     slice        GDS            +24.4      0          +8.5      1 edge     0         5,460
-slice-route-2 (08:16)     slice        GDS            +63.7 (4)  0          +11.0 (4) 0          0         5,358
-top-route-2 (09:00)       top          GDS            -98.0 (3)  -2,213.6   +7.6      --         0         3,879
-top-route-3 (10:01)       top          GDS            +19.9 (4)  0          +11.2 (4) --         0         3,927
-slice-route-3 (12:01)     slice        GDS            +55.0 (4)  0          +10.6 (4) --         0         5,384
-top-route-4 (12:05)       top          GDS            -31.7 (4)  -219.2     +11.2 (4) --         0         3,778
-top-route-5 (12:44)       top          GDS            +21.3 (4)  0          +7.5 (4)  --         0         4,012
-top-route-6 (14:07)       top          GDS            +51.0 (4)  0          +7.5 (4)  --         0         4,025
-slice-route-4 (16:53)     slice        GDS            +22.4 (5)  0          +8.9 (5)  --         --        5,498
-top-route-7 (16:58)       top          GDS            -12.6 (5)  -28.8      +9.7 (5)  --         --        4,257
-slice-route-5 (17:00)     slice        GDS            +3.1 (5)   0          +10.5 (5) --         --        5,335
-top-route-8 (17:10)       top          GDS            -3.8 (5)   -3.8       +9.9 (5)  --         --        4,053
-top-route-9 (17:21)       top          GDS            +54.2 (5)  0          +7.6 (5)  --         --        3,797
-slice-route-6 (17:23)     slice        GDS            -0.4 (5)   -0.4       +12.8 (5) --         --        5,187
-slice-route-7 (17:36)     slice        GDS            +57.5 (4)  0          +5.6 (4)  --         0         5,401
-top-route-10 (17:38)      top          GDS            +30.0 (4)  0          +5.6 (4)  --         0         3,861
-top-route-11 (22:13)      top          GDS            +40.8 (4)  0          +11.6 (4) --         0         3,733 (6)
-top-route-12 (22:47)      top          GDS            +35.7 (4)  0          +12.6 (4) --         0         3,721
-slice-eco-1 (03:57)       slice (7)    routing        --         --         --        7,582      10,038    --
-slice-eco-2 (04:06)       slice (7)    GDS            +32.1 (4)  0          +5.5 (4)  --         0         5,533
-slice-eco-3 (04:52)       slice (7)    GDS            +19.0 (4)  0          +5.4 (4)  --         0         --
-slice-eco-4 (05:00)       slice (7)    GDS            +51.2 (4)  0          +5.7 (4)  --         0         5,520
-slice-eco-5 (08:08)       slice (7)    GDS            --         --         --        --         --        --
-slice-eco-6 (08:18)       slice (7)    GDS            +45.5 (4)  0          +5.8 (4)  --         --        --
-slice-eco-7 (08:20)       slice (7)    routing        --         --         --        --         --        --
-slice-eco-8 (08:30)       slice (7)    GDS            +53.8 (4)  0          +5.0 (4)  --         0         5,454
-slice-route-8 (17:29)     slice        GDS            -- (8)     --         +12.0 (5) --         --        5,258
-top-route-13 (17:37)      top          GDS            -28.6 (5)  -248.9     +13.4 (5) --         --        4,075
-slice-route-9 (17:40)     slice        GDS            -- (8)     --         +15.2 (5) --         --        5,269
-top-route-14 (17:47)      top          GDS            +13.7 (5)  0          +9.1 (5)  --         --        3,757
-slice-route-10 (18:08)    slice        GDS            +50.4 (4)  0          +13.5 (4) --         0         5,177
-top-route-15 (18:12)      top          GDS            +17.9 (4)  0          +13.3 (4) --         --        3,999
-top-route-16 (18:14)      top          GDS            +21.7 (5)  0          +4.8 (5)  --         --        3,941
-top-route-17 (18:40)      top          GDS            +37.2 (5)  0          +19.9 (5) --         --        4,069
-top-route-18 (19:28)      top          GDS            -3.7 (5)   -3.7       +8.8 (5)  --         --        4,084
-top-route-19 (19:33)      top          GDS            -18.2 (9)  -121.2     +7.6 (5)  --         --        4,036
-top-route-20 (20:27)      top          GDS            +17.9 (4)  0          +13.3 (4) --         0         4,000
-top-route-21 (22:47)      top          GDS            +24.9 (4)  0          +11.3 (4) --         0         3,748
-========================= ============ ============== ========== ========== ========= ========== ========= ==========
+========================= ============ ============== ========== ========== ========== ========== ========= ==========
+run                       level        stage reached  setup WNS  setup TNS  hold WNS   overflow   router    cell area
+                                                      (ps)       (ps)       (ps)                  DRC       (um2)
+========================= ============ ============== ========== ========== ========== ========== ========= ==========
+slice-synth-wb32 (05:22)  slice        synthesis      -349 (1)   -100,800   --         --         --        5,008
+slice-place-1 (05:27)     slice        placement      -79.0      -3,204.7   --         --         --        5,008 (2)
+slice-synth-wb16 (05:36)  slice        synthesis      -235 (1)   -52,790    --         --         --        4,285
+slice-place-2 (05:38)     slice        placement      -4.8       -7.0       --         --         --        4,285 (2)
+top-place-1 (06:15)       top          placement      -5.7 (3)   -5.7       -4         --         --        --
+top-route-1 (07:15)       top          GDS            -64.4 (3)  -83.6      +10.2      561 edges  0         3,740
+slice-route-1 (07:28)     slice        GDS            +24.4      0          +8.5       1 edge     0         5,460
+slice-route-2 (08:16)     slice        GDS            +63.7 (4)  0          +11.0 (4)  0          0         5,358
+top-route-2 (09:00)       top          GDS            -98.0 (3)  -2,213.6   +7.6       --         0         3,879
+top-route-3 (10:01)       top          GDS            +19.9 (4)  0          +11.2 (4)  --         0         3,927
+slice-route-3 (12:01)     slice        GDS            +55.0 (4)  0          +10.6 (4)  --         0         5,384
+top-route-4 (12:05)       top          GDS            -31.7 (4)  -219.2     +11.2 (4)  --         0         3,778
+top-route-5 (12:44)       top          GDS            +21.3 (4)  0          +7.5 (4)   --         0         4,012
+top-route-6 (14:07)       top          GDS            +51.0 (4)  0          +7.5 (4)   --         0         4,025
+slice-route-4 (16:53)     slice        GDS            +22.4 (5)  0          +8.9 (5)   --         --        5,498
+top-route-7 (16:58)       top          GDS            -12.6 (5)  -28.8      +9.7 (5)   --         --        4,257
+slice-route-5 (17:00)     slice        GDS            +3.1 (5)   0          +10.5 (5)  --         --        5,335
+top-route-8 (17:10)       top          GDS            -3.8 (5)   -3.8       +9.9 (5)   --         --        4,053
+top-route-9 (17:21)       top          GDS            +54.2 (5)  0          +7.6 (5)   --         --        3,797
+slice-route-6 (17:23)     slice        GDS            -0.4 (5)   -0.4       +12.8 (5)  --         --        5,187
+slice-route-7 (17:36)     slice        GDS            +57.5 (4)  0          +5.6 (4)   --         0         5,401
+top-route-10 (17:38)      top          GDS            +30.0 (4)  0          +5.6 (4)   --         0         3,861
+top-route-11 (22:13)      top          GDS            +40.8 (4)  0          +11.6 (4)  --         0         3,733 (6)
+top-route-12 (22:47)      top          GDS            +35.7 (4)  0          +12.6 (4)  --         0         3,721
+slice-eco-1 (03:57)       slice (7)    routing        --         --         --         7,582      10,038    --
+slice-eco-2 (04:06)       slice (7)    GDS            +32.1 (4)  0          +5.5 (4)   --         0         5,533
+slice-eco-3 (04:52)       slice (7)    GDS            +19.0 (4)  0          +5.4 (4)   --         0         --
+slice-eco-4 (05:00)       slice (7)    GDS            +51.2 (4)  0          +5.7 (4)   --         0         5,520
+slice-eco-5 (08:08)       slice (7)    GDS            --         --         --         --         --        --
+slice-eco-6 (08:18)       slice (7)    GDS            +45.5 (4)  0          +5.8 (4)   --         --        --
+slice-eco-7 (08:20)       slice (7)    routing        --         --         --         --         --        --
+slice-eco-8 (08:30)       slice (7)    GDS            +53.8 (4)  0          +5.0 (4)   --         0         5,454
+slice-route-8 (17:29)     slice        GDS            -- (8)     --         +12.0 (5)  --         --        5,258
+top-route-13 (17:37)      top          GDS            -28.6 (5)  -248.9     +13.4 (5)  --         --        4,075
+slice-route-9 (17:40)     slice        GDS            -- (8)     --         +15.2 (5)  --         --        5,269
+top-route-14 (17:47)      top          GDS            +13.7 (5)  0          +9.1 (5)   --         --        3,757
+slice-route-10 (18:08)    slice        GDS            +50.4 (4)  0          +13.5 (4)  --         0         5,177
+top-route-15 (18:12)      top          GDS            +17.9 (4)  0          +13.3 (4)  --         --        3,999
+top-route-16 (18:14)      top          GDS            +21.7 (5)  0          +4.8 (5)   --         --        3,941
+top-route-17 (18:40)      top          GDS            +37.2 (5)  0          +19.9 (5)  --         --        4,069
+top-route-18 (19:28)      top          GDS            -3.7 (5)   -3.7       +8.8 (5)   --         --        4,084
+top-route-19 (19:33)      top          GDS            -18.2 (9)  -121.2     +7.6 (5)   --         --        4,036
+top-route-20 (20:27)      top          GDS            +17.9 (4)  0          +13.3 (4)  --         0         4,000
+top-route-21 (22:47)      top          GDS            +24.9 (4)  0          +11.3 (4)  --         0         3,748
+slice-route-11 (23:07)    slice        GDS            +61.6 (4)  0          +13.2 (4)  --         0         5,229
+top-route-22 (23:19)      top          GDS            +5.8 (5)   0          -15.5 (10) --         --        3,778
+top-route-23 (23:28)      top          GDS            -4.4 (4)   -9.2       +12.3 (10) --         0         3,782
+top-route-24 (00:10)      top          GDS            +5.3 (4)   0          +11.4 (4)  --         0         3,782
+========================= ============ ============== ========== ========== ========== ========== ========= ==========
 
 Notes on the table:
 
@@ -93,6 +97,7 @@ Notes on the table:
 * (8) The flow's final report reads only the path from ``test_mode`` into the root gate's test
   enable, which every sign-off mode holds constant.
 * (9) In the flow's view with the test ports' budgets tightened by the flat offset.
+* (10) The hold recovery's own check at FF, on extracted wires a corner a session.
 
 Release 2.0 (run record "Power recovery for release 2.0"): slice-route-8 to -10 set the SRAM clock
 buffer and the boundary budget, and top-route-13 to -19 the port registers and the hold margin.
@@ -111,6 +116,19 @@ after a pull to commit ee4e557, which only empties the pending list, ``make sign
 runs with ``--record`` and gave SIGNOFF PASS at both levels (slice 22:59 to 23:07, top 23:07 to
 23:36): the top's own cells drew 14.159 mW. The release runs on commit 21d70ff, which adds the
 record, passed at both levels (slice 00:14 to 00:26, top 00:26 to 00:59 on 22 December).
+
+Release 2.1 (run record "Fair picks and mbist_mode timing for release 2.1", 22 December): the
+RTL with the fair picks, laid out anew with release 2.0's flow. slice-route-11 is the slice.
+top-route-22's hold recovery took out buffers of trees in series, and its check's miss was lost
+in a pipe. top-route-23 takes the buffers in series into account, and the top's whole run in a
+clean checkout of commit 69d1313 failed setup at SS by 4.4 ps on one input path. top-route-24 is
+top-route-23 after the new setup swap, with sign-off's slack check alone. ``make signoff`` in a
+clean checkout of commit 89d644b with a fresh build folder (00:13 on 23 December) built both again
+with the same DEFs as slice-route-11's and top-route-24's builds, byte for byte, and gave SIGNOFF
+PASS at both levels (slice 00:18 to 00:28, top 00:28 to 00:50). Its checks stopped at the bump
+sources, which still had release 2.0's outline, so after a pull to commit 60c5983 the same build
+ran both whole runs again with ``--record`` (slice 01:30 to 01:40, top 01:40 to 02:01, SIGNOFF
+PASS) and the remaining checks. Commit 3654efe adds the record.
 
 Release 1.1: ``make signoff`` in a clean checkout of commit b4adc1b (23:30) rebuilt both levels
 with DEFs equal byte for byte to slice-route-7's and top-route-12's, and its whole runs gave
@@ -142,5 +160,6 @@ Records:
 * `Pipeline model with the last-beat forwarding <model_last_beat.rst>`_
 * `Functional ECO for the last-beat case <eco_last_beat.rst>`_
 * `Protocol models within four minutes <model_time.rst>`_
+* `Fair picks and mbist_mode timing for release 2.1 <release21.rst>`_
 * `Power recovery for release 2.0 <power_recovery.rst>`_
 * `Tests for the slice's surviving mutants <survivor_tests.rst>`_
