@@ -159,7 +159,9 @@ What was not run
 ----------------
 
 * A release run of the slice counts the locked bench alone for mutants, and there the slice's
-  draw stays at 83.3%, under the bar (Testbench, Release 2.1's slice).
+  draw stays at 83.3%, under the bar (Testbench, Release 2.1's slice). The release runs on commit
+  3654efe failed: the slice on that bar alone (02:16 to 02:27), the top on ``levels`` alone,
+  which reads the slice's failed report (02:27 to 02:50); both records compared 37 of 37.
 * The setup swap was not tried with a larger target or with resizing, which would move cells; the
   top keeps +5.3 ps of setup in sign-off.
 * No ECO on release 2.0's databases was tried: the RTL change reaches three modules of every
